@@ -1,0 +1,187 @@
+..
+   ===========================================================================
+   design_review.rst : review findings on the plan and their cover
+   ===========================================================================
+
+###################################
+RXB Receive Buffer Design Review
+###################################
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before any design work, and
+a second review later worked four more cases through it. Every finding
+below was shown with a concrete case and fixed in the plan, and the RXB
+Receive Buffer Specification carries the result. High severity means data
+loss, a hang or a missed target in legal use. Medium means a target at risk
+or a failure that needs a narrower condition. The table below gives each
+finding with the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a host pause has spent every credit on 32-flit packets, freed
+       slots and new writes pile into the bank being read, and the pool
+       settles at 0.52 to 0.57 flits per cycle.
+     - High
+     - Packets of at most 16 flits, and a credit count that keeps spare
+       slots free (23 per VC, see section 2)
+     - workload, both throughput figures at 1,000
+   * - R2
+     - A body flit's read slot leaves the link memory too late to steer the
+       write of that cycle, so a read and a write can meet on one
+       single-port bank.
+     - High
+     - Two candidate slots in different banks, final choice against the
+       read's bank, one read held when fewer than two banks have free slots
+     - Bank-conflict assertion in every run, Murphi pipeline model
+   * - R3
+     - With 32 credits and 32-flit packets a lone VC waits 5 cycles per
+       packet for its first credit and reaches 0.86 flits per cycle.
+     - Medium
+     - Credits cover a 16-flit packet plus the credit loop
+     - workload, one-VC phase
+   * - R4
+     - Flits dropped after an over-long packet return no credit and the VC
+       hangs later. A flit sent without credit takes a slot that a legal
+       flit needs. A head-and-tail flit on an open packet gives two
+       completions in one cycle.
+     - High
+     - Dropped orphans return their credit at once, a per-VC count capped
+       at the credit count drops creditless flits, and the completion FIFO
+       takes two pushes a cycle
+     - errors, Murphi message model with error flits
+   * - R5
+     - A reset of one domain cuts a transfer while its partner runs on. A
+       host fragment is extended by the next packet, or the AXI4-Lite
+       master waits for a lost response.
+     - High
+     - The host sink resets with rst_core_n and the master with rst_cfg_n
+     - resets
+   * - R6
+     - The initial credits go out before a router that leaves reset two
+       cycles late can count them, and its first maximum packet hangs.
+     - High
+     - The initial return starts 16 cycles after the core reset ends, and
+       the router must leave reset within them
+     - router_late_reset
+   * - R7
+     - clk_cfg stops while both resets are asserted, so the cfg registers
+       never take their synchronous reset and the AXI4-Lite outputs are
+       unknown after power-on.
+     - Medium
+     - rst_cfg_n released at least 8 clk_core cycles after rst_core_n, and
+       the AXI4-Lite ready and valid outputs reset low
+     - power_on, four-state reset simulation
+   * - R8
+     - Hold-back works by VC group but queueing by class field, so class-0
+       traffic on VC 20 escapes hold-back while VCs 0 to 7 starve.
+     - Medium
+     - Class *c* travels on VCs 8\ *c* to 8\ *c*\ +7, and a mismatched flit
+       is queued by its VC and counted
+     - errors, registers
+   * - R9
+     - A double-width clock trunk is illegal on M6 and M7, and a
+       minimum-width one misses the 350 ps insertion limit by about 20 ps
+       at the farthest macro clock pin.
+     - High
+     - Trunk at 0.160 um with widened spacing, macros placed MX and R180 so
+       their clock pins face the logic
+     - Clock check at every corner, floorplan check of macro orientation
+   * - R10
+     - For back-to-back single-flit packets the one-cycle scheduler loop
+       comes to about 1,065 ps at SS with OCV.
+     - Medium
+     - Each class's first and second candidates precomputed from registered
+       state, leaving the class pick and a four-to-one select in the loop
+     - Sign-off timing at SS, workload single-flit phase
+   * - R11
+     - A register near the bank followed by the macro's own input register
+       costs a cycle, so host_valid comes at cycle 9 with no spare.
+     - Medium
+     - The R0 register drives the macro's address pins, and the macro's
+       input register is the R1 stage
+     - latency, at most 9 cycles
+   * - Case 1
+     - With 28 credits all 128 spare slots can end up in bank 0. Filling
+       puts VC *v* in bank *v* mod 4, and draining VCs 0, 8, 16, 24, 4, 12,
+       20 and 28 reads bank 0 128 times in a row. The writes use up banks 1
+       to 3, and every later write holds a read, so output drops to about
+       half rate.
+     - High
+     - 23 credits per VC, so free slots always span two banks (section 2)
+     - workload with the fill and drain order of the case, BANK_HOLDS at 0,
+       Murphi pipeline model
+   * - Case 2
+     - The weight had no unit or minimum, and overdraft was repaid over
+       later rounds. A class alone at weight 1 with 16-flit packets idles
+       about 16 cycles after each packet, and a class at weight 0 never
+       recovers and hangs its VCs.
+     - High
+     - Quantum of 16 x weight flits, weight 0 taken as 1, quantum added
+       within the decision when no eligible class is positive
+     - workload with one class at weight 1 and with weights 1:2:4:8,
+       registers with weight 0
+   * - Case 3
+     - A read of one link entry and a masked write of its neighbour meet on
+       one row of a link macro. The plan gave no result, and a model that
+       returns the old row would hide a corrupted chain.
+     - High
+     - The macro model makes the written bits unknown on such a collision,
+       and the design never reads an entry in its write cycle. No write
+       buffer is added, because a masked write is taken to leave the other
+       bits readable, an assumption stated to chip integration.
+     - reassembly and workload with the model and its read-of-written-entry
+       assertion, Murphi pipeline model
+   * - Case 4
+     - cfg_clk's port arrival had no target. A leaf tap at 400 ps and a
+       300 ps master tree clock the master 200 ps late and break hold at its
+       inputs, and an early tap breaks hold at the block's. The block would
+       still sign off clean.
+     - High
+     - cfg_clk tapped at the clock gate's output next to the clk_cfg root,
+       its port arrival specified and checked per corner, and the master's
+       tree delay set to the mean register arrival minus that arrival
+     - Clock check of cfg_clk's port arrival at every corner, sign-off port
+       timing
+   * - Credits
+     - The change from 28 to 23 credits per VC, worked through as its own
+       case (section 2)
+     - None found
+     - No change needed
+     - workload (one-VC phase and full-credit drain), Murphi message model,
+       router_late_reset, power_on
+
+None of the covering runs had been made when this table was written. Their
+results are kept with the run records.
+
+2 Credit Change
+===============
+
+The fix for case 1 changes the architecture, so it was worked through as a
+review case of its own. Two figures had to hold.
+
+* Two-bank bound. One bank holds at most 256 free slots, so writes can
+  always avoid the bank being read only while more than 256 slots are free,
+  that is, while held flits and issued credits stay at or below 767. With
+  23 credits per VC, at most 736 slots are in use and at least 288 are free.
+  With 24 the total would be 768, so 23 is the largest count that works.
+* One-VC loop. A lone VC sends flit *f* + 23 on the credit of flit *f*. For
+  a 16-flit packet whose head arrives in cycle 0, the tail arrives in cycle
+  15, joins in 17, is picked in 18, and the head's read is issued in 19.
+  The head's credit pulse comes in cycle 20 and can be used from cycle 21,
+  while flit 23 needs it in cycle 23. The loop has two cycles of slack, and
+  one VC still streams at one flit per cycle.
+
+The change also lowers a class's largest occupancy to 8 x 23 = 184 flits,
+below the default hold threshold of 1,023, so hold-back stays off until it
+is programmed. The completion FIFO bound does not depend on the credit
+count.

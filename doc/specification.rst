@@ -1,0 +1,939 @@
+..
+   ===========================================================================
+   specification.rst : receive buffer plan and specification
+   ===========================================================================
+
+##################################
+RXB Receive Buffer Specification
+##################################
+
+1 Overview
+==========
+
+RXB is the ejection-port receive buffer of the NIC, one instance per
+network port. Flits arrive from the router on the west edge under credit
+flow control over 32 virtual channels (VCs). Every accepted flit is written
+into a shared pool of 1,024 slots and chained to the other flits of its
+packet. A packet joins one of 64 virtual output queues (VOQs) when it
+closes, normally at its tail flit, because adaptive routing interleaves the
+packets of different VCs. A deficit-weighted round-robin scheduler drains
+the VOQs a packet at a time to a 256-bit valid/ready host stream on the east
+edge. A moving average of each class's occupancy drives 2-bit back-off
+levels to the injection unit on the north edge and can hold back credit
+return. AXI4-Lite registers on the south edge hold thresholds, weights and
+counters.
+
+The block sustains one flit in and one flit out every clk_core cycle at
+1.0 GHz for any bucket count. It is built flat, as the single level
+``rxb``, on ASAP7 with the metal stack cut at M7. Because there is no
+hierarchy, flat timing across a hierarchy does not apply to it.
+
+Ports, registers and every behaviour visible at them are specified in the
+RXB Receive Buffer Interface. This document gives the design behind them.
+
+2 Units
+=======
+
+Each unit below is one module in one file, and the top ``rxb`` only
+connects them. They are listed hardest first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Function
+   * - ``rxb_queue_mgr``
+     - VOQ head, tail, tail VC and count in flops, the completion FIFO, the
+       link-memory ports and the one-cycle dequeue pointer loop
+   * - ``rxb_sched``
+     - Deficit-weighted round robin over classes and round robin over
+       buckets, one packet-boundary decision per cycle
+   * - ``rxb_alloc``
+     - Free-slot bitmap, a prefetch list of free slots per bank, two
+       candidate slots in different banks each cycle
+   * - ``rxb_ingress``
+     - Ingress register, sideband decode, bucket hash, 32 reassembly
+       contexts, credit check and protocol-error detection
+   * - ``rxb_pool``
+     - Four banks of two 256x128 single-port SRAMs, address registers near
+       each bank and a read-data register below each bank
+   * - ``rxb_egress``
+     - Four-to-one bank mux, egress FIFO and host stream
+   * - ``rxb_credit``
+     - Per-VC held and owed counts, initial credit return, hold-back by
+       class
+   * - ``rxb_occupancy``
+     - Per-class occupancy, moving average, back-off level and hold
+       decision
+   * - ``rxb_regs``
+     - AXI4-Lite slave and configuration registers on clk_cfg, event
+       counters on clk_core
+   * - ``rxb_clocking``
+     - Functional and test clock mux, the divide-by-two clock gate for
+       clk_cfg, reset synchronizers
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
+(``rxb_sram_sp256x128``, ``rxb_sram_rf128x64``, ``rxb_clock_gate``,
+``rxb_clock_mux``, ``rxb_sync``). In test mode the SRAM wrappers force
+their enables off.
+
+3 Memories
+==========
+
+The block contains ten SRAMs, all generated macros of the kit, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 46
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Pool banks 0 to 3
+     - ``fakeram_256x128``, 16.72 x 84.0 um, single port, pins on one long
+       side on M4
+     - 8
+     - Two per bank, holding bits 127:0 and 255:128 of a flit at the same
+       address
+   * - Link memory
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um, one read and one write port,
+       bit-masked write
+     - 2
+     - 128 rows of four 16-bit entries
+
+A slot number is {bank[1:0], index[7:0]}. The link entry of slot *s* is held
+in macro *s*\[9], row *s*\[8:2], entry *s*\[1:0], and reads {vc[4:0], last,
+next[9:0]}. The VC is the slot's own VC, ``last`` marks the last flit of its
+packet and ``next`` is the following slot in the VOQ.
+
+The kit's views of both macros are typical-only. Timing derates them by 10%,
+and every timing, power or IR figure below that depends on them is an
+estimate. The kit's simulation model of ``fakeregfile_128x64`` has the wrong
+ports, so the project writes its own models of both macros. These models
+make unknown every output that the macro does not guarantee, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macro and access
+     - Model behaviour
+   * - Pool, ``ce_in`` = 1, ``we_in`` = 1
+     - Writes ``wd_in`` at ``addr_in``, and ``rd_out`` becomes unknown
+   * - Pool, ``ce_in`` = 1, ``we_in`` = 0
+     - Reads ``addr_in``, data valid after the edge
+   * - Pool, ``ce_in`` = 0
+     - ``rd_out`` unknown
+   * - Pool, unknown ``we_in`` or ``addr_in`` with ``ce_in`` = 1
+     - Memory contents corrupted
+   * - Link, write with ``wen_in`` = 1
+     - Writes only the bits whose ``wmask_in`` bit is 1
+   * - Link, ``ren_in`` = 0
+     - Read data unknown
+   * - Link, read and write on one row at one edge
+     - Read bits under a set mask bit are unknown, other bits read their
+       stored value
+
+The last row is an assumption about the macro, that a bit-masked write
+leaves the unmasked cells of its row readable. The design never reads an
+entry in the cycle it is written, and the model flags any read of a written
+entry. The assumption is carried to chip integration (RXB Receive Buffer
+Integration Notes, section 7).
+
+4 Data Flow and Pipeline
+========================
+
+4.1 Packets
+-----------
+
+A packet is 1 to 16 flits on one VC. Flits of one packet arrive in order,
+and packets on different VCs interleave freely. Class *c* travels on VCs
+8\ *c* to 8\ *c*\ +7, and a packet is queued by its VC's class. Its bucket is
+a hash of the head flit's source group into ``BUCKETS`` values, and its
+VOQ number is class x ``BUCKETS`` + bucket. ``BUCKETS`` is a parameter of
+``rxb``, planned at 16 and accepted from 8 to 24. The pool stores only the
+256-bit payload, because the sequence number and source group in the
+sideband are routing copies of the transport header. The sideband layout
+and the hash are given in the RXB Receive Buffer Interface, section 2.1.
+
+4.2 Pipeline
+------------
+
+The stages below carry a single-flit packet through an idle block. Cycle
+*k* is the clock period that begins at clk_core edge *k*, and the flit is
+on the west ports in cycle 0. The limit is 9 cycles to host_valid. The plan
+takes 8 and keeps one cycle for a repeater stage that the floorplan may
+need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - I0
+     - Flit at the west ports, captured by the ingress register
+   * - 1
+     - I1
+     - Context lookup, bucket hash, credit check, two candidate slots in
+       different banks
+   * - 2
+     - I2
+     - Bank chosen against the read at the same edge, pool write issued,
+       link write or, for a closing flit, VOQ join
+   * - 3
+     - Q
+     - VOQ non-empty, scheduler picks it
+   * - 4
+     - R0
+     - Head slot selected, link read issued, pool address register loaded,
+       slot freed
+   * - 5
+     - R1
+     - The macro's input register samples the address driven by the R0
+       register, credit pulse on ``in_credit``
+   * - 6
+     - R2
+     - Macro access, data registered at the mouth of the bank's channel
+   * - 7
+     - R3
+     - Bank mux, registered into the egress FIFO
+   * - 8
+     - E
+     - host_valid high at the east ports
+
+The R0 register drives the macro address pins directly, so the macro's own
+input register is the R1 stage and adds no cycle of its own.
+
+4.3 Pool and Allocation
+-----------------------
+
+The pool sees one write and one read in every cycle, and a single-port bank
+cannot take both at one edge. A body flit's read slot leaves the link memory
+late in the cycle before the macro samples it, too late to steer the write.
+The allocator therefore offers two candidate slots in different banks in
+I1, preferring the emptiest banks, and I2 takes the one whose bank differs
+from the read's. The unused candidate returns to its bank's prefetch list.
+A slot is freed when its read is issued in R0 and is not offered to a write
+before the macro has sampled that read. When fewer than two banks hold free
+slots, the scheduler holds back one read issue so that the write can take
+the free bank, and the BANK_HOLDS counter counts it. With 23 credits per VC
+this never happens in legal traffic (section 5.1).
+
+4.4 Link Memory and Joins
+-------------------------
+
+The link memory sees one read and up to two writes in a cycle, at most one
+write per macro. An intra-packet write stores {vc, 0, next} in the entry of
+the packet's previous flit and has the first claim on its macro's write
+port. A closed packet waits in the 32-entry completion FIFO, which takes up
+to two completions in a cycle, until its old VOQ tail's macro has a free
+write port. It then joins its VOQ, with the tail, the count and the link
+write {tail VC, 1, joining head} in that cycle. A join to an empty VOQ
+writes no link entry.
+
+Thirty-two entries are enough. A cycle without an intra-packet write always
+lets the oldest entry join, and every multi-flit packet brings such a cycle
+with its head flit, so the waiting joins and the open packets never exceed
+the 32 VCs together.
+
+The entry of a VOQ's current tail is never read, because its last flag and
+VC come from the VOQ's own state. A VOQ can be picked on consecutive
+cycles, so the next head comes from the link read data through a bypass
+rather than from the head register. The link macros therefore sit next to
+the VOQ state and the scheduler. When a VOQ's last flit is read in the same
+cycle as a join to that VOQ, the joining packet's head becomes the new head
+and no link write is made.
+
+4.5 Critical Paths
+------------------
+
+The paths below set the pipeline's shape. Figures that include a macro
+rest on its typical-only view derated by 10% and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - Dequeue loop, R0
+     - Link read access (218 ps, 240 ps derated), bypass select and head
+       update, then the macro's setup (55 ps derated). About 730 ps with
+       OCV, of the 970 ps left after setup uncertainty.
+   * - Scheduler loop, Q
+     - A 16-way arbiter, head mux and class select came to about 1,065 ps.
+       Each class's first and second eligible bucket and their head slots
+       are precomputed from registered state, and the loop keeps only the
+       class pick and a four-to-one select.
+   * - Pool read, R2
+     - Macro access (240 ps derated) and up to 90 um of wire from the read
+       pins to the register at the channel mouth.
+   * - Bank mux, R3
+     - Read data of the three western banks crosses up to about 200 um of
+       M4 and M6 to the mux at the east end, 1,024 bits in all.
+
+5 Credits
+=========
+
+5.1 Credit Count
+----------------
+
+Each VC owns 23 credits, 736 in all. A full-rate read stream can come from
+one bank for a long time (128 reads in a row from bank 0 when its eight VCs
+are drained one after another), and every write must then find a free slot
+in another bank. One bank holds at most 256 free slots, so free slots span
+at least two banks whenever more than 256 are free. The held flits and the
+credits issued to the router together must therefore stay at or below
+1,024 - 257 = 767. With 23 credits the pool never holds more than 736 flits
+and at least 288 slots are free, spread over at least two banks. Twenty-four
+credits (768 in all) would break the bound, so 23 is the largest count that
+keeps it.
+
+5.2 Credit Loop of One VC
+-------------------------
+
+One VC alone must still stream at one flit per cycle. With 23 credits, the
+credit of flit *f* must be back at the router in time for flit *f* + 23.
+The table below follows the first 16-flit packet of such a stream, with the
+head in cycle 0 and host_ready high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 0
+     - Head flit at the west ports (I0)
+   * - 15
+     - Tail flit at the west ports
+   * - 17
+     - Packet joins its VOQ (tail's I2)
+   * - 18
+     - Scheduler picks the VOQ (Q)
+   * - 19
+     - Head read issued, head slot freed (R0)
+   * - 20
+     - Head's credit pulse on ``in_credit`` (R1)
+   * - 21
+     - First cycle in which the router can send with that credit
+   * - 23
+     - Flit 23 must go, and needs the head's credit
+
+Every later flit follows its predecessor by one cycle on both sides, and
+the next packet's reads start in cycle 35, right after this packet's last
+read in cycle 34. The loop therefore has two cycles of slack, and it must
+not grow by more than two cycles in the RTL.
+
+5.3 Counting
+------------
+
+For each VC the credit unit keeps *held*, the VC's flits in the pool, and
+*owed*, the credits the block has still to return. Their sum is the VC's
+count, which never exceeds 23. The events below change them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Event
+     - held
+     - owed
+   * - Flit accepted into the pool
+     - +1
+     -
+   * - Flit dropped with its credit returned (orphan)
+     -
+     - +1
+   * - Flit dropped for lack of credit
+     -
+     -
+   * - Slot freed when its read is issued
+     - -1
+     - +1
+   * - Credit pulse on ``in_credit[v]``
+     -
+     - -1
+
+A pulse is sent when owed is above zero, at most one per VC per cycle, not
+while the VC's class is held back, and not before the initial return
+starts. A core reset sets held to 0 and owed to 23 for every VC, and the
+release starts 16 cycles after the core reset ends (section 11.1). While
+class *c* is held back, the owed credits of VCs 8\ *c* to 8\ *c*\ +7
+accumulate, and they are released one per VC per cycle when the hold ends.
+
+6 Reassembly and Error Handling
+===============================
+
+Each VC has a reassembly context holding open, length, head slot, last slot
+and bucket. A flit is handled by the first rule below that applies to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Rule
+     - Condition
+     - Action
+   * - 1
+     - The VC's count is already 23
+     - Dropped, no credit returned, ERR_NO_CREDIT counted. This applies to
+       a head flit too, and an open packet stays open.
+   * - 2
+     - Head flit on an open context
+     - The open packet is closed as it stands and queued, ERR_HEAD_ON_OPEN
+       counted. The flit then starts a new packet under rule 4.
+   * - 3
+     - Body or tail flit on a closed context
+     - Dropped, credit returned at once, ERR_ORPHAN counted
+   * - 4
+     - Any other flit
+     - Accepted, written to the pool and linked to the packet's previous
+       flit. The packet closes on its tail flit, or on its 16th flit, which
+       counts ERR_OVERLONG when it has no tail.
+
+A head-and-tail flit is a one-flit packet. On an open context it gives two
+completions in one cycle, the open packet first. Flits that follow an
+over-long packet on its VC find the context closed and are dropped under
+rule 3. An accepted flit whose class field differs from its VC's class is
+queued by its VC and also counts ERR_CLASS_MISMATCH, so that hold-back and
+queueing always agree. Protocol errors never cost a slot or a credit.
+
+7 Queueing and Order
+====================
+
+A closed packet joins its VOQ through the completion FIFO in the order of
+completion. Packets of one VOQ leave in join order, and the flits of a
+packet leave in arrival order and contiguously, never interleaved with
+another packet on the host stream. Packets of one VC that hash to one
+bucket therefore leave in the order they closed. Order across VOQs is the
+scheduler's. The host transport restores sequence order.
+
+The egress FIFO holds the read pipeline's depth plus two flits, and the
+scheduler issues a read only against a free entry. host_ready can drop in
+any cycle without loss.
+
+8 Scheduler
+===========
+
+The scheduler picks a class by deficit-weighted round robin and a bucket
+within the class by round robin. It decides only at packet boundaries and
+makes one decision per cycle, so back-to-back single-flit packets from
+different VOQs run at full rate. The rules are as follows.
+
+* Each class has an 8-bit weight register. Its quantum is 16 x weight
+  flits, and a weight of 0 is taken as 1.
+* Each class has a signed deficit. Every flit the class sends subtracts 1,
+  and a class may overdraw during a packet, down to -15.
+* At a packet boundary the eligible classes are those with a non-empty VOQ.
+  Among eligible classes with a positive deficit, the next one after the
+  class last picked wins.
+* If no eligible class has a positive deficit, every eligible class gets
+  its quantum added in the same decision, and the pick is then made as
+  above.
+* A class with no non-empty VOQ has its deficit set to 0.
+* Within a class, the next non-empty bucket after the one last picked in
+  that class wins.
+
+Because the quantum is added within the decision and is at least 16 flits,
+output continues every cycle while any VOQ holds a packet and the egress
+FIFO has room. A class alone at weight 1 sends back to back, and no weight
+can stall a class. When all classes are backlogged, each class's share of
+the flits lies within 5% of its weight divided by the sum of the weights.
+
+9 Occupancy and Back-off
+========================
+
+The occupancy of a class is the number of flits in its VOQs. A joining
+packet adds its length, and each read issue subtracts one flit. With 23
+credits a class holds at most 8 x 23 = 184 flits.
+
+The moving average is an 18-bit fixed-point value per class, with 10
+integer and 8 fraction bits. At every clk_core edge it is updated from the
+occupancy register as
+
+::
+
+   avg <= avg + (((occ << 8) - avg) >>> s)
+
+where the shift *s* is AVG_SHIFT (0 to 8, default 4) and the arithmetic
+shift truncates toward minus infinity. The average follows the occupancy
+with a time constant of about 2\ :sup:`s` cycles. When the occupancy falls
+the average reaches it exactly. When it rises the average can settle up to
+(2\ :sup:`s` - 1)/256 of a flit below it, so its integer part can read one
+less than the occupancy.
+
+The back-off level of a class is the number of its thresholds T1, T2 and T3
+that the average's integer part is equal to or above, from 0 to 3. The class
+is held back while the integer part is equal to or above THOLD. Levels and
+hold decisions are registered, one edge after the average. The default
+THOLD of 1,023 lies above the 184-flit maximum, so hold-back is off until it
+is programmed.
+
+10 Clocks
+=========
+
+The clocks below are used by name in every constraint, limit and script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 52
+
+   * - Clock
+     - Kind
+     - Period
+     - Source
+   * - ``clk_core``
+     - Primary
+     - 1.0 ns
+     - Port ``clk_core`` at the southwest corner
+   * - ``clk_cfg``
+     - Generated, divide by 2
+     - 2.0 ns
+     - Clock gate after the clock mux, enabled on alternate cycles
+   * - ``cfg_clk``
+     - Forwarded copy of clk_cfg
+     - 2.0 ns
+     - Output port ``cfg_clk`` on the south edge, tapped at the clock
+       gate's output
+   * - ``scan_clk``
+     - Test
+     - 10.0 ns
+     - Port ``scan_clk`` at the southwest corner
+
+The clock mux selects scan_clk in test mode and clk_core otherwise, and its
+output is the core clock root. A divide-by-two enable flop on that root
+drives an integrated clock gate (ICGx1_ASAP7_75t_R) whose output is clk_cfg.
+clk_cfg is high in the first half of every other root cycle, so its rising
+edges coincide with every other clk_core rising edge and the two domains are
+synchronous. Configuration registers are read by the core logic directly,
+and counters are read across by the cfg logic directly, both timed as
+synchronous paths. Setup is signed off at SS (0.63 V, 100 C) with 5% OCV
+and 30 ps uncertainty, and hold at SS and FF with 8 ps uncertainty.
+
+11 Resets
+=========
+
+rst_core_n and rst_cfg_n are asynchronous and active low. Each passes a
+two-stage synchronizer of plain flip-flops into its own domain, where every
+register resets synchronously. The synchronizer delays assertion as well as
+release by two edges. rst_cfg_n also passes a second two-stage synchronizer
+on clk_core. The divider's enable flop is held, and clk_cfg stopped, only
+while the synchronized core reset and this copy of the cfg reset are both
+asserted. clk_cfg therefore runs through a reset of either domain alone.
+
+In the tables below, A and B are the first edges at which the first
+synchronizer stage samples the reset input low and high. If the input
+changes inside that stage's setup and hold window, the edge can be one later.
+
+11.1 Core Reset Alone
+---------------------
+
+A core reset empties the pool, the contexts, the VOQs, the free lists, the
+completion FIFO, the egress FIFO and the counters, and restarts the initial
+credit return. Configuration registers keep their values, and clk_cfg and
+the AXI4-Lite port keep running. The sequence on clk_core edges is given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Event
+   * - A
+     - rst_core_n first sampled low
+   * - after A+1
+     - Synchronized reset asserted. in_credit and host_valid are forced low
+       and in_valid is ignored. A flit captured at edge A+1 is lost.
+   * - A+2
+     - Every core register takes its reset value (held 0, owed 23 per VC),
+       and again at each edge while the reset lasts
+   * - B
+     - rst_core_n first sampled high
+   * - after B+1
+     - Synchronized reset released, in_valid taken again
+   * - after B+17
+     - First credit pulse on every bit of in_credit (cycle 17 after the
+       release)
+   * - after B+39
+     - Last pulse of the initial return, 23 pulses per VC in cycles B+17 to
+       B+39
+
+The 16 cycles before the first pulse give the router, whose credit counters
+reset with rst_core_n, time to leave its own reset. A flit that arrives
+before the router has a credit finds its VC's count at 23 and is dropped
+under rule 1 of section 6. A packet cut by the reset is never completed on
+the host stream, and the host sink must reset with rst_core_n to drop the
+fragment it holds. Counters read as zero through the AXI4-Lite port during
+the reset.
+
+11.2 Cfg Reset Alone
+--------------------
+
+A cfg reset returns the configuration registers to their defaults and
+drops any AXI4-Lite response in progress. Traffic continues with the
+default settings, and the counters keep counting. The sequence on clk_cfg
+edges is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Event
+   * - A
+     - rst_cfg_n first sampled low
+   * - after A+1
+     - Synchronized reset asserted. awready, wready, bvalid, arready and
+       rvalid are low. A transfer completed at edge A+1 takes effect.
+   * - A+2
+     - Configuration registers take their defaults, which the core logic
+       uses from the next clk_core edge
+   * - B
+     - rst_cfg_n first sampled high
+   * - after B+1
+     - Synchronized reset released
+   * - B+2
+     - Earliest read handshake, first edge at which a write request is
+       sampled
+   * - B+3
+     - Earliest write handshake
+
+The AXI4-Lite master runs on cfg_clk and must reset with rst_cfg_n, so no
+transfer is left half done on either side.
+
+11.3 Both Resets and Power-on
+-----------------------------
+
+While both synchronized resets are asserted, clk_cfg stops and the divider
+is initialized. The cfg registers cannot then take their synchronous reset,
+so rst_cfg_n must be released at least 8 clk_core cycles after rst_core_n
+whenever both are asserted. rst_cfg_n must still be low when clk_cfg's
+first edges sample it. The first comes about three clk_core edges after the
+core reset is seen released, and the cfg registers reset two clk_cfg edges
+later, so the 8-cycle rule leaves several cycles of margin for the
+divider's phase and the asynchronous sampling of both inputs. clk_core must
+run throughout. The shortest reset pulse is given in the RXB Receive Buffer
+Interface, section 7.
+
+12 Modes
+========
+
+The block has two modes, ``func`` and ``shift``. In shift, test_mode and
+scan_en are 1, the clock mux selects scan_clk, every clock gate is open
+through its test enable and the SRAM enables are forced off. clk_cfg then
+carries every scan_clk pulse, so all flops shift on one clock. Full scan
+uses ten chains (scan_in[9:0], scan_out[9:0]), stitched by location after
+the first global placement. scan_out is tied low in the RTL until then.
+Shift runs at 100 MHz.
+
+13 Floorplan and Clocking
+=========================
+
+13.1 Core Size
+--------------
+
+The eight pool macros take 8 x 16.72 x 84.0 = 11,235 um\ :sup:`2` and the two
+link macros 2 x 8.36 x 33.6 = 562 um\ :sup:`2`, about 11,800 um\ :sup:`2` in
+all. About 9,000 um\ :sup:`2` of cells is planned after scan, clock tree and
+repair, for about 50,000 cells (estimate). At 52% utilization the core is
+(9,000 + 11,800) / 0.52 = 40,000 um\ :sup:`2`, which at 1.5:1 gives 245 x 163
+um. Cells alone fill about 32% of the area outside the macros, which leaves
+the 256-bit buses room to route. The outline is fixed at RTL freeze.
+
+13.2 Macro Row and Channels
+---------------------------
+
+The pool macros stand upright in one row along the north edge, as four bank
+pairs from west to east. In each pair the low-half macro is placed MX, with
+its pins to the west, and the high-half macro R180, with its pins to the
+east. Both orientations bring the clock, address and enable pins to the
+south end of the macro, next to the logic. The two macros of a pair abut
+back to back.
+
+The 8 x 16.72 = 134 um of macros leave 111 um for five channels of
+22.25 um, one at each edge and one between neighbouring pairs. An inner
+channel serves the high half of one bank and the low half of the next,
+2 x 267 = 534 signal pins (128 read, 128 write, 8 address and 3 control per
+macro). It offers 618 M3 and 463 M5 vertical tracks, so the pins need about
+half of them. Equal channels keep every bank pair on the same 55.7 um pitch,
+so every bank has the same distance to its registers. Cells are kept out of
+the channels, except for buffers that repair adds on their wires. The macros
+block M1 to M4 only. The eight back-off outputs leave through the middle
+channel to the north edge, which carries nothing else.
+
+13.3 Logic Band
+---------------
+
+The band below the macro row is 163 - 84 = 79 um tall, of which 77 um
+holds rows below the macros' 2 um halo. Ingress and the allocator sit at the west
+end beside the router ports, the queue manager, scheduler and the two link
+macros in the middle, and the bank mux, egress FIFO and host ports at the
+east end. The registers and AXI4-Lite logic sit along the south edge. Each
+bank's read data is registered at the mouth of its channel and travels east
+on M4 and M6. Across the band's 77 um, M4 offers about 1,600 tracks and M6,
+after the grid's share, about 1,050, so the 1,024 read bits and the 256-bit
+write bus use about half of the horizontal tracks on these two layers.
+
+13.4 Pins
+---------
+
+Pins are grouped by edge as below. The router and host pins are on M4,
+spread over the lowest 75 um of their edges beside the logic band, so the
+329 west pins lie about 0.23 um apart and the 266 east pins about 0.28 um,
+against the 0.048 um M4 pitch. The other pins are on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Edge
+     - Pins
+     - Ports
+   * - West
+     - 329
+     - in_valid, in_data, in_sideband, in_credit
+   * - East
+     - 266
+     - host_valid, host_ready, host_data, host_last, host_class,
+       host_bucket
+   * - North
+     - 8
+     - backoff_level
+   * - South
+     - 136
+     - AXI4-Lite (112), cfg_clk, rst_cfg_n, test_mode, scan_en, scan_in,
+       scan_out
+   * - Southwest corner
+     - 3
+     - clk_core, scan_clk, rst_core_n
+
+13.5 Clock Tree
+---------------
+
+The clock enters at the southwest corner, where the top level's spine ends.
+The clock mux, the clk_cfg gate and the cfg_clk tap sit at the corner. A
+designed trunk on M6 and M7 runs east through the logic band, and branches
+feed the channel mouths, the register groups and the east end. The farthest
+macro clock pin, on the high half of bank 3, lies at about (223, 80) um, or
+300 um from the corner.
+
+M6 and M7 allow only the widths 0.032, 0.160, 0.288, 0.416 and 0.544 um. The
+trunk uses 0.160 um with widened spacing. From the flow's layer values (M6
+11.9 ohm and 0.176 fF per um at 0.032 um), 300 um of minimum-width trunk has
+3.6 kohm and 53 fF, about 94 ps of distributed RC delay. At 0.160 um it has
+0.71 kohm and about 75 fF (estimate), about 27 ps. The planned insertion
+delays at SS are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the clk_core tree
+     - Planned
+     - Budget
+   * - Port, clock mux and root buffer at the corner
+     - 45 ps
+     -
+   * - Trunk of about 300 um with two repeaters
+     - 90 ps
+     -
+   * - Branch to a channel mouth or register group
+     - 70 ps
+     -
+   * - Leaf buffers and local wiring
+     - 75 ps
+     -
+   * - Total
+     - 280 ps
+     - 350 ps
+
+The 70 ps margin covers the difference between the trunk at minimum width
+and at 0.160 um, which is why the wide trunk is needed. clk_cfg adds the
+clock gate (about 40 ps) at the root, and its tree to the south-edge
+registers is short. It is built to clk_core's mean register arrival, so
+that paths between the two domains see no more skew than paths within one.
+Its planned insertion is then at most about 280 ps, 140 ps inside its 420 ps
+limit.
+Skew is built to 50 ps in each domain, leaving 30 ps of the 80 ps limit for
+extraction and OCV. cfg_clk's port arrival at each corner is pending the
+first clock tree run (RXB Receive Buffer Integration Notes, section 4).
+
+13.6 Power Grid, Track Shares and IR Drop
+-----------------------------------------
+
+The reduced stack is made at build time by a script that copies the kit's
+technology LEF, RC settings and GDS layer map without the layers above M7
+(V7, M8, V8, M9, V9 and the pad layer).
+The grid is M1 rails along every row, with M6 horizontal and M7 vertical
+straps joined by via stacks. Macro supply pins on M4 join the M6 straps
+through V4 and V5. The straps and their track shares are given below. A
+strap blocks every track whose wire would come within the wide-metal
+spacing of 0.072 um, 11 tracks for a 0.544 um strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 24 18 15 15
+
+   * - Layer
+     - Strap width
+     - Pitch of a VDD and VSS pair
+     - Tracks blocked per pair
+     - Share
+     - Limit
+   * - M6
+     - 0.544 um
+     - 10.752 um (168 tracks)
+     - 22
+     - 13.1%
+     - 20%
+   * - M7
+     - 0.544 um
+     - 7.168 um (112 tracks)
+     - 22
+     - 19.6%
+     - 30%
+
+The M6 pitch is 14 pitches of the macros' M4 supply pins, so every M6 strap
+lies over a pin of its own net.
+
+The top level feeds every M7 strap at points 40 um apart, and the IR
+analysis uses exactly those points. Static drop is judged at the typical
+corner (0.70 V), so the 3% limit is 21 mV on each rail. The block is flat,
+so it holds the whole limit, measured from its feed points. The largest
+drop is expected over the macro row, where each 256x128 macro draws 8 mW
+(11.4 mA) over about 2.3 straps of each net, about 58 uA per um of strap.
+A 0.544 um M7 strap has about 0.74 ohm per um (M7 is 12.5 ohm per um at
+0.032 um), and a 40 um segment fed at both ends drops j r L\ :sup:`2` / 8 =
+9 mV at its middle. This estimate rests on the given macro powers and
+leaves about 12 mV for M6, the via stacks and the rails. The logic band's drop stays below the macro row's while logic
+power is under about 100 mW. The logic power figure is pending the
+workload's activity.
+
+13.7 Scan
+---------
+
+About 12,000 flops are expected (estimate before synthesis), led by the VOQ
+state, the completion FIFO, the contexts, the free bitmap and the read-data
+registers. Ten chains of about 1,200 flops stay under the 1,500 limit, and
+ten chains could hold 15,000.
+
+14 Targets
+==========
+
+The targets below are the specification's limits, held by the sign-off
+configuration and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Limit
+   * - Clock
+     - clk_core 1.0 GHz at SS, 0.63 V, 100 C
+   * - Setup
+     - Met in func and shift at SS with 5% OCV
+   * - Hold
+     - Met at SS and FF
+   * - Skew
+     - At most 80 ps per domain
+   * - Insertion delay
+     - At most 350 ps (clk_core) and 420 ps (clk_cfg)
+   * - SLVT cells
+     - At most 28% of cells
+   * - Static IR drop
+     - At most 3% per rail
+   * - Metal
+     - No GDS shape above M7
+   * - Grid track share
+     - At most 20% of M6 and 30% of M7 tracks
+   * - Throughput
+     - 1,000 flits per 1,000 cycles in and out
+   * - Latency
+     - At most 9 cycles for a single-flit packet without contention
+   * - Scan
+     - At most 1,500 flops per chain
+   * - Size
+     - About 50,000 cells (estimate), ten SRAMs
+
+15 Verification
+===============
+
+This specification and a transaction-level reference model in
+SystemVerilog come before the RTL. The self-checking testbench is written
+from this specification and the interface by someone other than the RTL's
+author. It compares the host stream with the model by VOQ order and packet
+contents, and checks credits, back-off and registers. Class shares are
+checked as a long-run ratio with the tolerance of section 8. Every run ends
+with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - workload
+     - Sustained traffic after a host_ready pause has spent every credit,
+       packets of 1 to 16 flits on many VCs and on one VC alone, single-flit
+       packets from different VOQs, weights 1:2:4:8. Prints
+       ``FIGURE in_flits_per_kcycle`` and ``FIGURE out_flits_per_kcycle``
+       over a steady window with host_ready high, and gives the activity for
+       power.
+   * - latency
+     - Single-flit packet into an idle block, prints
+       ``FIGURE single_flit_latency_cycles``
+   * - reassembly
+     - Interleaved packets on many VCs, joins meeting dequeues on one VOQ,
+       reads and writes meeting on one link-memory row
+   * - backpressure
+     - host_ready dropped in arbitrary cycles, data held and nothing lost
+   * - errors
+     - Each error kind of section 6, followed by legal 16-flit packets on
+       the same VC that must complete, and a mismatched class field
+   * - resets
+     - Core reset alone and cfg reset alone in mid-traffic, each with an
+       access in the first cycle after the reset ends
+   * - router_late_reset
+     - Router leaving reset 10 cycles after the block, then full-size
+       packets on every VC
+   * - power_on
+     - The power-on sequence of section 11.3
+   * - registers
+     - Every register's reset value, access and strobes, unlisted
+       addresses, same-edge write and read, counters, hold-back by VC group,
+       weight 0
+
+Assertions in every run check that no pool bank sees a read and a write at
+one edge (on the macro pins), that no link entry is read in the cycle it is
+written, that no VC's count exceeds 23 and that host data stays stable
+while host_valid waits for host_ready. The throughput lines must reach
+1,000 and the latency line must be at most 9.
+
+The credit loop and the queue manager are model-checked in Murphi before
+the queue manager's RTL is written. One model covers the messages between
+router, buffer and host, including error flits, and treats an unexpected
+message as an error. The other follows the queue manager's pipeline cycle
+by cycle with its tables, the banks and the link memory, and only the
+stalls and bypasses stated here. Both check ownership, data, order and
+deadlock at the smallest size at which requests collide. Their findings,
+the decisions they forced and what each model leaves out will be recorded
+in this section once they have run. They had not run when this section was
+written.
+
+A four-state simulation checks that no control output is unknown after the
+power-on sequence, and a scan shift simulation runs through every chain.
+The clock check reports insertion delay, skew and cfg_clk's port arrival at
+every corner. The floorplan check holds the placed design to the
+utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers given here. Sign-off covers timing, electrical rules, layout, IR drop
+and equivalence.
