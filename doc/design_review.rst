@@ -34,21 +34,22 @@ finding with the run or check that covers it.
      - High
      - Packets of at most 16 flits, and a credit count that keeps spare
        slots free (23 per VC, see section 2)
-     - workload, both throughput figures at 1,000
+     - ``workload``, both throughput figures at 1,000
    * - R2
      - A body flit's read slot leaves the link memory too late to steer the
        write of that cycle, so a read and a write can meet on one
        single-port bank.
      - High
      - Two candidate slots in different banks, final choice against the
-       read's bank, one read held when fewer than two banks have free slots
+       read's bank, the read held when the write has a single candidate
+       bank
      - Bank-conflict assertion in every run, Murphi pipeline model
    * - R3
      - With 32 credits and 32-flit packets a lone VC waits 5 cycles per
        packet for its first credit and reaches 0.86 flits per cycle.
      - Medium
      - Credits cover a 16-flit packet plus the credit loop
-     - workload, one-VC phase
+     - ``workload``, one-VC phase
    * - R4
      - Flits dropped after an over-long packet return no credit and the VC
        hangs later. A flit sent without credit takes a slot that a legal
@@ -58,21 +59,21 @@ finding with the run or check that covers it.
      - Dropped orphans return their credit at once, a per-VC count capped
        at the credit count drops creditless flits, and the completion FIFO
        takes two pushes a cycle
-     - errors, Murphi message model with error flits
+     - ``errors``, Murphi message model with error flits
    * - R5
      - A reset of one domain cuts a transfer while its partner runs on. A
        host fragment is extended by the next packet, or the AXI4-Lite
        master waits for a lost response.
      - High
      - The host sink resets with rst_core_n and the master with rst_cfg_n
-     - resets
+     - ``resets``
    * - R6
      - The initial credits go out before a router that leaves reset two
        cycles late can count them, and its first maximum packet hangs.
      - High
      - The initial return starts 16 cycles after the core reset ends, and
        the router must leave reset within them
-     - router_late_reset
+     - ``router_late_reset``
    * - R7
      - clk_cfg stops while both resets are asserted, so the cfg registers
        never take their synchronous reset and the AXI4-Lite outputs are
@@ -80,14 +81,14 @@ finding with the run or check that covers it.
      - Medium
      - rst_cfg_n released at least 8 clk_core cycles after rst_core_n, and
        the AXI4-Lite ready and valid outputs reset low
-     - power_on, four-state reset simulation
+     - ``power_on``, four-state reset simulation
    * - R8
      - Hold-back works by VC group but queueing by class field, so class-0
        traffic on VC 20 escapes hold-back while VCs 0 to 7 starve.
      - Medium
      - Class *c* travels on VCs 8\ *c* to 8\ *c*\ +7, and a mismatched flit
        is queued by its VC and counted
-     - errors, registers
+     - ``errors``, ``registers``
    * - R9
      - A double-width clock trunk is illegal on M6 and M7, and a
        minimum-width one misses the 350 ps insertion limit by about 20 ps
@@ -100,16 +101,17 @@ finding with the run or check that covers it.
      - For back-to-back single-flit packets the one-cycle scheduler loop
        comes to about 1,065 ps at SS with OCV.
      - Medium
-     - Each class's first and second candidates precomputed from registered
-       state, leaving the class pick and a four-to-one select in the loop
-     - Sign-off timing at SS, workload single-flit phase
+     - Each class's first and second candidates formed a cycle ahead, in Q,
+       from the counts and pointers at the edge, leaving the class pick and
+       a four-to-one select in R0
+     - Sign-off timing at SS, ``workload`` single-flit phase
    * - R11
      - A register near the bank followed by the macro's own input register
        costs a cycle, so host_valid comes at cycle 9 with no spare.
      - Medium
      - The R0 register drives the macro's address pins, and the macro's
        input register is the R1 stage
-     - latency, at most 9 cycles
+     - ``latency``, at most 9 cycles
    * - Case 1
      - With 28 credits all 128 spare slots can end up in bank 0. Filling
        puts VC *v* in bank *v* mod 4, and draining VCs 0, 8, 16, 24, 4, 12,
@@ -118,8 +120,8 @@ finding with the run or check that covers it.
        half rate.
      - High
      - 23 credits per VC, so free slots always span two banks (section 2)
-     - workload with the fill and drain order of the case, BANK_HOLDS at 0,
-       Murphi pipeline model
+     - ``workload`` with the fill and drain order of the case, BANK_HOLDS at
+       0, Murphi pipeline model
    * - Case 2
      - The weight had no unit or minimum, and overdraft was repaid over
        later rounds. A class alone at weight 1 with 16-flit packets idles
@@ -128,8 +130,8 @@ finding with the run or check that covers it.
      - High
      - Quantum of 16 x weight flits, weight 0 taken as 1, quantum added
        within the decision when no eligible class is positive
-     - workload with one class at weight 1 and with weights 1:2:4:8,
-       registers with weight 0
+     - ``workload`` with one class at weight 1 and with weights 1:2:4:8,
+       ``registers`` with weight 0
    * - Case 3
      - A read of one link entry and a masked write of its neighbour meet on
        one row of a link macro. The plan gave no result, and a model that
@@ -139,8 +141,9 @@ finding with the run or check that covers it.
        and the design never reads an entry in its write cycle. No write
        buffer is added, because a masked write is taken to leave the other
        bits readable, an assumption stated to chip integration.
-     - reassembly and workload with the model and its read-of-written-entry
-       assertion, Murphi pipeline model
+     - ``reassembly`` and ``workload`` with the macro model and the queue
+       manager's assertion that no entry is read in its write cycle, Murphi
+       pipeline model
    * - Case 4
      - cfg_clk's port arrival had no target. A leaf tap at 400 ps and a
        300 ps master tree clock the master 200 ps late and break hold at its
@@ -157,11 +160,12 @@ finding with the run or check that covers it.
        case (section 2)
      - None found
      - No change needed
-     - workload (one-VC phase and full-credit drain), Murphi message model,
-       router_late_reset, power_on
+     - ``workload`` (one-VC phase and full-credit drain), Murphi message
+       model, ``router_late_reset``, ``power_on``
 
-None of the covering runs had been made when this table was written. Their
-results are kept with the run records.
+The names in the last column are the testbench runs of the RXB Receive
+Buffer Specification, section 15.1. Their results are kept in the run
+records, not in this table.
 
 2 Credit Change
 ===============
@@ -176,10 +180,13 @@ review case of its own. Two figures had to hold.
   With 24 the total would be 768, so 23 is the largest count that works.
 * One-VC loop. A lone VC sends flit *f* + 23 on the credit of flit *f*. For
   a 16-flit packet whose head arrives in cycle 0, the tail arrives in cycle
-  15, joins in 17, is picked in 18, and the head's read is issued in 19.
-  The head's credit pulse comes in cycle 20 and can be used from cycle 21,
-  while flit 23 needs it in cycle 23. The loop has two cycles of slack, and
-  one VC still streams at one flit per cycle.
+  15, joins in 17, is a scheduler candidate in 18, and the head's read is
+  issued in 19. The head's slot is freed in 20, when the link read data
+  gives its VC, and its credit pulses in cycle 21. The router can use it
+  from cycle 22, while flit 23 needs it in cycle 23. The loop has one cycle
+  of slack, and one VC still streams at one flit per cycle. The plan had the
+  pulse a cycle earlier and two cycles of slack. The RTL owes the credit a
+  cycle later because the slot's VC is known only from the link read data.
 
 The change also lowers a class's largest occupancy to 8 x 23 = 184 flits,
 below the default hold threshold of 1,023, so hold-back stays off until it

@@ -36,9 +36,10 @@ one side. The rules are listed below.
    * - Router
      - rst_core_n, clk_core
      - Its credit counters for the block reset with rst_core_n and must
-       leave reset within the 16 cycles before the block's first credit,
-       that is, be counting by the 18th clk_core edge after rst_core_n is
-       seen high. It sends a flit only on a credit it has sampled.
+       leave reset within the 16 cycles before the block's first credit.
+       The first pulse follows the 18th clk_core rising edge after
+       rst_core_n rises, so the router must be counting by the 19th. It
+       sends a flit only on a credit it has sampled.
    * - Host sink
      - rst_core_n, clk_core
      - Resets with rst_core_n, so that it drops the fragment of a packet
@@ -69,8 +70,9 @@ throughout, and test_mode and scan_en must be 0.
 #. Release rst_cfg_n at least 8 clk_core cycles after rst_core_n, and with
    it the AXI4-Lite master.
 
-The first credits appear on in_credit in the 17th cycle after the block's
-core reset ends (RXB Receive Buffer Interface, section 7.1). The same order
+The first credits appear on in_credit after the 18th clk_core rising edge
+that follows the rise of rst_core_n, two synchronizer edges and then 16
+cycles (RXB Receive Buffer Interface, section 7.1). The same order
 applies whenever both resets are asserted together.
 
 4 cfg_clk
@@ -182,8 +184,10 @@ one write port and a bit-masked write. In one cycle the block can read one
 entry of a row while it writes another entry of the same row. The design
 assumes that a bit-masked write leaves the unmasked bits of its row
 readable, so that the entry being read returns its stored value. The
-block's own macro model makes only the masked bits unknown in that case,
-and the design never reads an entry in the cycle it is written. A macro
+block's own macro model returns unknown data for the written bits of a row
+that is read and written at one edge, and keeps the other bits. The design
+never reads an entry in the cycle it is written, which an assertion in the
+queue manager checks in every simulation. A macro
 that does not give this guarantee would corrupt the queues' chains, and any
 replacement macro must be checked against it.
 

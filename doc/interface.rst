@@ -158,12 +158,17 @@ block.
 
 Each VC has 23 credits. A pulse on in_credit[*v*] in cycle *p* gives the
 router one credit, which it can use for a flit from cycle *p* + 1. The block
-sends at most one pulse per VC per cycle. A freed slot returns one credit to
-its own VC, normally in the cycle after its read is issued. A flit dropped
-as an orphan returns its credit the same way. While class *c* is held back,
-the bits of VCs 8\ *c* to 8\ *c*\ +7 stay low, and the credits owed to them
-are released one per VC per cycle when the hold ends. The initial return
-after a core reset is given in section 7.1.
+sends at most one pulse per VC per cycle. A flit's slot is freed one cycle
+after its read is issued, and the credit pulses on its own VC in the cycle
+after that. A single-flit packet with in_valid high in cycle 0 on an idle
+block therefore returns its credit in cycle 6. A flit dropped as an orphan in
+cycle 0 returns its credit in cycle 2. For a lone VC sending 16-flit packets
+back to back, the head's credit pulses in cycle 21 after the head, one cycle
+before the router needs it for flit 23. Pulses come later when another
+credit of the same VC is waiting. While class *c* is held back, the bits of
+VCs 8\ *c* to 8\ *c*\ +7 stay low, and the credits owed to them are released
+one per VC per cycle when the hold ends. The initial return after a core
+reset is given in section 7.1.
 
 A flit is handled by the rules of the RXB Receive Buffer Specification,
 section 6. Their effect at the ports is summarized below.
@@ -194,8 +199,14 @@ host_class and host_bucket stable, until the transfer. host_ready may be low
 in any cycle, and no flit is lost. The flits of a packet are sent
 contiguously, never interleaved with another packet, and host_last marks the
 last. host_class and host_bucket give the packet's VOQ and are the same for
-all its flits. Packets of one VOQ leave in the order they joined it. The
-only exception to these rules is a core reset (section 7.1).
+all its flits. Packets of one VOQ leave in the order they joined it, and
+order across VOQs follows the scheduler of the RXB Receive Buffer
+Specification, section 8. The only exception to these rules is a core reset
+(section 7.1).
+
+host_last, host_class and host_bucket are 0 after a core reset. host_data
+is not reset, so it is unknown after power-on until the first flit, and it
+carries meaning only while host_valid is high.
 
 For a single-flit packet with in_valid high in cycle 0 on an idle block
 (every VOQ empty, every credit returned), host_valid is high in cycle 8,
@@ -215,9 +226,10 @@ rules are in the RXB Receive Buffer Specification, section 9.
 5 AXI4-Lite
 ===========
 
-The slave decodes the whole 12-bit address, ignores the prot inputs, and
+The slave decodes all 12 address bits, ignores the prot inputs, and
 handles one write and one read at a time. Its ready outputs come from
-registers.
+registers, and all of its ready and valid outputs are low during a cfg
+reset.
 
 * Write. At a clk_cfg edge where axi_awvalid and axi_wvalid are both high,
   axi_awready is low and no write response is pending, the slave drives
@@ -226,11 +238,12 @@ registers.
   with axi_bresp. axi_bvalid stays high until an edge at which axi_bready is
   high. An address and data that arrive in different cycles wait for each
   other.
-* Read. axi_arready is high whenever no read response is pending. The first
-  edge at which axi_arvalid is high completes the handshake and loads
-  axi_rdata with the register's value just before that edge, and axi_rvalid
-  rises with axi_rresp. axi_rvalid and axi_rdata stay until an edge at which
-  axi_rready is high, and axi_arready returns after that edge.
+* Read. axi_arready is high whenever no read response is pending, so it is
+  high while the port is idle. The first edge at which axi_arvalid is high
+  completes the handshake and loads axi_rdata with the register's value just
+  before that edge, and axi_rvalid rises with axi_rresp. axi_rvalid and
+  axi_rdata stay until an edge at which axi_rready is high, and axi_arready
+  returns after that edge.
 
 A write is therefore accepted at the second edge at which both its address
 and data are valid, and a read at the first edge at which it is valid.
@@ -271,8 +284,9 @@ Address              Name                  Access Reset        Bits
                                                                without a tail
 0x11C                ERR_CLASS_MISMATCH    RO     0x00000000   Accepted flits whose class
                                                                field is not vc[4:3]
-0x120                BANK_HOLDS            RO     0x00000000   Read issues held for lack of
-                                                               two banks with free slots
+0x120                BANK_HOLDS            RO     0x00000000   Cycles in which a ready read
+                                                               was held for a write with a
+                                                               single candidate bank
 ==================== ===================== ====== ============ ================================
 
 The fields behave as follows.
@@ -282,8 +296,30 @@ The fields behave as follows.
 * A class's level counts the thresholds among T1, T2 and T3 that its average
   meets, whatever their order. A THOLD of 0 holds the class's credits back
   for as long as it stays programmed.
+* In CLASS_STATUS the average is updated from the occupancy one edge after
+  it, and the level and hold bits are registered from the average one edge
+  after that, so they lag the average field by one cycle.
 * Counters are 32 bits, count one event per cycle each, and wrap to 0. One
   flit can count in ERR_CLASS_MISMATCH and in another counter.
+
+The edge at which each counter and the occupancy count an event is given
+below. A flit on the west ports in cycle 0 is decided in cycle 1, and a read
+issued in cycle *r* leaves on the host stream at the earliest in cycle
+*r* + 4.
+
+======================== =====================================================
+Counter or status        Counts at the end of
+======================== =====================================================
+FLITS_IN, ERR_NO_CREDIT, The cycle after the flit is on the west ports, when
+ERR_ORPHAN,              it is decided
+ERR_HEAD_ON_OPEN,
+ERR_OVERLONG,
+ERR_CLASS_MISMATCH
+BANK_HOLDS               Each cycle in which a ready read is held
+FLITS_OUT, PACKETS_OUT   The cycle of the host transfer
+Occupancy, a join        The cycle in which the packet joins its VOQ
+Occupancy, a read        The cycle in which the read is issued
+======================== =====================================================
 
 7 Resets at the Ports
 =====================
@@ -304,7 +340,9 @@ Edge or cycle     Ports
 after A+1         in_credit and host_valid low. Flits are ignored, and a flit
                   sampled at edge A+1 is lost. A host transfer at edge A+1
                   completes.
-after A+2         backoff_level 0. Counters and CLASS_STATUS read 0.
+after A+2         backoff_level, host_last, host_class and host_bucket 0.
+                  host_data keeps its value. Counters and CLASS_STATUS read
+                  0.
 cycle B+1         First cycle whose flit is taken. Until the router has
                   credits, every flit is dropped for lack of credit.
 cycles B+17       in_credit all ones in each of these 23 cycles, the
@@ -361,19 +399,26 @@ address or resource in one cycle.
        length minus 1.
    * - A join and the read of a VOQ's last flit
      - The joining packet's head becomes the head directly, with no link
-       write. The host sees the same order as if the join had come a cycle
-       earlier or later.
+       write. When an intra-packet write holds the old tail's link port in
+       that cycle, the join waits one cycle instead. The VOQ is not picked
+       for a new packet in the next cycle. The host sees the same order as
+       if the join had come a cycle earlier or later.
+   * - A join to a VOQ in the cycle before a pick in its class
+     - The VOQ is not yet a candidate for that pick, so its bucket can be
+       passed over once. Packet order within the VOQ is kept.
    * - A write and a read on one pool bank at one edge
-     - Never happens. The write takes its candidate slot in another bank.
-       When fewer than two banks have free slots, the read waits a cycle and
-       BANK_HOLDS counts it.
+     - Never happens. The write takes its other candidate slot, which lies
+       in another bank. When the write has a single candidate bank, the
+       read waits a cycle and BANK_HOLDS counts the cycle.
    * - A freed slot and a write
-     - The slot is not offered to a write before its read has been sampled
-       by the macro.
+     - The slot is freed after its read has been sampled by the macro, and
+       its earliest write is sampled four cycles after the read.
    * - A read and a write on one link-memory row at one edge
      - They always address different entries, since no entry is read in
        the cycle it is written. The entry read is valid. This rests on the
-       macro keeping unmasked bits readable during a masked write.
+       macro keeping unmasked bits readable during a masked write. The
+       block's macro model returns unknown data for the written bits of
+       such a row.
    * - Two link writes for one macro in one cycle
      - The intra-packet write goes first. The join waits in the completion
        FIFO, and join order is kept.

@@ -48,10 +48,11 @@ connects them. They are listed hardest first.
        link-memory ports and the one-cycle dequeue pointer loop
    * - ``rxb_sched``
      - Deficit-weighted round robin over classes and round robin over
-       buckets, one packet-boundary decision per cycle
+       buckets, candidates formed a cycle ahead, one packet-boundary
+       decision per cycle
    * - ``rxb_alloc``
-     - Free-slot bitmap, a prefetch list of free slots per bank, two
-       candidate slots in different banks each cycle
+     - Free-slot bitmap, a four-entry prefetch list of free slots per bank,
+       two candidate slots in different banks each cycle
    * - ``rxb_ingress``
      - Ingress register, sideband decode, bucket hash, 32 reassembly
        contexts, credit check and protocol-error detection
@@ -59,7 +60,7 @@ connects them. They are listed hardest first.
      - Four banks of two 256x128 single-port SRAMs, address registers near
        each bank and a read-data register below each bank
    * - ``rxb_egress``
-     - Four-to-one bank mux, egress FIFO and host stream
+     - Four-to-one bank mux, egress FIFO with its read credits, host stream
    * - ``rxb_credit``
      - Per-VC held and owed counts, initial credit return, hold-back by
        class
@@ -106,8 +107,9 @@ below.
 
 A slot number is {bank[1:0], index[7:0]}. The link entry of slot *s* is held
 in macro *s*\[9], row *s*\[8:2], entry *s*\[1:0], and reads {vc[4:0], last,
-next[9:0]}. The VC is the slot's own VC, ``last`` marks the last flit of its
-packet and ``next`` is the following slot in the VOQ.
+next[9:0]}. ``vc`` is the VC of the slot's own flit, ``last`` is set when that
+flit is the last of its packet, and ``next`` is the slot that follows it in
+its VOQ. An entry is written once its successor is known (section 4.4).
 
 The kit's views of both macros are typical-only. Timing derates them by 10%,
 and every timing, power or IR figure below that depends on them is an
@@ -139,10 +141,12 @@ below.
        stored value
 
 The last row is an assumption about the macro, that a bit-masked write
-leaves the unmasked cells of its row readable. The design never reads an
-entry in the cycle it is written, and the model flags any read of a written
-entry. The assumption is carried to chip integration (RXB Receive Buffer
-Integration Notes, section 7).
+leaves the unmasked cells of its row readable. The model therefore returns
+unknown data only for the written bits of a row that is read and written
+at one edge. The design never reads an entry in the cycle it is written,
+and an assertion in the queue manager checks this in every simulation. The
+assumption is carried to chip integration (RXB Receive Buffer Integration
+Notes, section 7).
 
 4 Data Flow and Pipeline
 ========================
@@ -155,7 +159,8 @@ and packets on different VCs interleave freely. Class *c* travels on VCs
 8\ *c* to 8\ *c*\ +7, and a packet is queued by its VC's class. Its bucket is
 a hash of the head flit's source group into ``BUCKETS`` values, and its
 VOQ number is class x ``BUCKETS`` + bucket. ``BUCKETS`` is a parameter of
-``rxb``, planned at 16 and accepted from 8 to 24. The pool stores only the
+``rxb``, planned at 16 and accepted from 8 to 24. It stays at 16 after trial
+synthesis (section 13.1). The pool stores only the
 256-bit payload, because the sequence number and source group in the
 sideband are routing copies of the transport header. The sideband layout
 and the hash are given in the RXB Receive Buffer Interface, section 2.1.
@@ -165,9 +170,9 @@ and the hash are given in the RXB Receive Buffer Interface, section 2.1.
 
 The stages below carry a single-flit packet through an idle block. Cycle
 *k* is the clock period that begins at clk_core edge *k*, and the flit is
-on the west ports in cycle 0. The limit is 9 cycles to host_valid. The plan
-takes 8 and keeps one cycle for a repeater stage that the floorplan may
-need.
+on the west ports in cycle 0. The limit is 9 cycles to host_valid. The
+design takes 8 and keeps one cycle for a repeater stage that the floorplan
+may need.
 
 .. list-table::
    :header-rows: 1
@@ -181,26 +186,31 @@ need.
      - Flit at the west ports, captured by the ingress register
    * - 1
      - I1
-     - Context lookup, bucket hash, credit check, two candidate slots in
-       different banks
+     - Context lookup, bucket hash, credit check, credit and counter
+       events, two candidate slots in different banks taken from the
+       prefetch lists
    * - 2
      - I2
      - Bank chosen against the read at the same edge, pool write issued,
-       link write or, for a closing flit, VOQ join
+       intra-packet link write, or for a closing flit the VOQ join
    * - 3
      - Q
-     - VOQ non-empty, scheduler picks it
+     - Each class's first and second candidate bucket formed from the VOQ
+       counts and round-robin pointers at the edge
    * - 4
      - R0
-     - Head slot selected, link read issued, pool address register loaded,
-       slot freed
+     - Class pick, head slot selected, link read and pool read issued,
+       pool address register loaded, egress FIFO entry taken, occupancy
+       and deficit charged
    * - 5
      - R1
      - The macro's input register samples the address driven by the R0
-       register, credit pulse on ``in_credit``
+       register. The link read data gives the flit's VC and last flag, and
+       the slot is freed and its credit owed.
    * - 6
      - R2
-     - Macro access, data registered at the mouth of the bank's channel
+     - Macro access, data registered at the mouth of the bank's channel,
+       credit pulse on ``in_credit``
    * - 7
      - R3
      - Bank mux, registered into the egress FIFO
@@ -211,32 +221,68 @@ need.
 The R0 register drives the macro address pins directly, so the macro's own
 input register is the R1 stage and adds no cycle of its own.
 
+The pick, the head select and the read issue all fall in R0. The pick
+cannot move to Q, because whether the packet in progress goes on depends on
+the last flag of the previous read, which arrives from the link memory only
+in R0. Q therefore forms the candidates from registered state, and R0 keeps
+only the class pick and a four-to-one select (section 4.5). Heads are
+selected in R0 from the head registers as they stand at the edge. A VOQ read
+in the previous cycle loads its next head only at the end of R0, so its head
+is taken from the link read data instead. A VOQ can thus be read in
+consecutive cycles.
+
+Because the candidates are formed a cycle ahead, the pick does not see the
+last cycle's changes. A VOQ whose last flit was read in the Q cycle is not
+eligible in R0, even when a join refilled it in that cycle, because its
+candidate was formed from a count that held only the flit being read. The
+scheduler then takes the class's second candidate. A VOQ that a join filled
+in the cycle before a pick is not yet a candidate, so that pick can pass over
+its bucket once (section 8).
+
 4.3 Pool and Allocation
 -----------------------
 
 The pool sees one write and one read in every cycle, and a single-port bank
 cannot take both at one edge. A body flit's read slot leaves the link memory
-late in the cycle before the macro samples it, too late to steer the write.
-The allocator therefore offers two candidate slots in different banks in
-I1, preferring the emptiest banks, and I2 takes the one whose bank differs
-from the read's. The unused candidate returns to its bank's prefetch list.
-A slot is freed when its read is issued in R0 and is not offered to a write
-before the macro has sampled that read. When fewer than two banks hold free
-slots, the scheduler holds back one read issue so that the write can take
-the free bank, and the BANK_HOLDS counter counts it. With 23 credits per VC
-this never happens in legal traffic (section 5.1).
+late in R0, too late to steer the write of that cycle. The allocator
+therefore takes two candidate slots in different banks from its prefetch
+lists in I1. Candidate A comes from the bank that held the most free slots
+in the previous cycle, the lower bank winning a tie, and candidate B from
+the next such bank. In I2 the write takes A, unless the read issued in the
+same cycle is in A's bank, and then it takes B. The unused candidate returns
+to its bank's list.
+
+Each bank has a prefetch list of four free slots. The list is refilled from
+the free-slot bitmap, one slot per cycle, while its entries and any candidate
+of its bank still in I2 leave room, so a returned candidate always finds a
+place. A slot is freed in R1, when the macro samples its read, and it enters
+the bitmap at the end of that cycle. Its earliest write is sampled by the
+macro four cycles after its read.
+
+When the write in I2 has only candidate A, because a single bank had a
+listed slot at its I1, the read of that cycle is held back and the write
+takes A. BANK_HOLDS counts every cycle in which a read that was ready to
+issue is held in this way. With 23 credits per VC the free slots always span
+two banks (section 5.1), so this is not expected in legal traffic.
 
 4.4 Link Memory and Joins
 -------------------------
 
 The link memory sees one read and up to two writes in a cycle, at most one
-write per macro. An intra-packet write stores {vc, 0, next} in the entry of
-the packet's previous flit and has the first claim on its macro's write
-port. A closed packet waits in the 32-entry completion FIFO, which takes up
-to two completions in a cycle, until its old VOQ tail's macro has a free
-write port. It then joins its VOQ, with the tail, the count and the link
-write {tail VC, 1, joining head} in that cycle. A join to an empty VOQ
-writes no link entry.
+write per macro. In I2 a body or tail flit writes {vc, 0, its own slot} into
+the entry of its packet's previous flit. This intra-packet write has the
+first claim on its macro's write port, and it always stores last = 0.
+
+A closed packet joins its VOQ through the completion FIFO, in the order of
+completion. The FIFO holds 32 packets, the oldest in a register of its own
+and the others in a 31-entry ring behind it, and it takes up to two
+completions in a cycle. A packet that completes while the FIFO is empty is
+the join candidate in its own I2. The oldest packet joins in any cycle in
+which its VOQ was empty at the last edge or the write port of its old
+tail's macro is free. The join sets the VOQ's tail, tail VC and count, and
+writes {old tail's VC, 1, joining head} into the old tail's entry, which is
+the only write that sets ``last``. A join to an empty VOQ writes no link
+entry and sets the head.
 
 Thirty-two entries are enough. A cycle without an intra-packet write always
 lets the oldest entry join, and every multi-flit packet brings such a cycle
@@ -244,12 +290,13 @@ with its head flit, so the waiting joins and the open packets never exceed
 the 32 VCs together.
 
 The entry of a VOQ's current tail is never read, because its last flag and
-VC come from the VOQ's own state. A VOQ can be picked on consecutive
-cycles, so the next head comes from the link read data through a bypass
-rather than from the head register. The link macros therefore sit next to
-the VOQ state and the scheduler. When a VOQ's last flit is read in the same
-cycle as a join to that VOQ, the joining packet's head becomes the new head
-and no link write is made.
+VC come from the VOQ's count and tail-VC register. When a VOQ's last flit is
+read in the same cycle as a join to that VOQ, the joining packet's head
+becomes the new head and no link write is made. The join's port check uses
+the VOQ's count at the last edge, so such a join can wait a cycle for a
+write port that it then does not use. No entry is read in the cycle it is
+written. The link macros sit next to the VOQ state and the scheduler,
+because the link read data closes the R0 loop.
 
 4.5 Critical Paths
 ------------------
@@ -263,15 +310,21 @@ rest on its typical-only view derated by 10% and are estimates.
 
    * - Path
      - Budget
-   * - Dequeue loop, R0
-     - Link read access (218 ps, 240 ps derated), bypass select and head
-       update, then the macro's setup (55 ps derated). About 730 ps with
-       OCV, of the 970 ps left after setup uncertainty.
-   * - Scheduler loop, Q
-     - A 16-way arbiter, head mux and class select came to about 1,065 ps.
-       Each class's first and second eligible bucket and their head slots
-       are precomputed from registered state, and the loop keeps only the
-       class pick and a four-to-one select.
+   * - Read loop, R0
+     - Link read access (218 ps, 240 ps derated) gives the previous read's
+       last flag and next slot. They steer the final selects between the
+       packet in progress and the new pick, and between the head register
+       and the link data, and the read slot then drives the link macro's
+       address (55 ps setup derated), the pool address registers and the
+       write's bank choice. About 730 ps with OCV, of the 970 ps left after
+       setup uncertainty. The class pick and the head select from registers
+       settle during the link access.
+   * - Candidates, Q
+     - A 16-way arbiter, head mux and class select in one cycle came to
+       about 1,065 ps. Each class's first and second non-empty bucket are
+       therefore formed in Q from the counts and pointers at the edge and
+       registered, and R0 keeps only the class pick and a four-to-one
+       select.
    * - Pool read, R2
      - Macro access (240 ps derated) and up to 90 um of wire from the read
        pins to the register at the channel mouth.
@@ -317,20 +370,24 @@ head in cycle 0 and host_ready high.
    * - 17
      - Packet joins its VOQ (tail's I2)
    * - 18
-     - Scheduler picks the VOQ (Q)
+     - VOQ among the scheduler's candidates (Q)
    * - 19
-     - Head read issued, head slot freed (R0)
+     - VOQ picked, head read issued (R0)
    * - 20
-     - Head's credit pulse on ``in_credit`` (R1)
+     - Head slot freed and its credit owed, with the VC from the link read
+       data (R1)
    * - 21
+     - Head's credit pulse on ``in_credit`` (R2)
+   * - 22
      - First cycle in which the router can send with that credit
    * - 23
      - Flit 23 must go, and needs the head's credit
 
 Every later flit follows its predecessor by one cycle on both sides, and
 the next packet's reads start in cycle 35, right after this packet's last
-read in cycle 34. The loop therefore has two cycles of slack, and it must
-not grow by more than two cycles in the RTL.
+read in cycle 34. The loop therefore has one cycle of slack. The credit is
+owed in R1, not R0, because the slot's VC comes from the link read data. Any
+further cycle in the loop would stop a lone VC for a cycle in every packet.
 
 5.3 Counting
 ------------
@@ -355,19 +412,24 @@ count, which never exceeds 23. The events below change them.
    * - Flit dropped for lack of credit
      -
      -
-   * - Slot freed when its read is issued
+   * - Slot freed in R1, the cycle after its read is issued
      - -1
      - +1
-   * - Credit pulse on ``in_credit[v]``
+   * - Credit released, pulse on ``in_credit[v]`` in the next cycle
      -
      - -1
 
-A pulse is sent when owed is above zero, at most one per VC per cycle, not
-while the VC's class is held back, and not before the initial return
-starts. A core reset sets held to 0 and owed to 23 for every VC, and the
-release starts 16 cycles after the core reset ends (section 11.1). While
-class *c* is held back, the owed credits of VCs 8\ *c* to 8\ *c*\ +7
-accumulate, and they are released one per VC per cycle when the hold ends.
+A VC's credit is released in a cycle in which its owed count is above zero
+or rises, at most one per VC per cycle, not while the VC's class is held
+back, and not before the initial return starts. Its pulse is on in_credit in
+the next cycle. An orphan's credit is owed in its I1, so it pulses two
+cycles after the flit was on the west ports. A freed slot's credit is owed
+in R1 and pulses in R2, so a single-flit packet on the west ports in cycle 0
+of an idle block returns its credit in cycle 6. A core reset sets held to 0
+and owed to 23 for every VC, and the release starts 16 cycles after the core
+reset ends (section 11.1). While class *c* is held back, the owed credits of
+VCs 8\ *c* to 8\ *c*\ +7 accumulate, and they are released one per VC per
+cycle when the hold ends.
 
 6 Reassembly and Error Handling
 ===============================
@@ -416,9 +478,13 @@ another packet on the host stream. Packets of one VC that hash to one
 bucket therefore leave in the order they closed. Order across VOQs is the
 scheduler's. The host transport restores sequence order.
 
-The egress FIFO holds the read pipeline's depth plus two flits, and the
-scheduler issues a read only against a free entry. host_ready can drop in
-any cycle without loss.
+The egress FIFO holds six flits, the read pipeline's four stages plus two.
+It is an output register, which drives the host ports, and a buffer of five
+entries behind it. A read takes one of six FIFO credits when it is issued in
+R0, and the credit comes back when its flit leaves on the host stream. The
+scheduler issues a read only while a credit is left, so host_ready can drop
+in any cycle without loss. The output register's tag (host_last,
+host_class, host_bucket) is reset, and its data is not.
 
 8 Scheduler
 ===========
@@ -430,29 +496,37 @@ different VOQs run at full rate. The rules are as follows.
 
 * Each class has an 8-bit weight register. Its quantum is 16 x weight
   flits, and a weight of 0 is taken as 1.
-* Each class has a signed deficit. Every flit the class sends subtracts 1,
-  and a class may overdraw during a packet, down to -15.
-* At a packet boundary the eligible classes are those with a non-empty VOQ.
-  Among eligible classes with a positive deficit, the next one after the
-  class last picked wins.
+* Each class has a signed deficit. Every flit is charged to its class's
+  deficit in R0, when its read is issued, and a class may overdraw during
+  a packet, down to -15.
+* At a packet boundary the eligible classes are those with a candidate
+  bucket, formed in Q from the VOQ counts (section 4.2). Among eligible
+  classes with a positive deficit, the next one after the class last picked
+  wins.
 * If no eligible class has a positive deficit, every eligible class gets
   its quantum added in the same decision, and the pick is then made as
   above.
-* A class with no non-empty VOQ has its deficit set to 0.
-* Within a class, the next non-empty bucket after the one last picked in
+* A class's deficit is cleared whenever none of its VOQs holds a flit.
+* Within a class, the next candidate bucket after the one last picked in
   that class wins.
 
-Because the quantum is added within the decision and is at least 16 flits,
-output continues every cycle while any VOQ holds a packet and the egress
-FIFO has room. A class alone at weight 1 sends back to back, and no weight
-can stall a class. When all classes are backlogged, each class's share of
-the flits lies within 5% of its weight divided by the sum of the weights.
+Because the candidates come from the counts at the previous edge, a bucket
+whose VOQ was filled by a join in the cycle before a pick can be passed over
+once by that pick, and a VOQ whose last flit was read in the Q cycle waits
+one cycle (section 4.2). Because the quantum is added within the decision
+and is at least 16 flits, a read is issued in every cycle in which a packet
+is in progress or a class has a candidate, unless the egress FIFO is full or
+the read is held back (section 4.3). A class alone at weight 1 sends back to
+back, and no weight can stall a class. When all classes are backlogged, each
+class's share of the flits lies within 5% of its weight divided by the sum
+of the weights.
 
 9 Occupancy and Back-off
 ========================
 
-The occupancy of a class is the number of flits in its VOQs. A joining
-packet adds its length, and each read issue subtracts one flit. With 23
+The occupancy of a class is the number of flits in its VOQs. A packet adds
+its length in the cycle it joins, and each read issue subtracts one flit in
+R0. With 23
 credits a class holds at most 8 x 23 = 184 flits.
 
 The moving average is an 18-bit fixed-point value per class, with 10
@@ -554,8 +628,9 @@ below.
      - Synchronized reset asserted. in_credit and host_valid are forced low
        and in_valid is ignored. A flit captured at edge A+1 is lost.
    * - A+2
-     - Every core register takes its reset value (held 0, owed 23 per VC),
-       and again at each edge while the reset lasts
+     - The core state takes its reset value (held 0, owed 23 per VC), and
+       again at each edge while the reset lasts. Data registers, host_data
+       among them, keep their contents.
    * - B
      - rst_core_n first sampled high
    * - after B+1
@@ -567,13 +642,15 @@ below.
      - Last pulse of the initial return, 23 pulses per VC in cycles B+17 to
        B+39
 
-The 16 cycles before the first pulse give the router, whose credit counters
-reset with rst_core_n, time to leave its own reset. A flit that arrives
-before the router has a credit finds its VC's count at 23 and is dropped
-under rule 1 of section 6. A packet cut by the reset is never completed on
-the host stream, and the host sink must reset with rst_core_n to drop the
-fragment it holds. Counters read as zero through the AXI4-Lite port during
-the reset.
+B is normally the first clk_core edge after rst_core_n rises, so the first
+pulse follows the 18th rising edge after the rise, two synchronizer edges
+and then 16 cycles. The 16 cycles before the first pulse give the router,
+whose credit counters reset with rst_core_n, time to leave its own reset. A
+flit that arrives before the router has a credit finds its VC's count at 23
+and is dropped under rule 1 of section 6. A packet cut by the reset is never
+completed on the host stream, and the host sink must reset with rst_core_n
+to drop the fragment it holds. Counters read as zero through the AXI4-Lite
+port during the reset.
 
 11.2 Cfg Reset Alone
 --------------------
@@ -649,6 +726,29 @@ repair, for about 50,000 cells (estimate). At 52% utilization the core is
 um. Cells alone fill about 32% of the area outside the macros, which leaves
 the 256-bit buses room to route. The outline is fixed at RTL freeze.
 
+The bucket count sets most of the size that depends on a parameter, through
+the VOQ state and the scheduler's candidate logic. A trial synthesis of the
+RTL at SS, before scan insertion, clock tree and repair, gave the cell
+counts below. BUCKETS stays at 16, the count nearest to the planned 50,000
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - BUCKETS
+     - VOQs
+     - Cells after synthesis
+   * - 8
+     - 32
+     - 42,942
+   * - 16
+     - 64
+     - 50,790
+   * - 24
+     - 96
+     - 58,105
+
 13.2 Macro Row and Channels
 ---------------------------
 
@@ -673,8 +773,8 @@ channel to the north edge, which carries nothing else.
 13.3 Logic Band
 ---------------
 
-The band below the macro row is 163 - 84 = 79 um tall, of which 77 um
-holds rows below the macros' 2 um halo. Ingress and the allocator sit at the west
+The band below the macro row is 163 - 84 = 79 um tall, of which 77 um holds
+rows below the macros' 2 um halo. Ingress and the allocator sit at the west
 end beside the router ports, the queue manager, scheduler and the two link
 macros in the middle, and the bank mux, egress FIFO and host ports at the
 east end. The registers and AXI4-Lite logic sit along the south edge. Each
@@ -808,15 +908,15 @@ lies over a pin of its own net.
 The top level feeds every M7 strap at points 40 um apart, and the IR
 analysis uses exactly those points. Static drop is judged at the typical
 corner (0.70 V), so the 3% limit is 21 mV on each rail. The block is flat,
-so it holds the whole limit, measured from its feed points. The largest
-drop is expected over the macro row, where each 256x128 macro draws 8 mW
-(11.4 mA) over about 2.3 straps of each net, about 58 uA per um of strap.
-A 0.544 um M7 strap has about 0.74 ohm per um (M7 is 12.5 ohm per um at
-0.032 um), and a 40 um segment fed at both ends drops j r L\ :sup:`2` / 8 =
-9 mV at its middle. This estimate rests on the given macro powers and
-leaves about 12 mV for M6, the via stacks and the rails. The logic band's drop stays below the macro row's while logic
-power is under about 100 mW. The logic power figure is pending the
-workload's activity.
+so it holds the whole limit, measured from its feed points. The largest drop
+is expected over the macro row, where each 256x128 macro draws 8 mW (11.4
+mA) over about 2.3 straps of each net, about 58 uA per um of strap. A 0.544
+um M7 strap has about 0.74 ohm per um (M7 is 12.5 ohm per um at 0.032 um),
+and a 40 um segment fed at both ends drops j r L\ :sup:`2` / 8 = 9 mV at its
+middle. This estimate rests on the given macro powers and leaves about 12 mV
+for M6, the via stacks and the rails. The logic band's drop stays below the
+macro row's while logic power is under about 100 mW. The logic power figure
+is pending the workload's activity.
 
 13.7 Scan
 ---------
@@ -868,6 +968,9 @@ configuration and the project's own checks.
 15 Verification
 ===============
 
+15.1 Testbench
+--------------
+
 This specification and a transaction-level reference model in
 SystemVerilog come before the RTL. The self-checking testbench is written
 from this specification and the interface by someone other than the RTL's
@@ -913,22 +1016,90 @@ with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
        addresses, same-edge write and read, counters, hold-back by VC group,
        weight 0
 
-Assertions in every run check that no pool bank sees a read and a write at
-one edge (on the macro pins), that no link entry is read in the cycle it is
-written, that no VC's count exceeds 23 and that host data stays stable
-while host_valid waits for host_ready. The throughput lines must reach
-1,000 and the latency line must be at most 9.
+Assertions in the RTL check in every run that no pool bank is given a read
+and a write at one edge, that a write always has a candidate outside the
+read's bank, that no link entry is read in the cycle it is written, that
+neither the completion FIFO nor the egress FIFO overflows, and that a freed
+slot was in use. The testbench checks that the router's count for each VC
+stays within 23 and that host data stays stable while host_valid waits for
+host_ready. The throughput lines must reach 1,000 and the latency line must
+be at most 9.
 
-The credit loop and the queue manager are model-checked in Murphi before
-the queue manager's RTL is written. One model covers the messages between
-router, buffer and host, including error flits, and treats an unexpected
-message as an error. The other follows the queue manager's pipeline cycle
-by cycle with its tables, the banks and the link memory, and only the
-stalls and bypasses stated here. Both check ownership, data, order and
-deadlock at the smallest size at which requests collide. Their findings,
-the decisions they forced and what each model leaves out will be recorded
-in this section once they have run. They had not run when this section was
-written.
+15.2 Protocol Models
+--------------------
+
+The credit loop and the queue manager were model-checked in Murphi before
+the queue manager's RTL was written, as the RXB Protocol Models describe.
+One model covers the messages between router, buffer and host, including
+error flits and core reset, and treats an unexpected message as an error.
+The other follows the queue manager's pipeline cycle by cycle with its
+tables, the banks and the link memory, and only the stalls and bypasses
+stated here. Both check ownership, data, order and deadlock with two VCs,
+two VOQs and two banks, the smallest size at which requests collide, and
+both pass at that size. Their findings and the decisions taken on them are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Finding
+     - Decision
+   * - A VOQ read in the previous cycle still holds the slot just read in
+       its head register, and a pick through that register reads it again.
+     - The head of such a VOQ comes from the link read data (section 4.2).
+   * - A VOQ whose last flit was read in the Q cycle and that a join
+       refilled is picked through a candidate formed before the join.
+     - It is not eligible in the next cycle, and the scheduler takes the
+       class's second candidate (section 4.2).
+   * - A join must claim its old tail's link port before it is known
+       whether the read of the VOQ's last flit makes the link write
+       unnecessary.
+     - The port check uses the count at the last edge, and the intra-packet
+       write keeps the port first. Such a join can wait a cycle (section
+       4.4).
+   * - With one slot in each prefetch list the next flit finds no
+       candidate.
+     - Each list holds at least two slots, four in the RTL, and its refill
+       counts the bank's candidates still out, so a returned candidate
+       always finds room (section 4.3).
+   * - The completion FIFO overflows with one entry fewer than the VCs.
+     - 32 entries, one per VC (section 4.4).
+   * - Link reads and writes on one row at one edge occur in normal traffic,
+       never on one entry.
+     - The design relies on a masked write leaving the other entries of the
+       row readable (section 3).
+   * - The read hold is needed with 2 banks of 4 slots and 3 credits per
+       VC, but never at the model's size.
+     - The hold stays. With 23 credits it is not expected in legal traffic
+       (section 5.1).
+   * - A flit sent without a credit finds its VC's count below 23 while the
+       block owes the VC a credit that the router has not yet counted, and
+       it is handled as a credited flit.
+     - The count rule stays, and the boundary is stated at the ports (RXB
+       Receive Buffer Interface, section 2.2). A router that sends only on
+       sampled credits never meets it.
+   * - A core reset shorter than the synchronizer lets the router restart
+       while the block still returns credits from its old state.
+     - rst_core_n must stay low for at least three rising edges (RXB
+       Receive Buffer Interface, section 7).
+
+The message model leaves out payloads, the class field, the class weights
+and packets longer than two flits, and it has one class. It models the 16
+cycles before the initial return as an order, the router leaving reset
+before the first pulse. The pipeline model leaves reset, hold-back and
+dropped flits to the message model, leaves out the egress FIFO, R2 and R3,
+lets the allocator choose freely between banks, and also stops at
+two-flit packets. Its timing differs from the RTL's in three places. It
+forms the heads in Q, frees a slot into the bitmap at the end of R0 and
+returns the credit in R1, where the RTL selects heads in R0, frees the slot
+in R1 and pulses the credit in R2. The later free and credit only delay the
+reuse of a slot, because the slot is in the bitmap before its credit
+pulses. The one-VC credit loop of section 5.2 is covered by the workload
+run, not by the models.
+
+15.3 Other Checks
+-----------------
 
 A four-state simulation checks that no control output is unknown after the
 power-on sequence, and a scan shift simulation runs through every chain.

@@ -34,7 +34,7 @@ type
   bucket_t   : scalarset(BUCKETS);
   count_t    : 0..CREDITS+1;
   router_t   : 0..CREDITS+ERRORS;
-  debt_t     : 0..ERRORS;
+  excess_t   : 0..ERRORS;
   length_t   : 0..MAX_PKT;
   sent_t     : 1..MAX_PKT;
   slots_t    : 0..SLOTS;
@@ -44,7 +44,7 @@ type
   egress_t   : 0..EGRESS;
   kind_t     : enum { HEAD, HEAD_TAIL, BODY, TAIL };
 
-  -- flit on the west wire; legal and index are checking aids only
+  -- flit on the west wire, legal and index for checking only
   flit_t : record
     vc       : vc_t;
     head     : boolean;
@@ -55,7 +55,7 @@ type
     bucket   : bucket_t;
   end;
 
-  -- closed packet; rank counts older packets of its VC bound to the same VOQ
+  -- closed packet, rank counts older packets of its VC bound to its VOQ
   packet_t : record
     vc     : vc_t;
     length : length_t;
@@ -123,9 +123,11 @@ var
   -- buffer credit state
   held         : array [vc_t] of count_t;
   owed         : array [vc_t] of count_t;
-  debt         : array [vc_t] of debt_t;
   hold         : boolean;
   free_slots   : slots_t;
+
+  -- checker: credits the router holds beyond CREDITS
+  excess       : array [vc_t] of excess_t;
 
   -- reassembly, completion FIFO, VOQs
   context      : array [vc_t] of context_t;
@@ -168,7 +170,7 @@ begin
   for v : vc_t do
     held[v] := 0;
     owed[v] := CREDITS;
-    debt[v] := 0;
+    excess[v] := 0;
     context[v].open := false;
     undefine context[v].length;
     undefine context[v].bucket;
@@ -316,9 +318,9 @@ end;
 -- Router: sends flits of every kind, with or without a credit
 -- ----------------------------------------------------------------------------
 
--- A flit is legal when it has a credit, no uncredited flit of its VC is
--- outstanding, and it continues a legal packet. Legal flits must be accepted
--- in place. Error flits come out of a small budget to bound the search.
+-- A flit is legal when it has a credit, continues a legal packet and its VC
+-- carries no excess credit. Legal flits must be accepted in place. Error
+-- flits come out of a small budget to bound the search.
 function router_fault(v : vc_t; kind : kind_t) : boolean;
 var head : boolean;
 begin
@@ -363,7 +365,7 @@ ruleset v : vc_t; kind : kind_t; b : bucket_t do
         -- a head on an open packet abandons it, the new packet may be legal
         wire.index := 0;
         wire.bucket := b;
-        wire.legal := credited & debt[v] = 0;
+        wire.legal := credited & excess[v] = 0;
         if tail then
           r.open := false;
           undefine r.sent;
@@ -376,7 +378,7 @@ ruleset v : vc_t; kind : kind_t; b : bucket_t do
       elsif r.open then
         wire.index := r.sent;
         undefine wire.bucket;
-        wire.legal := r.legal & credited & debt[v] = 0 & !overlong;
+        wire.legal := r.legal & credited & excess[v] = 0 & !overlong;
         if tail | overlong then
           r.open := false;
           undefine r.sent;
@@ -404,9 +406,10 @@ rule "buffer takes flit"
 var v : vc_t;
 begin
   v := wire.vc;
+  cover !block_rst & !wire.credited & held[v] + owed[v] < CREDITS "uncredited flit found room";
 
   if block_rst then
-    -- in_valid is ignored in reset; only an uncredited flit can get here
+    -- in_valid ignored in reset, only an uncredited flit can get here
     if wire.credited then
       error "credited flit reached a buffer in reset";
     end;
@@ -416,17 +419,20 @@ begin
     if wire.legal then
       error "legal flit dropped for want of a credit";
     end;
+    cover !wire.credited "uncredited flit dropped";
     if wire.credited then
-      if debt[v] = 0 then
+      if excess[v] = 0 then
         error "credited flit found its VC full";
       end;
-      debt[v] := debt[v] - 1;
+      cover true "credited flit dropped after an uncredited one got in";
+      excess[v] := excess[v] - 1;
     end;
 
   elsif PLAN = 1 & !wire.credited then
     error "flit sent without a credit was accepted";
 
   elsif wire.head then
+    cover context[v].open & wire.tail "two completions from one flit";
     if context[v].open then
       push_completion(v);
     end;
@@ -436,7 +442,7 @@ begin
       push_completion(v);
     end;
     if !wire.credited then
-      debt[v] := debt[v] + 1;
+      excess[v] := excess[v] + 1;
     end;
 
   elsif !context[v].open then
@@ -444,11 +450,12 @@ begin
     if wire.legal then
       error "legal flit found no open packet";
     end;
+    cover true "orphan flit dropped";
     if FAULT != 3 then
       owed[v] := owed[v] + 1;
     end;
     if !wire.credited then
-      debt[v] := debt[v] + 1;
+      excess[v] := excess[v] + 1;
     end;
 
   else
@@ -457,12 +464,13 @@ begin
     end;
     allocate_slot(v);
     context[v].length := context[v].length + 1;
+    cover !wire.tail & context[v].length = MAX_PKT "over-long packet closed";
     if wire.tail | context[v].length = MAX_PKT then
       -- over-long: closed at the last allowed flit
       push_completion(v);
     end;
     if !wire.credited then
-      debt[v] := debt[v] + 1;
+      excess[v] := excess[v] + 1;
     end;
   end;
 
@@ -585,6 +593,7 @@ ruleset v : vc_t do
       if !resetting() then
         error "credit pulse at a router that is held in reset";
       end;
+      cover true "credit pulse lost while rst_core_n is low";
     else
       router[v].credits := router[v].credits + 1;
     end;
@@ -595,6 +604,7 @@ rule "occupancy toggles hold-back"
   !drain & !block_rst
 ==>
 begin
+  cover !hold & exists v : vc_t do owed[v] > 0 end "hold-back with credits owed";
   hold := !hold;
 end;
 
@@ -617,6 +627,7 @@ begin
       error "host sees packets interleaved or a flit out of order";
     end;
 
+    cover f.last & f.index > 0 "multi-flit packet delivered";
     if f.last then
       clear_host();
     else
@@ -645,6 +656,7 @@ rule "rst_core_n asserted"
   !drain & !rst_pin
 ==>
 begin
+  cover exists v : vc_t do held[v] > 0 end "core reset with flits held";
   rst_pin := true;
   sync_pending := true;
   router_rst := true;
@@ -723,7 +735,7 @@ ruleset v : vc_t; b : bucket_t do
       wire.head := false;
       wire.index := router[v].sent;
       undefine wire.bucket;
-      wire.legal := router[v].legal & debt[v] = 0;
+      wire.legal := router[v].legal & excess[v] = 0;
       router[v].open := false;
       undefine router[v].sent;
       undefine router[v].legal;
@@ -731,7 +743,7 @@ ruleset v : vc_t; b : bucket_t do
       wire.head := true;
       wire.index := 0;
       wire.bucket := b;
-      wire.legal := debt[v] = 0;
+      wire.legal := excess[v] = 0;
     end;
   end;
 end;
@@ -749,13 +761,14 @@ end;
 invariant "held plus owed never exceeds CREDITS"
   forall v : vc_t do held[v] + owed[v] <= CREDITS end;
 
--- the debt is the count of uncredited flits that were accepted
+-- the excess counts uncredited flits that were accepted, less credited
+-- flits dropped at a full count
 invariant "credits conserved per VC"
   resetting() |
   forall v : vc_t do
     router[v].credits
     + (wire_valid & wire.vc = v & wire.credited ? 1 : 0)
-    + held[v] + owed[v] = CREDITS + debt[v]
+    + held[v] + owed[v] = CREDITS + excess[v]
   end;
 
 invariant "no slot leaks"

@@ -189,7 +189,7 @@ begin
   return s / BANK_SLOTS;
 end;
 
--- the model has one link macro per bank; a row holds ROW_ENTRIES entries
+-- one link macro per bank in the model, ROW_ENTRIES entries a row
 function macro_of(s : slot_t) : bank_t;
 begin
   return s / BANK_SLOTS;
@@ -384,8 +384,8 @@ ruleset v : vc_t; input : input_t; b : bucket_t; pick : bucket_t;
     last_read := r1;
     last_link := link_data;
 
-    -- Q: eligible VOQs and their heads from the registers at this edge; the
-    -- head of a VOQ read in the last cycle is still in the link data
+    -- Q: eligible VOQs and their heads from the registers at this edge. The
+    -- head of a VOQ read in the last cycle is still in the link data.
     for x : bucket_t do
       if voq[x].count > 0 then
         if r1.valid & r1.bucket = x & !r1.was_tail & PLAN != 1 then
@@ -936,8 +936,8 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
--- every slot is in exactly one of: bitmap, prefetch list, candidate register,
--- an open packet's chain, a completion, a VOQ
+-- every slot in exactly one of bitmap, prefetch list, candidate register,
+-- open packet's chain, completion or VOQ
 function slot_owners_ok() : boolean;
 var seen  : array [slot_t] of 0..7;
     s     : slot_t;

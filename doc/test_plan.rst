@@ -1,0 +1,258 @@
+..
+   ===========================================================================
+   test_plan.rst : testbench runs and what they cover
+   ===========================================================================
+
+################################
+RXB Receive Buffer Test Plan
+################################
+
+1 Testbench
+===========
+
+The top-level testbench ``rxb_tb`` stands the block once as ``dut`` and
+drives every port from models of its neighbours. It checks what it sees at
+the ports against a transaction-level reference model written from the RXB
+Receive Buffer Specification and Interface. Nothing inside the block is
+observed. The parts are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Function
+   * - Reference model (``model/rxb_model.sv``)
+     - Reassembly contexts, error rules, VOQs keyed by {class, bucket} in
+       join order, packet contents, per-VC credit accounting, counters,
+       register map and the occupancy average
+   * - Router model
+     - Its own 23-credit counter per VC, flits sent only on a sampled
+       credit except where a run sends without one on purpose, any
+       interleaving of VCs, resets with rst_core_n or a set number of
+       cycles later
+   * - Host sink
+     - host_ready high in a set share of cycles, resets with rst_core_n
+   * - AXI4-Lite master
+     - On cfg_clk, resets with rst_cfg_n, one write and one read at a time,
+       random response delays
+   * - Scoreboard
+     - Compares every host transfer with the model and runs the checks of
+       section 3 in every cycle
+
+The stimulus comes from the bench's own random generator, seeded by
+``+seed``, so a run repeats exactly in one simulator. Inputs change at the
+falling clock edge and outputs are sampled at the rising edge, which keeps
+the bench free of races in both simulators. BUCKETS is read from the CONFIG
+register at the start of each run, so the bench follows the parameter
+without overriding it.
+
+2 Running
+=========
+
+Every run is built and run in Verilator and in the four-state simulator by
+``tb/run_bench.sh``, from the project's root, into ``build/bench``. A run is
+named by its plusargs, and ``+period_ns`` is appended last. It passes when
+its last line is ``BENCH PASS`` and it printed no ``BENCH FAIL`` or
+``ERROR`` line. A watchdog ends a run that passes 200,000 cycles, and every
+wait inside a run has its own limit.
+
+::
+
+   tb/run_bench.sh                 # every run, both simulators
+   tb/run_bench.sh verilator       # every run, Verilator only
+   tb/run_bench.sh all test=errors # one run
+
+The four-state simulator is called through ``tools/fourstate_sim.sh``. Its
+runs are the short four-state simulation in which no control output may be
+unknown after reset.
+
+3 Checks in Every Run
+=====================
+
+The scoreboard applies the checks below in every cycle of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Check
+     - Rule
+   * - Host stream against the model
+     - Each packet starts at the head of its VOQ in the model, with the
+       same host_class, host_bucket, flits, flit order and host_last. Order
+       across VOQs is not checked.
+   * - Bucket round robin
+     - Within a class, no bucket is skipped that held a packet long before
+       the pick
+   * - Host stream rules
+     - host_valid holds with stable data until host_ready, packets are
+       contiguous, host_data is known when host_valid is high
+   * - Credits
+     - The router's count per VC stays between 0 and 23. A VC never gets
+       back more credits than its initial 23, its orphans and its
+       delivered flits allow, with 8 flits of egress slack.
+   * - Credit decision
+     - A flit is dropped for lack of credit exactly when the flits taken
+       on its VC equal the pulses up to the next cycle (Interface,
+       section 2.2)
+   * - Initial return
+     - No pulse before the 19th edge after rst_core_n rises, then in_credit
+       all ones for 23 cycles
+   * - Core reset
+     - in_credit and host_valid low after edge A+1, backoff_level 0 after
+       A+2, no pulse taken by a router still in reset
+   * - cfg_clk
+     - Half the clk_core rate whenever either reset is released, stopped
+       while both are asserted
+   * - AXI4-Lite rules
+     - awready equal to wready, responses only for requests, responses
+       held until taken, ready and valid low during cfg reset
+   * - Unknown outputs
+     - No control output unknown once the reset has acted
+   * - End of run
+     - Every packet delivered, every credit back less those of open
+       packets, every counter equal to the model, BANK_HOLDS 0, every class
+       status and backoff_level back to 0
+
+No pool bank may see a read and a write at one edge. That assertion is in
+the RTL's pool unit and the macro models, on the macro pins, and every run
+builds with them. At the ports a conflict would show as wrong or unknown
+host data, which the host check catches, or as a held read, which
+BANK_HOLDS at 0 rules out.
+
+4 Runs
+======
+
+The runs below are the whole bench, twelve at most by the sign-off rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it does and checks
+   * - ``test=workload``
+     - Fills the pool with host_ready low, one VC after another, until
+       every credit is spent, and checks the flits held and every class
+       status. Then host_ready high for 2,000 cycles of packets of 1 to 16
+       flits on all VCs, 800 cycles of VC 0 alone with 16-flit packets, and
+       800 cycles of single-flit packets from 32 different VOQs in turn.
+       Prints ``FIGURE in_flits_per_kcycle`` and
+       ``FIGURE out_flits_per_kcycle`` over these three windows, which must
+       be 1,000. Then weights 1:2:4:8 with every class backlogged, shares
+       within 5% over ten whole rounds.
+   * - ``test=latency``
+     - One single-flit packet per class into an idle block. Prints
+       ``FIGURE single_flit_latency_cycles``, the largest, which must be at
+       most 9.
+   * - ``test=reassembly,seed=1``
+     - 600 packets of 1 to 16 flits on random VCs with random gaps and
+       random values on idle ports, some on one VC and VOQ back to back.
+       Then two VCs feed one VOQ with packets of 1 to 3 flits at full rate,
+       so that joins meet the read of the VOQ's last flit.
+   * - ``test=backpressure,seed=2``
+     - Random traffic with host_ready high in 0 to 100% of cycles in eight
+       steps, stalls of several hundred cycles among them. Counters read
+       while they count, within the window the Interface allows.
+   * - ``test=errors``
+     - Orphan body and tail with the credit back at once, head on an open
+       packet, head-and-tail on an open packet, a 21-flit packet closed at
+       16 with five orphans after it, class field mismatches on accepted
+       and dropped flits, a head and a tail without credit, then 16-flit
+       packets on every VC that saw an error. Counters exact.
+   * - ``test=resets``
+     - Core reset alone in mid-traffic, with the router and host sink,
+       flits driven during the reset, counters and status read as 0. A
+       packet waits for the first credit and goes at the first legal
+       cycle, the host is ready and an AXI4-Lite read starts in the first
+       cycle after the reset. Configuration kept. Then cfg reset alone in
+       mid-traffic, cutting a write, a read in the first cycle after it
+       taken at edge B+2, registers at their defaults, traffic on without
+       loss.
+   * - ``test=router_late_reset``
+     - The router leaves reset 10 cycles after the block, at start-up and
+       after a core reset in mid-traffic. Every VC gets all 23 credits, and
+       16-flit packets on every VC complete.
+   * - ``test=power_on``
+     - Both resets from time zero, rst_cfg_n released 8 cycles after
+       rst_core_n, every output known from then on, including data
+       outputs. The sequence again in mid-traffic: settings and counters
+       cleared.
+   * - ``test=registers``
+     - Reset values, all ones, all zeros, patterns and all fifteen strobe
+       patterns, writes to read-only registers, SLVERR on unlisted and
+       unaligned addresses with nothing changed, a write and a read of one
+       register at one edge. Back-off levels and status at known
+       occupancies, AVG_SHIFT 0 and 12, THOLD 0 holding class 1 and its
+       release, mismatched class fields counted by their VC's group,
+       weight 0 acting as 1.
+
+5 Review Coverage
+=================
+
+The design review's findings are covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Finding
+     - Run
+     - How
+   * - R1
+     - workload
+     - Fill until every credit is spent, then both figures at 1,000
+   * - R2
+     - every run
+     - Bank assertion in the RTL and macro models, host data and
+       BANK_HOLDS at the ports
+   * - R3
+     - workload
+     - One-VC phase inside the figure window
+   * - R4
+     - errors
+     - Every error kind, credits back, 16-flit packets after, two
+       completions in one cycle
+   * - R5
+     - resets
+     - Each reset alone in mid-traffic, an access in the first cycle after
+   * - R6
+     - router_late_reset
+     - Router 10 cycles late, all 23 credits per VC, full-size packets
+   * - R7
+     - power_on
+     - 8-cycle sequence, outputs known in the four-state run
+   * - R8
+     - errors, registers
+     - Mismatched class queued and held by its VC's group
+   * - R9
+     - none
+     - Clock tree check, outside the bench
+   * - R10
+     - workload
+     - Single-flit phase from 32 VOQs inside the figure window
+   * - R11
+     - latency
+     - Latency figure at most 9
+   * - Case 1
+     - workload
+     - Fill by VC with VCs 0, 8, 16, 24, 4, 12, 20 and 28 in the first
+       buckets, drain at full rate, BANK_HOLDS 0
+   * - Case 2
+     - workload, registers
+     - Class 0 alone at weight 1, weights 1:2:4:8, weight 0
+   * - Case 3
+     - reassembly, workload
+     - Link model's read-of-written-entry assertion, joins meeting reads
+   * - Case 4
+     - none
+     - Clock check of cfg_clk's arrival, outside the bench
+   * - Credits
+     - workload, router_late_reset, power_on
+     - One-VC phase, fill and drain, initial return
+
+6 Results
+=========
+
+No run has been made on the RTL yet.
