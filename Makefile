@@ -1,0 +1,201 @@
+# ==============================================================================
+# Makefile : build of the RXB receive buffer
+# ==============================================================================
+#
+# A stage runs again when the content of one of its inputs changes: each stage
+# depends on a file of its inputs' hashes, which is rewritten only when a hash
+# differs.
+
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+BUILD       := build
+STACK_DIR   := $(BUILD)/stack
+FLOW_DIR    := $(BUILD)/flow
+SYNTH_DIR   := $(FLOW_DIR)/synth
+HASH_DIR    := $(FLOW_DIR)/hashes
+PYTHON      ?= python3
+KLAYOUT     ?= klayout
+SIGNOFF     ?= signoff
+
+RTL_FILES   ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SDC_FUNC    := constraints/rxb_func.sdc
+SDC_FILES   := $(wildcard constraints/*.sdc)
+
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+KIT         := $(FLOW_HOME)/platforms/asap7
+KIT_FILES   := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl \
+               $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp
+STACK_FILES := $(addprefix $(STACK_DIR)/,asap7_tech_m7.lef setRC_m7.tcl asap7_m7.lyt asap7_m7.lyp asap7_m7.map)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(STACK_FILES)
+
+.PHONY: all stack synth floorplan scan grid place stitch check-floorplan check-floorplan-case early eqcheck feeds picture clean FORCE
+
+all: place check-floorplan
+
+# ------------------------------------------------------------------------------
+# Content hashes
+# ------------------------------------------------------------------------------
+
+INPUTS_stack     := scripts/make_stack.py $(KIT_FILES)
+INPUTS_synth     := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(STACK_FILES)
+INPUTS_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/rxb.v
+INPUTS_scan      := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb
+INPUTS_grid      := flow/grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan.odb
+INPUTS_placed    := flow/place.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grid.odb
+INPUTS_checks    := flow/checks.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.odb
+INPUTS_stitched  := flow/stitch.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.odb
+INPUTS_eqcheck   := $(EQUIV_JOB) $(RTL_FILES) $(FLOW_DIR)/placed.v $(SYNTH_DIR)/rxb.v
+
+$(HASH_DIR)/%.sha256: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Reduced stack
+# ------------------------------------------------------------------------------
+
+stack: $(STACK_FILES)
+
+$(STACK_FILES) &: $(HASH_DIR)/stack.sha256
+	$(PYTHON) scripts/make_stack.py --platform $(KIT) --out $(STACK_DIR)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/rxb.v
+
+$(SYNTH_DIR)/rxb.v: $(HASH_DIR)/synth.sha256
+	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	RXB_STACK=$(abspath $(STACK_DIR)) $(SYNTH) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# ------------------------------------------------------------------------------
+# Layout stages: each reads the previous stage's database
+# ------------------------------------------------------------------------------
+
+# $(call layout,SCRIPT,INPUT,OUTPUT STEM)
+define layout
+	@mkdir -p $(FLOW_DIR)
+	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(2) RXB_OUT=$(FLOW_DIR)/$(3) \
+	    $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(3).log 2>&1 || { tail -n 40 $(FLOW_DIR)/$(3).log; exit 1; }
+endef
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+scan: $(FLOW_DIR)/scan.odb
+grid: $(FLOW_DIR)/grid.odb
+place: $(FLOW_DIR)/checks.rpt
+
+$(FLOW_DIR)/floorplan.odb: $(HASH_DIR)/floorplan.sha256
+	$(call layout,floorplan,$(SYNTH_DIR)/rxb.v,floorplan)
+
+$(FLOW_DIR)/scan.odb: $(HASH_DIR)/scan.sha256
+	$(call layout,scan,$(FLOW_DIR)/floorplan.odb,scan)
+
+$(FLOW_DIR)/grid.odb: $(HASH_DIR)/grid.sha256
+	$(call layout,grid,$(FLOW_DIR)/scan.odb,grid)
+
+$(FLOW_DIR)/placed.odb: $(HASH_DIR)/placed.sha256
+	$(call layout,place,$(FLOW_DIR)/grid.odb,placed)
+	@cat $(FLOW_DIR)/placed.timing.rpt
+	@grep -E "GRT-9038|^Total " $(FLOW_DIR)/placed.log | tail -n 2
+
+# Scan chains by location, from the first placement; not yet in the CI flow
+stitch: $(FLOW_DIR)/stitched.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/stitched.def --settings flow/settings.tcl \
+	    --lef $(STACK_DIR)/asap7_tech_m7.lef
+
+$(FLOW_DIR)/stitched.odb: $(HASH_DIR)/stitched.sha256
+	$(call layout,stitch,$(FLOW_DIR)/placed.odb,stitched)
+	@cat $(FLOW_DIR)/stitched.timing.rpt
+
+# Unconstrained endpoints, illegal macros and open supplies fail here;
+# a constraint that names nothing has failed every stage before.
+$(FLOW_DIR)/checks.rpt: $(HASH_DIR)/checks.sha256
+	$(call layout,checks,$(FLOW_DIR)/placed.odb,checks)
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# Checks on the placed design
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_DIR)/checks.rpt
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
+	    --lef $(STACK_DIR)/asap7_tech_m7.lef
+
+# The check must fail on a layout that breaks the targets, once for each kind
+check-floorplan-case: $(STACK_DIR)/asap7_tech_m7.lef
+	@mkdir -p $(FLOW_DIR)
+	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+	    --lef $(STACK_DIR)/asap7_tech_m7.lef > $(FLOW_DIR)/floorplan_bad.log
+	@for failure in utilization "pool orientation" keep-outs pins: "above M7" "not scan"; do \
+	    grep -q "^FAIL.*$$failure" $(FLOW_DIR)/floorplan_bad.log || { echo "check_floorplan missed: $$failure"; exit 1; }; \
+	done
+	@echo "check_floorplan: fails on tests/cases/floorplan_bad.def as it must"
+
+early: $(FLOW_DIR)/checks.rpt
+	$(SIGNOFF) run signoff/rxb.toml --early $(FLOW_DIR)/placed.def
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working folder, so
+# it runs in the real folder with its inputs one level down. Scan outputs are
+# taken off both sides, and the libraries are unpacked.
+EQ_DIR  := $(FLOW_DIR)/eqcheck
+EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+               $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
+           $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+$(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.odb
+
+eqcheck: $(EQ_DIR)/report.json
+
+$(EQ_DIR)/report.json: $(HASH_DIR)/eqcheck.sha256
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/libs
+	for lib in $(EQ_LIBS); do zcat -f $$lib > $(EQ_DIR)/in/libs/$$(basename $$lib .gz); done
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	$(SYNTH_REF) --top rxb $(addprefix --lib ,$(patsubst %.gz,%,$(addprefix $(EQ_DIR)/in/libs/,$(notdir $(EQ_LIBS))))) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	$(PYTHON) -c 'import re, sys; head, body = open(sys.argv[1]).read().split(");", 1); \
+	    body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out;", r"wire \1scan_out;", body, count=1); \
+	    open(sys.argv[2], "w").write(re.sub(r",\s*scan_out\b", "", head) + ");" + body)' \
+	    $(FLOW_DIR)/placed.v $(EQ_DIR)/in/net.v
+	cd $$(realpath $(EQ_DIR)) && $(EQUIV) --config $(abspath $(EQUIV_JOB)) > run.log 2>&1 \
+	    || { tail -n 5 run.log; rm -f report.json; exit 1; }
+	@tail -n 1 $(EQ_DIR)/run.log
+
+# ------------------------------------------------------------------------------
+# Sign-off feed points, committed
+# ------------------------------------------------------------------------------
+
+feeds: $(FLOW_DIR)/grid.odb flow/feeds.tcl
+	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(FLOW_DIR)/grid.odb RXB_OUT=$(FLOW_DIR)/feeds \
+	    RXB_FEEDS=signoff/rxb.feeds.toml $(PNR) flow/feeds.tcl > $(FLOW_DIR)/feeds.log 2>&1 \
+	    || { tail -n 40 $(FLOW_DIR)/feeds.log; exit 1; }
+	@grep "^feeds:" $(FLOW_DIR)/feeds.log
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+picture: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.py
+	RXB_STACK=$(abspath $(STACK_DIR)) $(KLAYOUT) -zz -r flow/picture.py \
+	    -rd def=$(FLOW_DIR)/$*.def -rd image=$@
+
+clean:
+	rm -rf $(FLOW_DIR) $(STACK_DIR)
+
+FORCE:
