@@ -335,12 +335,14 @@ has no summary fails.
      - Removes ``build/model/``
 
 The broken and first-written variants are selected by the constants ``FAULT``
-and ``PLAN`` in each model, set by the run, for example
-``make model-faults`` or by hand with ``model_messages_fault1_SET``. Runs go one
-at a time because each checker takes ``MODEL_THREADS`` (8) cores.
+and ``PLAN`` in each model. A run sets them, like any other constant, through
+its ``model_<run>_SET`` line in ``model.mk``. Runs go one at a time because each
+checker takes ``MODEL_THREADS`` (8) cores.
 
 The figures of the last runs are listed below. State and rule counts repeat
-exactly, seconds depend on the machine's load.
+exactly. The seconds depend on the machine's load: over five runs they ranged
+from 70 to 92, 31 to 39 and 137 to 199. The broken and first-written variants
+stop within 20 s at any thread count from 1 to 8.
 
 .. list-table::
    :header-rows: 1
@@ -354,32 +356,34 @@ exactly, seconds depend on the machine's load.
    * - ``messages``
      - 13,697,525
      - 56,226,446
-     - 70
+     - 84
      - Pass
    * - ``messages_errors``
      - 6,586,904
      - 28,176,117
-     - 33
+     - 34
      - Pass
    * - ``queue_pipeline``
      - 5,287,154
      - 33,197,229
-     - 159
+     - 146
      - Pass
 
 5 Findings and Decisions
 ========================
 
-The runs of ``make model-findings`` reproduce each finding below on the plan as
-first written. The decisions are taken into the models' passing runs.
+Findings 1 to 4, 6 and 7 are reproduced by ``make model-findings``, on the plan
+as first written or below the size stated. The others are decisions and
+observations of the passing runs. Every decision below is in the models'
+passing runs.
 
 1. A flit without a credit is dropped only when its VC's count is at
    ``CREDITS``. If the buffer still owes the VC a credit that the router has not
    counted (initial return, hold-back, a pulse on the wire), the flit finds the
    count below ``CREDITS`` and is handled as credited: a head or body is
    accepted, an orphan is dropped and its credit returned. The router's counter
-   then stays one above the buffer's until a credited flit of that VC arrives at
-   a full count and is dropped as ERR_NO_CREDIT. The count limit and the slot
+   then stays one above the buffer's for each such flit, until a credited flit
+   of that VC arrives at a full count and is dropped as ERR_NO_CREDIT. The count limit and the slot
    bound hold throughout. This is the boundary of the RXB Receive Buffer
    Interface, section 2.2, and a legal packet after such a flit may lose one
    flit (``messages_plan1``, cases MC7 and MC8).
@@ -391,10 +395,10 @@ first written. The decisions are taken into the models' passing runs.
 3. The Q stage computes each candidate's head from registered state (RXB
    Receive Buffer Specification, section 4.5), but the head register of a VOQ
    read in the previous cycle loads its new head only at the end of the Q
-   cycle. That head is taken from the link read data, the value
-   the register loads at that edge. Without it a VOQ read, then skipped for one
-   cycle, then picked again is read at the slot already read
-   (``queue_pipeline_plan1``, case MC2).
+   cycle. That head is taken from the link read data, the value the register
+   loads at that edge. Without it a VOQ read, then skipped for one cycle, then
+   picked again is read at the slot already read (``queue_pipeline_plan1``,
+   case MC2).
 4. A VOQ whose last flit is read in the Q cycle is not picked in the next
    cycle, even when a join refilled it in that cycle. Its precomputed head is the
    slot just read, and it has no link data to bypass from. The scheduler takes
@@ -443,6 +447,9 @@ model-faults``. The variants are listed below.
    * - ``messages_fault3``
      - Orphan flit dropped without its credit
      - credits conserved per VC
+   * - ``messages_fault4``
+     - Credits released only while the VC holds no flit
+     - deadlock
    * - ``queue_pipeline_fault1``
      - Read hold off, at 2 banks of 4 slots, 3 credits, one bucket, no errors
      - read and write on one bank at one edge
@@ -452,6 +459,6 @@ model-faults``. The variants are listed below.
    * - ``queue_pipeline_fault3``
      - Join takes the link port ahead of the intra-packet write
      - two writes on one link macro port
-
-The deadlock search was seen to fail once by hand, on copies in which reads or
-joins never happen. Those copies are not kept.
+   * - ``queue_pipeline_fault4``
+     - No credit pulse for the flit read at a VOQ's tail
+     - deadlock

@@ -52,6 +52,11 @@ model_messages_fault3_DEADLOCK       := stuck
 model_messages_fault3_SET            := FAULT=3
 model_messages_fault3_EXPECT         := credits conserved per VC
 
+model_messages_fault4_FILE           := rxb_messages
+model_messages_fault4_DEADLOCK       := stuck
+model_messages_fault4_SET            := FAULT=4
+model_messages_fault4_EXPECT         := deadlock
+
 model_queue_pipeline_fault1_FILE     := rxb_queue_pipeline
 model_queue_pipeline_fault1_DEADLOCK := stuttering
 model_queue_pipeline_fault1_SET      := FAULT=1 BANK_SLOTS=4 SLOTS=8 CREDITS=3 EXPECTED=7 ERRORS=0 BUCKETS=1
@@ -66,6 +71,11 @@ model_queue_pipeline_fault3_FILE     := rxb_queue_pipeline
 model_queue_pipeline_fault3_DEADLOCK := stuttering
 model_queue_pipeline_fault3_SET      := FAULT=3
 model_queue_pipeline_fault3_EXPECT   := two writes on one link macro port
+
+model_queue_pipeline_fault4_FILE     := rxb_queue_pipeline
+model_queue_pipeline_fault4_DEADLOCK := stuttering
+model_queue_pipeline_fault4_SET      := FAULT=4
+model_queue_pipeline_fault4_EXPECT   := deadlock
 
 # the plan as first written, and sizes below the stated bounds
 model_messages_plan1_FILE            := rxb_messages
@@ -99,8 +109,9 @@ model_queue_pipeline_fifo1_SET       := COMPLETIONS=1
 model_queue_pipeline_fifo1_EXPECT    := completion FIFO overflow
 
 MODEL_RUNS         := messages messages_errors queue_pipeline
-MODEL_FAULT_RUNS   := messages_fault1 messages_fault2 messages_fault3 \
-                      queue_pipeline_fault1 queue_pipeline_fault2 queue_pipeline_fault3
+MODEL_FAULT_RUNS   := messages_fault1 messages_fault2 messages_fault3 messages_fault4 \
+                      queue_pipeline_fault1 queue_pipeline_fault2 queue_pipeline_fault3 \
+                      queue_pipeline_fault4
 MODEL_FINDING_RUNS := messages_plan1 messages_plan2 queue_pipeline_plan1 queue_pipeline_plan2 \
                       queue_pipeline_prefetch1 queue_pipeline_fifo1
 

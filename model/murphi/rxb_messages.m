@@ -18,7 +18,8 @@ const
   ERRORS      : 1;
 
   -- 0 none, 1 freed slot credited twice, 2 first credit before the router
-  -- leaves reset, 3 orphan flit dropped without its credit
+  -- leaves reset, 3 orphan flit dropped without its credit, 4 credits
+  -- released only while the VC holds no flit
   FAULT       : 0;
 
   -- 0 as decided, 1 a flit sent without a credit must always be dropped,
@@ -585,6 +586,7 @@ ruleset v : vc_t do
   rule "buffer returns credit"
     !block_rst & !hold & owed[v] > 0
     & (FAULT = 2 | !router_rst | resetting())
+    & (FAULT != 4 | held[v] = 0)
   ==>
   begin
     -- the router counts the pulse at the edge after it is driven

@@ -21,7 +21,8 @@ const
   ERRORS      : 1;
 
   -- 0 none, 1 read hold-back off, 2 join not merged with the dequeue of the
-  -- last flit, 3 join takes the link port ahead of the intra-packet write
+  -- last flit, 3 join takes the link port ahead of the intra-packet write,
+  -- 4 no credit pulse for the flit read at a VOQ's tail
   FAULT       : 0;
 
   -- 0 scheduler as decided, 1 precomputed heads from the head registers
@@ -501,8 +502,10 @@ ruleset v : vc_t; input : input_t; b : bucket_t; pick : bucket_t;
         out_index := out_index + 1;
       end;
 
-      held[flit_vc] := held[flit_vc] - 1;
-      router_credits[flit_vc] := router_credits[flit_vc] + 1;
+      if !(FAULT = 4 & last_read.was_tail) then
+        held[flit_vc] := held[flit_vc] - 1;
+        router_credits[flit_vc] := router_credits[flit_vc] + 1;
+      end;
     end;
 
     if pool_write.valid then

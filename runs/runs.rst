@@ -1,0 +1,81 @@
+..
+   ===========================================================================
+   runs.rst : table of implementation runs
+   ===========================================================================
+
+########
+RXB Runs
+########
+
+1 Run Table
+===========
+
+Each run below was made on this machine with the flow at the commit named.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, and the
+specification's uncertainty. Before the clock tree, clocks are ideal. A dash
+means the stage did not give the figure. Cells and area are standard cells
+only, without fill, taps or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Utilization
+     - Record
+   * - 01
+     - eb93a1b
+     - Trial synthesis, BUCKETS 8, 16, 24
+     - +1, +2, +2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 42,942 / 50,790 / 58,105
+     - \-
+     - \-
+     - `01 Sizing <01_sizing.rst>`_
+   * - 02
+     - adfef04
+     - Placement, design repair only
+     - -107.9
+     - -1,676.7
+     - +30.4
+     - 0
+     - \-
+     - 45,299
+     - 7,545
+     - 48.4%
+     - `02 First placement <02_first_placement.rst>`_
+   * - 03
+     - adfef04
+     - Placement with setup repair
+     - +8.9
+     - 0
+     - +30.4
+     - 0
+     - \-
+     - 45,442
+     - 7,565
+     - 48.5%
+     - `02 First placement <02_first_placement.rst>`_
+   * - 04
+     - adfef04
+     - Scan chains stitched by location
+     - +11.6
+     - 0
+     - +29.6
+     - \-
+     - \-
+     - 45,264
+     - 7,551
+     - 48.4%
+     - \-
