@@ -28,12 +28,15 @@ SDC_FILES   := $(wildcard constraints/*.sdc)
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 KIT         := $(FLOW_HOME)/platforms/asap7
-KIT_FILES   := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl \
+KIT_FILES   := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
                $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp
+KIT_GDS     := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STACK_FILES := $(addprefix $(STACK_DIR)/,asap7_tech_m7.lef setRC_m7.tcl asap7_m7.lyt asap7_m7.lyp asap7_m7.map)
+STACK_RULES := $(STACK_DIR)/rcx_m7.rules
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(STACK_FILES)
 
-.PHONY: all stack synth floorplan scan grid place stitch check-floorplan check-floorplan-case early eqcheck feeds picture clean FORCE
+.PHONY: all stack synth floorplan scan grid place stitch cts route gds signoff check-floorplan check-floorplan-case \
+        early eqcheck feeds picture clean FORCE
 
 all: place check-floorplan
 
@@ -49,6 +52,9 @@ INPUTS_grid      := flow/grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan.odb
 INPUTS_placed    := flow/place.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grid.odb
 INPUTS_checks    := flow/checks.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.odb
 INPUTS_stitched  := flow/stitch.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/placed.odb
+INPUTS_cts       := flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/stitched.odb
+INPUTS_final     := flow/route.tcl flow/report.tcl $(FLOW_COMMON) $(STACK_RULES) $(FLOW_DIR)/cts.odb
+INPUTS_gds       := flow/gds.py $(STACK_FILES) $(KIT_GDS) $(FLOW_DIR)/final.def
 INPUTS_eqcheck   := $(EQUIV_JOB) $(RTL_FILES) $(FLOW_DIR)/placed.v $(SYNTH_DIR)/rxb.v
 
 $(HASH_DIR)/%.sha256: $$(INPUTS_$$*) FORCE
@@ -60,9 +66,9 @@ $(HASH_DIR)/%.sha256: $$(INPUTS_$$*) FORCE
 # Reduced stack
 # ------------------------------------------------------------------------------
 
-stack: $(STACK_FILES)
+stack: $(STACK_FILES) $(STACK_RULES)
 
-$(STACK_FILES) &: $(HASH_DIR)/stack.sha256
+$(STACK_FILES) $(STACK_RULES) &: $(HASH_DIR)/stack.sha256
 	$(PYTHON) scripts/make_stack.py --platform $(KIT) --out $(STACK_DIR)
 
 # ------------------------------------------------------------------------------
@@ -108,7 +114,7 @@ $(FLOW_DIR)/placed.odb: $(HASH_DIR)/placed.sha256
 	@cat $(FLOW_DIR)/placed.timing.rpt
 	@grep -E "GRT-9038|^Total " $(FLOW_DIR)/placed.log | tail -n 2
 
-# Scan chains by location, from the first placement; not yet in the CI flow
+# Scan chains by location, from the first placement
 stitch: $(FLOW_DIR)/stitched.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/stitched.def --settings flow/settings.tcl \
 	    --lef $(STACK_DIR)/asap7_tech_m7.lef
@@ -116,6 +122,33 @@ stitch: $(FLOW_DIR)/stitched.odb
 $(FLOW_DIR)/stitched.odb: $(HASH_DIR)/stitched.sha256
 	$(call layout,stitch,$(FLOW_DIR)/placed.odb,stitched)
 	@cat $(FLOW_DIR)/stitched.timing.rpt
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/cts.odb: $(HASH_DIR)/cts.sha256
+	$(call layout,cts,$(FLOW_DIR)/stitched.odb,cts)
+	@cat $(FLOW_DIR)/cts.timing.rpt $(FLOW_DIR)/cts.clocks.rpt
+
+$(FLOW_DIR)/final.odb: $(HASH_DIR)/final.sha256
+	$(call layout,route,$(FLOW_DIR)/cts.odb,final)
+	@cat $(FLOW_DIR)/final.timing.rpt $(FLOW_DIR)/final.clocks.rpt
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.gds: $(HASH_DIR)/gds.sha256
+	RXB_STACK=$(abspath $(STACK_DIR)) $(KLAYOUT) -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final.def -rd gds=$@ \
+	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep "^gds:" $(FLOW_DIR)/gds.log
+
+# The whole flow to GDS, then every sign-off check; one run at a time
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+	$(SIGNOFF) run signoff/rxb.toml -j 8
 
 # Unconstrained endpoints, illegal macros and open supplies fail here;
 # a constraint that names nothing has failed every stage before.
@@ -189,13 +222,23 @@ feeds: $(FLOW_DIR)/grid.odb flow/feeds.tcl
 # Pictures
 # ------------------------------------------------------------------------------
 
-picture: $(FLOW_DIR)/placed.png
+picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.py
 	RXB_STACK=$(abspath $(STACK_DIR)) $(KLAYOUT) -zz -r flow/picture.py \
-	    -rd def=$(FLOW_DIR)/$*.def -rd image=$@
+	    -rd def=$(FLOW_DIR)/$*.def -rd image=$@ $(PICTURE_ARGS_$*)
+
+# The routed picture is kept small, with the top layer
+PICTURE_ARGS_final := -rd width=800 -rd layers=M7
 
 clean:
 	rm -rf $(FLOW_DIR) $(STACK_DIR)
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Protocol models, bench and continuous integration
+# ------------------------------------------------------------------------------
+
+include model/murphi/model.mk
+include mk/ci.mk

@@ -2,7 +2,7 @@
 # picture.py : layout picture of a stage's DEF
 # ==============================================================================
 #
-# klayout -zz -r flow/picture.py -rd def=DEF -rd image=PNG [-rd layers="M6 M7"]
+# klayout -zz -r flow/picture.py -rd def=DEF -rd image=PNG [-rd layers="M6 M7"] [-rd width=800]
 
 import os
 
@@ -11,6 +11,7 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 stack = os.environ["RXB_STACK"]
 shown = globals().get("layers", "M6").split()
+picture_width = int(globals().get("width", 1600))
 
 # ------------------------------------------------------------------------------
 # Read the DEF with the stack's technology
@@ -132,4 +133,4 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(globals()["image"], 1600, 1100)
+view.save_image(globals()["image"], picture_width, round(picture_width * 11 / 16))

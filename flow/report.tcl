@@ -45,7 +45,7 @@ proc report_stage {stem} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
-        if {[$master getType] eq "CORE_WELLTAP"} {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
             continue
         }
         incr cells
@@ -93,6 +93,55 @@ proc report_stage {stem} {
     report_checks -path_delay min -group_path_count 5 -no_line_splits >> $stem.paths.rpt
 
     set source [open $stem.timing.rpt]
+    puts [read $source]
+    close $source
+}
+
+# Insertion and skew of each clock at each corner: the earliest and latest
+# arrival of a rising edge at the register clock pins, first without the
+# derates and then with them. The derates are left off afterwards, so this
+# report comes last in a stage.
+proc clock_figures {clock corner} {
+    with_output_to_variable text [list report_clock_latency -clock $clock -corner $corner]
+    set rise [lindex [split [string map {"fall -> fall" \x01} $text] \x01] 0]
+    if {![regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $rise -> earliest latest]
+        || ![regexp {\n\s*(-?[\d.]+)\s+skew} $rise -> skew]} {
+        error "report_clocks: no latency of $clock at $corner"
+    }
+    list $earliest $latest $skew
+}
+
+proc report_clocks {stem} {
+    set corners [expr {[info exists ::timing_corners] ? $::timing_corners : {SS}}]
+    set clocks {clk_core clk_cfg}
+    foreach clock $clocks {
+        foreach corner $corners {
+            set derated($clock,$corner) [clock_figures $clock $corner]
+        }
+    }
+    foreach side {-early -late} {
+        foreach kind {-cell_delay -net_delay} {
+            set_timing_derate $side $kind 1.0
+        }
+    }
+    foreach sram {fakeram_256x128 fakeregfile_128x64} {
+        foreach side {-early -late} {
+            set_timing_derate $side -cell_delay 1.0 [get_lib_cells */$sram]
+        }
+    }
+    set report [open $stem.clocks.rpt w]
+    puts $report [format "%-10s %-6s %12s %12s %10s %14s %12s" clock corner earliest_ps insertion_ps skew_ps \
+        ocv_latest_ps ocv_skew_ps]
+    foreach clock $clocks {
+        foreach corner $corners {
+            lassign [clock_figures $clock $corner] earliest latest skew
+            lassign $derated($clock,$corner) ocv_earliest ocv_latest ocv_skew
+            puts $report [format "%-10s %-6s %12.1f %12.1f %10.1f %14.1f %12.1f" $clock $corner $earliest $latest \
+                $skew $ocv_latest $ocv_skew]
+        }
+    }
+    close $report
+    set source [open $stem.clocks.rpt]
     puts [read $source]
     close $source
 }

@@ -82,3 +82,40 @@ set port_buffer      BUFx4_ASAP7_75t_R
 set scan_chains      10
 set scan_chain_limit 1500
 set sync_first_stage *sync*stage1*
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The trunk from the corner to the tree's root is 0.160 um wide on M6 and M7,
+# which allow 0.032, 0.160, 0.288, 0.416 and 0.544 um. Its spacing of
+# 0.096 um on them is three times the minimum and takes no more tracks than
+# the wide-metal spacing of 0.072 um would. Lower layers keep their width at
+# double spacing.
+set cfg_gate_pattern *cfg_gate*
+set trunk_driver     BUFx16f_ASAP7_75t_L
+set trunk_tap        BUFx16f_ASAP7_75t_L
+set trunk_layers     M6-M7
+set trunk_widths     {M6:M7 0.160}
+set trunk_spacings   {M2:M5 *2 M6:M7 0.096}
+set tap_clearance    3.0
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew   50
+set leaf_buffer      BUFx12f_ASAP7_75t_L
+set leaf_min_loads   16
+
+# Slack in ps kept in hand by repair after the tree
+set setup_margin     10
+set hold_margin      5
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+# Fill cells carry the rails alone, so they go in after detailed routing. The
+# filler takes each gap's threshold implant, so every flavour is listed.
+set route_time_limit 3600
+set pin_column_layer M5
+set pin_margin       0.024
+set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

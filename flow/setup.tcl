@@ -16,16 +16,27 @@ set sdc_file     $env(RXB_SDC)
 set_thread_count $threads
 
 # ------------------------------------------------------------------------------
-# Libraries: SS corner
+# Libraries: SS, and FF where a stage repairs hold
 # ------------------------------------------------------------------------------
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
-    }
+# A stage that times both corners sets timing_corners before it sources this
+if {![info exists timing_corners]} {
+    set timing_corners {SS}
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+    set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            read_liberty {*}$corner_option \
+                [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+        }
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_128x64.lib
+}
 
 # ------------------------------------------------------------------------------
 # Design

@@ -15,6 +15,7 @@ REMOVED_GDS = {75, 80, 85, 90, 95}
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 SET_RC = "setRC.tcl"
+RULES = "rcx_patterns.rules"
 LYT = "KLayout/asap7.lyt"
 LYP = "KLayout/asap7.lyp"
 
@@ -23,6 +24,10 @@ OUT_RC = "setRC_m7.tcl"
 OUT_LYT = "asap7_m7.lyt"
 OUT_LYP = "asap7_m7.lyp"
 OUT_MAP = "asap7_m7.map"
+OUT_RULES = "rcx_m7.rules"
+
+# Routing layers kept, by number in the extraction rules
+KEPT_METALS = 7
 
 
 def fail(message):
@@ -101,6 +106,42 @@ def cut_rc(text):
 
 
 # ------------------------------------------------------------------------------
+# Extraction rules
+# ------------------------------------------------------------------------------
+
+# A table starts with its "Metal N ..." line and runs to the next one. Tables
+# of a removed metal, or against one above or below it, are dropped.
+def cut_rules(text):
+    lines = text.splitlines(keepends=True)
+    counts = [line for line in lines if line.startswith("LayerCount")]
+    if len(counts) != 1 or int(counts[0].split()[1]) <= KEPT_METALS:
+        fail("the extraction rules have no layer count above M7")
+    out = []
+    dropped = 0
+    keep = True
+    for line in lines:
+        if line.startswith("LayerCount"):
+            out.append(f"LayerCount {KEPT_METALS}\n")
+            continue
+        if line.startswith("Metal "):
+            numbers = [int(word) for word in line.split()[1:] if word.isdigit()]
+            keep = all(number <= KEPT_METALS for number in numbers)
+            dropped += not keep
+        elif line.startswith("END DensityModel"):
+            keep = True
+        if keep:
+            out.append(line)
+    result = "".join(out)
+    for line in result.splitlines():
+        if line.startswith("Metal ") and any(
+                int(word) > KEPT_METALS for word in line.split()[1:] if word.isdigit()):
+            fail(f"the cut extraction rules still name a removed metal: {line}")
+    if dropped == 0:
+        fail("no table was removed from the extraction rules")
+    return result, dropped
+
+
+# ------------------------------------------------------------------------------
 # KLayout technology and layer properties
 # ------------------------------------------------------------------------------
 
@@ -174,24 +215,27 @@ def main():
     platform = Path(args.platform)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for name in (TECH_LEF, SET_RC, LYT, LYP):
+    for name in (TECH_LEF, SET_RC, RULES, LYT, LYP):
         if not (platform / name).is_file():
             fail(f"missing {platform / name}")
 
     lef, lef_dropped = cut_lef((platform / TECH_LEF).read_text())
     rc, rc_dropped = cut_rc((platform / SET_RC).read_text())
+    rules, rules_dropped = cut_rules((platform / RULES).read_text())
     tech_path = (out / OUT_LEF).resolve()
     lyt = cut_lyt((platform / LYT).read_text(), str(tech_path), OUT_LYP)
     lyp, lyp_dropped = cut_lyp((platform / LYP).read_text())
 
     (out / OUT_LEF).write_text(lef)
     (out / OUT_RC).write_text(rc)
+    (out / OUT_RULES).write_text(rules)
     (out / OUT_LYT).write_text(lyt)
     (out / OUT_LYP).write_text(lyp)
     (out / OUT_MAP).write_text(layer_map(lyt))
 
     print(f"make_stack: {out / OUT_LEF}: removed {', '.join(lef_dropped)}")
     print(f"make_stack: {out / OUT_RC}: removed {len(rc_dropped)} lines")
+    print(f"make_stack: {out / OUT_RULES}: removed {rules_dropped} tables")
     print(f"make_stack: {out / OUT_LYP}: removed {lyp_dropped} layer entries")
 
 

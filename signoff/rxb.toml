@@ -34,6 +34,22 @@ model = ["tb/macros/fakeram_256x128.v"]
 name  = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# Parasitics come from the kit's extraction rules cut to M7 by the stack script
+[[corner]]
+name = "SS"
+role = "slow"
+rcx  = "build/stack/rcx_m7.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx  = "build/stack/rcx_m7.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx  = "build/stack/rcx_m7.rules"
+
 [platform]
 lef = [
     "build/stack/asap7_tech_m7.lef",
