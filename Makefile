@@ -242,3 +242,4 @@ FORCE:
 
 include model/murphi/model.mk
 include mk/ci.mk
+include mk/checks.mk
