@@ -28,3 +28,11 @@ EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -n 1)
 EQUIV_JOB      = tools/eqcheck.yaml
 
 TOOL_VERSIONS  = $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION)
+
+# ------------------------------------------------------------------------------
+# Four-state power-on check
+# ------------------------------------------------------------------------------
+
+# The simulator's command up to its file-list option, to which the check
+# gives its list and plusargs
+XSIM           = poppy sim --seed 1 --timescale 1ns/1ps -f
