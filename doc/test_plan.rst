@@ -40,10 +40,11 @@ observed. The parts are listed below.
      - Compares every host transfer with the model and runs the checks of
        section 3 in every cycle
 
-The stimulus comes from the bench's own random generator, seeded by
-``+seed``, so a run repeats exactly in one simulator. Inputs change at the
-falling clock edge and outputs are sampled at the rising edge, which keeps
-the bench free of races in both simulators. BUCKETS is read from the CONFIG
+The stimulus comes from the bench's own random generators, seeded by
+``+seed``, one for each process that draws. Inputs change at the falling
+clock edge, or a quarter period after it, and outputs are sampled at the
+rising edge. A run therefore repeats exactly, and both simulators see the
+same stimulus and give the same counts. BUCKETS is read from the CONFIG
 register at the start of each run, so the bench follows the parameter
 without overriding it.
 
@@ -53,8 +54,8 @@ without overriding it.
 Every run is built and run in Verilator and in the four-state simulator by
 ``tb/run_bench.sh``, from the project's root, into ``build/bench``. A run is
 named by its plusargs, and ``+period_ns`` is appended last. It passes when
-its last line is ``BENCH PASS`` and it printed no ``BENCH FAIL`` or
-``ERROR`` line. A watchdog ends a run that passes 200,000 cycles, and every
+the simulator exits with 0, the bench's last line is ``BENCH PASS``, and no
+``BENCH FAIL``, ``ERROR`` or failed assertion was printed. A watchdog ends a run that passes 200,000 cycles, and every
 wait inside a run has its own limit.
 
 ::
@@ -147,10 +148,12 @@ The runs below are the whole bench, twelve at most by the sign-off rules.
        ``FIGURE single_flit_latency_cycles``, the largest, which must be at
        most 9.
    * - ``test=reassembly,seed=1``
-     - 600 packets of 1 to 16 flits on random VCs with random gaps and
-       random values on idle ports, some on one VC and VOQ back to back.
-       Then two VCs feed one VOQ with packets of 1 to 3 flits at full rate,
-       so that joins meet the read of the VOQ's last flit.
+     - The queue manager's directed cases MC1 to MC3. Then 600 packets of 1
+       to 16 flits on random VCs with random gaps and random values on idle
+       ports, some on one VC and VOQ back to back. Then two VCs feed one VOQ
+       with packets of 1 to 3 flits at full rate, so that joins meet the
+       read of the VOQ's last flit, and 5,000 cycles of 2- and 3-flit
+       packets on every VC into two buckets per class (MC5).
    * - ``test=backpressure,seed=2``
      - Random traffic with host_ready high in 0 to 100% of cycles in eight
        steps, stalls of several hundred cycles among them. Counters read
@@ -159,8 +162,11 @@ The runs below are the whole bench, twelve at most by the sign-off rules.
      - Orphan body and tail with the credit back at once, head on an open
        packet, head-and-tail on an open packet, a 21-flit packet closed at
        16 with five orphans after it, class field mismatches on accepted
-       and dropped flits, a head and a tail without credit, then 16-flit
-       packets on every VC that saw an error. Counters exact.
+       and dropped flits, a head and a tail without credit at a full count
+       (MC7), then 16-flit packets on every VC that saw an error. Counters
+       exact. Then the completion FIFO at its bound (MC4), and 2,000 cycles
+       of every error kind at random on four VCs with the host and the
+       hold-back of class 1 toggling (MC10).
    * - ``test=resets``
      - Core reset alone in mid-traffic, with the router and host sink,
        flits driven during the reset, counters and status read as 0. A
@@ -171,9 +177,12 @@ The runs below are the whole bench, twelve at most by the sign-off rules.
        taken at edge B+2, registers at their defaults, traffic on without
        loss.
    * - ``test=router_late_reset``
-     - The router leaves reset 10 cycles after the block, at start-up and
-       after a core reset in mid-traffic. Every VC gets all 23 credits, and
-       16-flit packets on every VC complete.
+     - The router leaves reset 10 cycles after the block. Every VC gets all
+       23 credits, and 16-flit packets on every VC complete. Then core
+       resets three edges wide in mid-traffic with the router 10 cycles
+       late and on time (MC9), the router 17 cycles late (MC11), and a flit
+       without credit in the cycle of the first pulse, as an orphan tail
+       and as a single-flit packet (MC8).
    * - ``test=power_on``
      - Both resets from time zero, rst_cfg_n released 8 cycles after
        rst_core_n, every output known from then on, including data
@@ -252,7 +261,156 @@ The design review's findings are covered as below.
      - workload, router_late_reset, power_on
      - One-VC phase, fill and drain, initial return
 
+The directed cases from the Murphi models are covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Case
+     - Run
+     - How
+   * - MC1
+     - reassembly
+     - Single-flit packets A and B on one VOQ, B one to four cycles after
+       A, and once both on VC 0
+   * - MC2
+     - reassembly
+     - Four single-flit packets in buckets X, Y, X, Y with the host
+       stalled, read order checked to alternate
+   * - MC3
+     - reassembly
+     - Eight single-flit packets right after the initial return
+   * - MC4
+     - errors
+     - 32 open heads, then 32 head-and-tail flits, ERR_HEAD_ON_OPEN 32
+   * - MC5
+     - reassembly
+     - 5,000 cycles of 2- and 3-flit packets into two buckets per class,
+       link model assertions
+   * - MC6
+     - every run
+     - BANK_HOLDS 0 at the end of every run
+   * - MC7
+     - errors
+     - Flits without credit at a full count on VC 2
+   * - MC8
+     - router_late_reset
+     - Flit without credit in the first pulse's cycle, counts brought back
+       in line by exactly one drop
+   * - MC9
+     - router_late_reset
+     - Resets three edges wide in mid-traffic, router late and on time
+   * - MC10
+     - errors
+     - Random error traffic, host and hold-back toggling, every credit back
+   * - MC11
+     - router_late_reset
+     - Router leaving reset 17 cycles after rst_core_n rises
+
 6 Results
 =========
 
-No run has been made on the RTL yet.
+Every run passes on the RTL in both simulators, at a clk_core period of
+1.0 ns, with the same stimulus and the same counts in both. The figures and
+run times below were measured on this machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 14 32
+
+   * - Run
+     - Cycles
+     - Verilator
+     - Four-state
+     - Figures
+   * - ``test=workload``
+     - 12,814
+     - 0.56 s
+     - 1.34 s
+     - in_flits_per_kcycle 1000, out_flits_per_kcycle 1000
+   * - ``test=latency``
+     - 672
+     - 0.02 s
+     - 0.32 s
+     - single_flit_latency_cycles 8
+   * - ``test=reassembly,seed=1``
+     - 11,778
+     - 0.52 s
+     - 1.13 s
+     -
+   * - ``test=backpressure,seed=2``
+     - 5,820
+     - 0.22 s
+     - 0.62 s
+     -
+   * - ``test=errors``
+     - 4,048
+     - 0.16 s
+     - 0.40 s
+     -
+   * - ``test=resets``
+     - 5,650
+     - 0.33 s
+     - 0.63 s
+     -
+   * - ``test=router_late_reset``
+     - 6,350
+     - 0.26 s
+     - 0.63 s
+     -
+   * - ``test=power_on``
+     - 1,201
+     - 0.08 s
+     - 0.28 s
+     -
+   * - ``test=registers``
+     - 8,854
+     - 0.48 s
+     - 0.51 s
+     -
+
+The runs take about 2.6 s together in Verilator, after a build of about two
+minutes, and every run also passed with seeds 1 to 30. The workload's
+shares at weights 1:2:4:8 were exact over ten rounds (16, 32, 64 and 128
+flits in every round). The fill held 742 flits, so the egress FIFO holds 6
+beyond the pool's 736.
+
+The sign-off mutant check, with these runs, caught 27 of the 30 mutants
+drawn over all modules and 16 of the 20 drawn in control logic. The
+survivors are listed below with what the ports show of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mutant
+     - Change
+     - At the ports
+   * - 18
+     - One bit of a counter's read select stuck in the register read mux
+     - Only that counter's bit 2 leaks into other reads. It stays 0 if the
+       counter is BANK_HOLDS, which never counts in legal traffic.
+   * - 21, 90, 91, 99, 103
+     - Reset values and reset condition of the allocator's free bitmap and
+       free counts
+     - Nothing seen in any run, the fills of all 736 credits right after
+       reset included
+   * - 26
+     - One bit of the credit unit's arrival kind stuck in its orphan
+       compare
+     - Nothing seen, although orphan credits are checked to return at once.
+       The mutant may not change the compare for the kinds in use.
+
+After the power-on sequence host_data is unknown in the four-state run
+while host_valid is low. The run reports it as a note and not as a
+failure, since only control outputs and data under a valid must be known.
+In Verilator, whose registers start at zero, backoff_level is all ones for
+two cycles after rst_core_n rises at power-on, before the cfg reset has set
+the thresholds. It is 0 again before rst_cfg_n rises.
+
+The RTL's own assertions (the pool's bank assertion among them) are not
+held off by reset. Runs in Verilator with registers started at all ones or
+at random values stop at the first clock edge on one of them, before the
+reset has acted. From a start at zero, as the bench runs, and in the
+four-state runs they hold throughout.

@@ -579,8 +579,8 @@ package rxb_model_pkg;
       endcase
     endfunction
 
-    // Value a read must return; exact is 0 for status registers, whose value
-    // depends on timing, and for counters, which the bench reads idle.
+    // Value a read must return. exact is 0 for status registers, whose value
+    // depends on timing. Counters are exact once the bench has let them settle.
     function logic [31:0] expected_read(logic [11:0] address, output logic [1:0] response, output bit exact);
       int class_id;
       response = RESP_OKAY;
@@ -613,7 +613,7 @@ package rxb_model_pkg;
       return value;
     endfunction
 
-    // A write that the block answered with OKAY; returns the response expected.
+    // Applies a write and returns the response the block must give
     function logic [1:0] register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
       int class_id;
       logic [31:0] value;

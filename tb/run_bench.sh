@@ -71,9 +71,10 @@ mkdir -p "$build/logs"
 # Judging a run
 # ----------------------------------------------------------------------------
 
-# A run passes when its last line of its own is BENCH PASS and it printed no
-# BENCH FAIL, ERROR or simulator error; the simulator's closing report,
-# whose lines start with "- ", is not the bench's.
+# A run passes when the simulator exits with 0, the last line of the bench's
+# own is BENCH PASS, and no BENCH FAIL, ERROR or simulator error was printed.
+# The simulator's closing report, whose lines start with "- ", is not the
+# bench's.
 judge() {
   local log=$1
   local last
@@ -93,16 +94,17 @@ summary=()
 run_all() {
   local simulator=$1
   shift
-  local name plusargs log start finish seconds verdict figures
+  local name plusargs log start finish seconds verdict figures status
   for name in "${runs[@]}"; do
     plusargs="+${name//,/ +} +period_ns=$period"
     log=$build/logs/$simulator.${name//[=,]/_}.log
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
     "$@" $plusargs > "$log" 2>&1
+    status=$?
     finish=$(date +%s.%N)
     seconds=$(awk -v a="$start" -v b="$finish" 'BEGIN { printf "%.2f", b - a }')
-    if judge "$log"; then
+    if [ "$status" -eq 0 ] && judge "$log"; then
       verdict=PASS
     else
       verdict=FAIL

@@ -172,6 +172,7 @@ module rxb_tb;
   int        errors         = 0;
   longint    cycle_limit    = 200000;
   int        mc5_cycles     = 5000;
+  bit        trace_on       = 1'b0;
   int        packet_serial  = 0;
   int        sequence_number[VCS];
 
@@ -195,7 +196,6 @@ module rxb_tb;
   longint    first_west_cycle   = -1;
   int        core_low_edges     = 0;
   int        core_high_edges    = 0;
-  int        router_low_edges   = 0;
   int        router_high_edges  = 0;
 
   // flit waiting one cycle for the pulses that decide its credit
@@ -313,11 +313,19 @@ module rxb_tb;
 
     cycle++;
     model.now = cycle;
+    // port events, one line each, for comparing runs
+    if (trace_on) begin
+      if (in_valid)
+        $display("trace %0d west %h %h", cycle, in_sideband, in_data[31:0]);
+      if (in_credit != 0)
+        $display("trace %0d credit %h", cycle, in_credit);
+      if (host_valid && host_ready)
+        $display("trace %0d host %0d %0d %b %h", cycle, host_class, host_bucket, host_last, host_data[31:0]);
+    end
 
     // reset edges as the block's synchronizers see them
     core_low_edges    = rst_core_n ? 0 : core_low_edges + 1;
     core_high_edges   = rst_core_n ? core_high_edges + 1 : 0;
-    router_low_edges  = router_rst_n ? 0 : router_low_edges + 1;
     router_was_out    = router_high_edges > 0;
     router_high_edges = router_rst_n ? router_high_edges + 1 : 0;
 
@@ -447,7 +455,7 @@ module rxb_tb;
     if (all_outputs_check && $isunknown({cfg_clk, scan_out}))
       fail($sformatf("cfg_clk %b or scan_out %b unknown after the power-on sequence", cfg_clk, scan_out));
 
-    // Data outputs are only defined while their valid is high; an unknown
+    // Data outputs are only defined while their valid is high, so an unknown
     // value outside that is reported once, as a note.
     if (all_outputs_check && !idle_data_noted &&
         $isunknown({host_data, host_last, host_class, host_bucket, axi_bresp, axi_rdata, axi_rresp})) begin
@@ -458,8 +466,7 @@ module rxb_tb;
     end
   endfunction
 
-  // router model and monitor keep the same count; the router has already
-  // paid for the flit it drives in this cycle
+  // router and monitor counts, less the flit the router drives now
   always @(negedge clk_core) begin
     int in_flight;
     if (monitor_on && router_rst_n) begin
@@ -517,12 +524,29 @@ module rxb_tb;
     return 10'(random.range(0, 1023));
   endfunction
 
+  function automatic void push_random_packet(int vc, int length_min, int length_max);
+    int         length;
+    logic [9:0] group;
+    length = random.range(length_min, length_max);
+    group  = random_group();
+    push_packet(vc, length, group);
+  endfunction
+
+  // A quarter period after the falling edge, clear of the test's own steps
+  // at that edge.
   always @(negedge clk_core) begin
+    #(period_ns / 4.0);
     if (generator_on) begin
       for (int v = 0; v < VCS; v++) begin
-        if (generator_vc[v] && router.pending_flits(v) < generator_depth)
-          push_packet(v, generator_random.range(generator_min, generator_max),
-                      (generator_sg[v] >= 0) ? 10'(generator_sg[v]) : 10'(generator_random.range(0, 1023)));
+        if (generator_vc[v] && router.pending_flits(v) < generator_depth) begin
+          int         length;
+          logic [9:0] group;
+          length = generator_random.range(generator_min, generator_max);
+          group  = 10'(generator_sg[v]);
+          if (generator_sg[v] < 0)
+            group = 10'(generator_random.range(0, 1023));
+          push_packet(v, length, group);
+        end
       end
     end
   end
@@ -620,7 +644,6 @@ module rxb_tb;
   task automatic register_read(input logic [11:0] address, output logic [31:0] data);
     logic [1:0]  response;
     logic [1:0]  expected_response;
-    logic [31:0] expected;
     bit          ok;
     bit          exact;
     axi.read(address, data, response, ok);
@@ -628,7 +651,7 @@ module rxb_tb;
       fail($sformatf("read of %h cut by cfg reset", address));
       return;
     end
-    expected = model.expected_read(address, expected_response, exact);
+    void'(model.expected_read(address, expected_response, exact));
     if (response !== expected_response)
       fail($sformatf("read of %h answered %b, expected %b", address, response, expected_response));
     if (expected_response == RESP_SLVERR && data !== 32'd0)
@@ -703,8 +726,8 @@ module rxb_tb;
       fail($sformatf("counter %h read %0d at cycle %0d, expected %0d..%0d", address, data, accepted, low, high));
   endtask
 
-  // status of every class, once the occupancy has been steady for a while;
-  // in_fifo is the number of flits that may sit between the VOQs and the host
+  // Status of every class once the occupancy has been steady for a while.
+  // in_fifo is the number of flits that may sit between the VOQs and the host.
   task automatic check_class_status(int in_fifo);
     logic [31:0] data;
     int queued;
@@ -1019,7 +1042,7 @@ module rxb_tb;
           push_packet(vc, random.range(1, 4), group);
           packets += 2;
         end else begin
-          push_packet(vc, random.range(1, 16), random_group());
+          push_random_packet(vc, 1, 16);
           packets++;
         end
       end
@@ -1074,7 +1097,7 @@ module rxb_tb;
     end
 
     // MC2: with the host stalled, A1, C1, A2 and C2 on consecutive cycles in
-    // buckets X, Y, X, Y of class 0; the reads must alternate the buckets
+    // buckets X, Y, X, Y of class 0, read in alternating buckets
     wait_cycles(20);
     host.ready_percent = 0;
     record_packets = 1'b1;
@@ -1167,7 +1190,7 @@ module rxb_tb;
     push_flit(10, 0, 10'h30A, 1'b0, 1'b0, 1'b0, 0, 9002);
     wait_cycles(60);
 
-    // no credit: spend VC 2, leave its last packet open, then send without credit
+    // VC 2 spent, its last packet open, then flits without credit
     group = 10'h222;
     while (router.credit[2] > 0 || router.pending_flits(2) > 0 || in_credit[2]) begin
       if (router.pending_flits(2) == 0) begin
@@ -1233,17 +1256,15 @@ module rxb_tb;
   endtask
 
   // MC10: every error kind at random on four VCs, with the host and the
-  // hold-back of class 1 toggling; every credit must come back once the
-  // router's count has been brought back in line
+  // hold-back of class 1 toggling. Every credit must come back once the
+  // router's count has been brought back in line.
   task automatic random_errors();
     int error_vcs[4] = '{2, 9, 17, 26};
     int ready_steps[4] = '{100, 0, 60, 20};
-    bit held;
     router.random_pick = 1;
     router.gap_percent = 0;
     foreach (error_vcs[i])
       router.over_credit_allowed[error_vcs[i]] = 1'b1;
-    held = 1'b0;
     for (int step = 0; step < 8; step++) begin
       host.ready_percent = ready_steps[step % 4];
 
@@ -1311,7 +1332,11 @@ module rxb_tb;
         push_flit(vc, (vc / 8 + 1) % 4, group, i == 0, i == length - 1, 1'b0, i, serial);
     end else begin
       // a flit sent without a credit when the router has none
-      push_flit(vc, vc / 8, group, random.chance(50), random.chance(50), router.credit[vc] == 0, 0, serial);
+      bit head;
+      bit tail;
+      head = random.chance(50);
+      tail = random.chance(50);
+      push_flit(vc, vc / 8, group, head, tail, router.credit[vc] == 0, 0, serial);
     end
   endfunction
 
@@ -1337,8 +1362,8 @@ module rxb_tb;
     if (host_flits == 0 || model.idle())
       fail("no traffic in flight when the core reset came");
 
-    // core reset alone, with the router and host sink; the router drives
-    // flits while the block is in reset to show that they are ignored
+    // Core reset alone, with the router and host sink. The router drives
+    // flits while the block is in reset to show that they are ignored.
     assert_core_reset();
     router.reset_noise = 1'b1;
     wait_cycles(6);
@@ -1353,6 +1378,7 @@ module rxb_tb;
 
     // every port in the first cycle after the reset: a packet waits at the
     // router for the first credit, the host is ready, and an AXI access starts
+    router.gap_percent = 0;
     push_packet(5, 16, random_group());
     @(negedge clk_core);
     release_core(0);
@@ -1414,8 +1440,8 @@ module rxb_tb;
       fail("the write cut by the cfg reset was never taken");
     wait_cycles(16);
 
-    // released between cfg_clk edges, so that edge B is the next one; a read
-    // presented in cycle B must be taken at edge B+2
+    // Released between cfg_clk edges, so that edge B is the next one. A read
+    // presented in cycle B must be taken at edge B+2.
     @(posedge cfg_clk);
     #(period_ns * 0.75);
     rst_cfg_n = 1'b1;
@@ -1508,7 +1534,6 @@ module rxb_tb;
   // tail is dropped and its credit returned, a single-flit packet accepted.
   // The router ends a credit above the block until the counts meet again.
   task automatic first_pulse_flit(bit single);
-    int orphans;
     int drops;
     wait_cycles(20);
     assert_core_reset();
@@ -1516,7 +1541,6 @@ module rxb_tb;
     @(negedge clk_core);
     release_core(0);
     router.over_credit_allowed[0] = 1'b1;
-    orphans = int'(model.err_orphan);
     wait_cycles(17);
     push_flit(0, 0, 10'h001, single, 1'b1, 1'b1, 0, packet_serial++);
     wait_initial_credits();
@@ -1561,7 +1585,7 @@ module rxb_tb;
     model.buckets = int'(data[7:0]);
     host.ready_percent = 100;
     for (int v = 0; v < VCS; v += 5)
-      push_packet(v, random.range(1, 16), random_group());
+      push_random_packet(v, 1, 16);
     wait_drained(2000);
 
     // the sequence again in mid-traffic, with non-default settings to clear
@@ -1582,7 +1606,7 @@ module rxb_tb;
     register_check(ADDR_AVG_SHIFT);
     check_counters();
     for (int v = 1; v < VCS; v += 3)
-      push_packet(v, random.range(1, 16), random_group());
+      push_random_packet(v, 1, 16);
     final_checks();
   endtask
 
@@ -1665,9 +1689,11 @@ module rxb_tb;
     foreach (all_addresses[i])
       register_check(all_addresses[i]);
     for (int c = 0; c < CLASSES; c++) begin
+      logic [31:0] idle_status;
+      idle_status = {model.hold_of(c, 0), 1'b0, 2'(model.level_of(c, 0)), 28'd0};
       register_read(class_address(c, CLASS_STATUS), data);
-      if (data !== 32'd0)
-        fail($sformatf("CLASS_STATUS[%0d] reads %h after writes", c, data));
+      if (data !== idle_status)
+        fail($sformatf("CLASS_STATUS[%0d] reads %h after writes, expected %h for its thresholds", c, data, idle_status));
     end
 
     // a write and a read of one register, the read presented up to two
@@ -1866,8 +1892,10 @@ module rxb_tb;
     host.ready_percent = 0;
     generate_on(0, VCS - 1, 16, 16);
     wait_credits_spent(20, 3000);
+    // Deficits left from the fill make the first rounds uneven, and a turn of
+    // class 0 can then fall inside a round, so four turns are skipped.
     host.ready_percent = 100;
-    first_turn = class0_turns + 2;
+    first_turn = class0_turns + 4;
     start      = cycle;
     while (class0_turns < first_turn + rounds) begin
       @(negedge clk_core);
@@ -1918,6 +1946,7 @@ module rxb_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed) == 0)
       seed = 1;
+    trace_on = $test$plusargs("trace");
     random           = new(seed);
     generator_random = new(seed + 5);
     data_random      = new(seed + 7);

@@ -89,7 +89,8 @@ module rxb_tb_axi
   // when a cfg reset cut the transaction.
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        output logic [1:0] response, output bit ok);
-    int delay;
+    int          delay;
+    logic [63:0] noise;
     response = 2'bxx;
     ok       = 0;
     @(posedge cfg_clk);
@@ -113,7 +114,13 @@ module rxb_tb_axi
     @(negedge cfg_clk);
     awvalid = 1'b0;
     wvalid  = 1'b0;
-    delay = write_random.range(0, response_delay);
+
+    // Data and strobes are left at other values while no write is offered,
+    // so that a register taking them outside a handshake shows.
+    noise   = write_random.next();
+    wdata   = noise[31:0];
+    wstrb   = noise[35:32];
+    delay   = write_random.range(0, response_delay);
     repeat (delay)
       @(negedge cfg_clk);
     if (!rst_n)
@@ -170,8 +177,8 @@ module rxb_tb_axi
     ok = 1;
   endtask
 
-  // A write, and a read of read_delay cycles later; same_edge tells whether
-  // the block accepted both at one edge.
+  // A write, and a read presented read_delay cycles later. same_edge tells
+  // whether the block accepted both at one edge.
   task automatic write_and_read(input logic [11:0] write_address, input logic [31:0] data,
                                 input logic [11:0] read_address, input int read_delay,
                                 output logic [31:0] read_data, output logic [1:0] read_response,

@@ -45,8 +45,13 @@ package rxb_tb_pkg;
       return range(0, 99) < percent;
     endfunction
 
+    // One draw per statement: simulators differ in the order in which they
+    // evaluate the calls inside one expression.
     function logic [255:0] wide();
-      return {next(), next(), next(), next()};
+      logic [255:0] value;
+      for (int i = 0; i < 4; i++)
+        value[64 * i +: 64] = next();
+      return value;
     endfunction
   endclass
 

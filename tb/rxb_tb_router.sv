@@ -115,10 +115,14 @@ module rxb_tb_router
       // While the block is surely in reset, flits may be driven to show that
       // it ignores them.
       reset_edges++;
-      next_valid = reset_noise && reset_edges >= 3;
-      noise      = random.next();
-      next_sideband = next_valid ? noise[39:0] : '0;
-      next_data     = next_valid ? random.wide() : '0;
+      next_valid    = reset_noise && reset_edges >= 3;
+      next_sideband = '0;
+      next_data     = '0;
+      if (next_valid) begin
+        noise         = random.next();
+        next_sideband = noise[39:0];
+        next_data     = random.wide();
+      end
       for (int v = 0; v < VCS; v++)
         credit[v] = 0;
     end else begin
