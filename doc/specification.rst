@@ -646,8 +646,12 @@ B is normally the first clk_core edge after rst_core_n rises, so the first
 pulse follows the 18th rising edge after the rise, two synchronizer edges
 and then 16 cycles. The 16 cycles before the first pulse give the router,
 whose credit counters reset with rst_core_n, time to leave its own reset. A
-flit that arrives before the router has a credit finds its VC's count at 23
-and is dropped under rule 1 of section 6. A packet cut by the reset is never
+flit that arrives before the first pulse finds its VC's count at 23 and is
+dropped under rule 1 of section 6. Once the pulses have begun, a flit sent
+without a credit is judged by its VC's count at its I1 stage, which can
+already be below 23, so it may be taken as an orphan or as a legal flit
+(RXB Protocol Model Results, cases MC7 and MC8). The router must send only on
+credits that it has received. A packet cut by the reset is never
 completed on the host stream, and the host sink must reset with rst_core_n
 to drop the fragment it holds. Counters read as zero through the AXI4-Lite
 port during the reset.
@@ -859,8 +863,10 @@ delays at SS are given below.
 The 70 ps margin covers the difference between the trunk at minimum width
 and at 0.160 um, which is why the wide trunk is needed. clk_cfg adds the
 clock gate (about 40 ps) at the root, and its tree to the south-edge
-registers is short. It is built to clk_core's mean register arrival, so
-that paths between the two domains see no more skew than paths within one.
+registers is short. It is meant to be built to clk_core's mean register arrival, so that paths
+between the two domains see no more skew than paths within one. In the first
+routed run (run 06) the clk_cfg registers clock about 54 ps before
+clk_core's mean at SS, and the timing of that run includes the difference.
 Its planned insertion is then at most about 280 ps, 140 ps inside its 420 ps
 limit.
 Skew is built to 50 ps in each domain, leaving 30 ps of the 80 ps limit for
@@ -889,31 +895,35 @@ spacing of 0.072 um, 11 tracks for a 0.544 um strap.
      - Tracks blocked per pair
      - Share
      - Limit
-   * - M6
-     - 0.544 um
-     - 10.752 um (168 tracks)
-     - 22
-     - 13.1%
+   * - M6 (over the SRAMs)
+     - 0.160 um
+     - 3.84 um (60 tracks)
+     - 10
+     - 16.7%
      - 20%
    * - M7
      - 0.544 um
-     - 7.168 um (112 tracks)
+     - 5.376 um (84 tracks)
      - 22
-     - 19.6%
+     - 26.2%
      - 30%
 
-The M6 pitch is 14 pitches of the macros' M4 supply pins, so every M6 strap
-lies over a pin of its own net.
+M6 straps run over the SRAMs alone. Over the logic rows an M6 strap would
+cover M1 rails of the other supply and cut their via stacks to M7, so the
+rows take their supply from the M7 straps directly. The M6 pitch is five
+pitches of the macros' M4 supply pins, so every M6 strap lies over a pin of
+its own net. Over the whole core M6 straps take 9.7% of the tracks. The
+measured shares of the routed layout are in the run records.
 
 The top level feeds every M7 strap at points 40 um apart, and the IR
 analysis uses exactly those points. Static drop is judged at the typical
 corner (0.70 V), so the 3% limit is 21 mV on each rail. The block is flat,
 so it holds the whole limit, measured from its feed points. The largest drop
 is expected over the macro row, where each 256x128 macro draws 8 mW (11.4
-mA) over about 2.3 straps of each net, about 58 uA per um of strap. A 0.544
+mA) over about 3.1 straps of each net, about 44 uA per um of strap. A 0.544
 um M7 strap has about 0.74 ohm per um (M7 is 12.5 ohm per um at 0.032 um),
-and a 40 um segment fed at both ends drops j r L\ :sup:`2` / 8 = 9 mV at its
-middle. This estimate rests on the given macro powers and leaves about 12 mV
+and a 40 um segment fed at both ends drops j r L\ :sup:`2` / 8 = 6.5 mV at
+its middle. This estimate rests on the given macro powers and leaves about 14 mV
 for M6, the via stacks and the rails. The logic band's drop stays below the
 macro row's while logic power is under about 100 mW. The logic power figure
 is pending the workload's activity.
