@@ -10,6 +10,10 @@ source /opt/signoff/sdc.tcl
 
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
+# scan_clk reaches cfg_clk through the open clk_cfg gate, and the port is a
+# forwarded clock in shift as in func, not a data output
+create_generated_clock -name cfg_clk -source [get_ports scan_clk] -divide_by 1 [get_ports cfg_clk]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
@@ -31,7 +35,7 @@ source [file join [file dirname [info script]] rxb_environment.sdc]
 
 set test [at_mean_arrival scan_clk]
 set inputs [get_ports -filter "direction == input" {in_* host_* axi_* scan_in*}]
-set outputs [get_ports -filter "direction == output" {in_* host_* backoff_* axi_* scan_out* cfg_clk}]
+set outputs [get_ports -filter "direction == output" {in_* host_* backoff_* axi_* scan_out*}]
 set_input_delay {*}$test -max 3000 $inputs
 set_input_delay {*}$test -min 0 $inputs
 set_output_delay {*}$test -max 3000 $outputs

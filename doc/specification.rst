@@ -730,6 +730,14 @@ repair, for about 50,000 cells (estimate). At 52% utilization the core is
 um. Cells alone fill about 32% of the area outside the macros, which leaves
 the 256-bit buses room to route. The outline is fixed at RTL freeze.
 
+The RTL was frozen at commit eb93a1b, with the outline that the 52% starting
+utilization gave: a core of 244.998 x 163.080 um inside a die of 249.318 x
+167.400 um (41,736 um\ :sup:`2`). The routed run 06 holds 8,428 um\ :sup:`2`
+of cells, and the flow reports 50.6% utilization of the core by cells and
+macros together. After
+the freeze, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
 The bucket count sets most of the size that depends on a parameter, through
 the VOQ state and the scheduler's candidate logic. A trial synthesis of the
 RTL at SS, before scan insertion, clock tree and repair, gave the cell

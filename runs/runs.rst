@@ -79,3 +79,39 @@ only, without fill, taps or macros.
      - 7,551
      - 48.4%
      - \-
+   * - 05
+     - 4e62a16
+     - Clock tree, repaired at SS and FF
+     - +33.6
+     - 0
+     - +6.1
+     - \-
+     - \-
+     - 47,099
+     - 8,322
+     - 50.4%
+     - `03 First route <03_first_route.rst>`_
+   * - 06
+     - 4e62a16
+     - Routed, filled, extracted, GDS
+     - +33.7
+     - 0
+     - +8.3
+     - 0
+     - 0 router, 37,240 deck
+     - 48,378
+     - 8,428
+     - 50.6%
+     - `03 First route <03_first_route.rst>`_
+   * - S1
+     - 4e62a16
+     - Whole sign-off run on run 06
+     - +36.8
+     - 0
+     - -122.1 (shift, cfg_clk port)
+     - 0
+     - 37,240
+     - 41,530 logic
+     - 8,428
+     - \-
+     - `04 First sign-off <04_first_signoff.rst>`_

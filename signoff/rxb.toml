@@ -78,8 +78,37 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each through two-stage synchronizers into the domains that it resets"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizer stages are scan cells that take their scan input, and the resets are held inactive"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers OKAY (0b00) or SLVERR (0b10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_arprot", "axi_awprot"]
+reason = "the register file ignores the AXI4-Lite protection attributes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]",
+          "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register has bits 15:10 or 31:26"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_sideband[11]", "in_sideband[16]"]
+reason = "source-group bits 4 and 9 fold into bit 4 of the bucket hash, which 16 buckets do not use"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_sideband[17]", "in_sideband[18]", "in_sideband[19]", "in_sideband[20]", "in_sideband[21]",
+          "in_sideband[22]", "in_sideband[23]", "in_sideband[24]", "in_sideband[25]", "in_sideband[26]",
+          "in_sideband[27]", "in_sideband[28]", "in_sideband[29]", "in_sideband[30]", "in_sideband[31]",
+          "in_sideband[32]", "in_sideband[33]", "in_sideband[34]", "in_sideband[35]", "in_sideband[36]",
+          "in_sideband[37]"]
+reason = "the sequence number is a routing copy of the transport header, which the host restores order from"

@@ -13,42 +13,58 @@ cut to M7, clocked at 1.0 GHz.
 
 ![Routed layout of rxb: pool macros in the north row, logic band in the south](doc/images/rxb_layout.png)
 
-The picture shows the routed database of run 06 (M6 and M7, with the macros
-outlined), drawn by `make picture` (`flow/picture.py`).
+The picture shows the routed database of run 06 (the top metal, with the
+macros outlined), drawn by `flow/picture.py` (`make build/flow/final.png`).
 
 ## Targets and results
 
-**The block is not signed off.** The table gives each target of the
+**The block is not signed off.** The first whole sign-off run (S1, on the
+routed run 06 of commit 4e62a16) ended in SIGNOFF FAIL on six checks, listed
+below and in `signoff/pending`. The table gives each target of the
 specification against the latest measured figure, with the run that gave it
-(runs/runs.rst) and the commit of the design it was measured on.
+(`runs/runs.rst`) and the commit it was measured on.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput in, host_ready high | 1,000 flits per kcycle | 1,000 | sign-off bench, 80d5ac4 | met |
-| Throughput out | 1,000 flits per kcycle | 1,000 | sign-off bench, 80d5ac4 | met |
-| Single-flit latency | at most 9 cycles | 8 | sign-off bench, 80d5ac4 | met |
-| Setup, every mode, SS with OCV | slack >= 0 | PENDING | run 06 | open |
-| Hold, SS and FF | slack >= 0 | PENDING | run 06 | open |
-| Clock skew per domain | at most 80 ps | PENDING | run 06 | open |
-| Insertion delay clk_core / clk_cfg | 350 / 420 ps | PENDING | run 06 | open |
-| SLVT share of cells | at most 28% | PENDING | run 06 | open |
-| Static IR drop per rail | at most 3% | PENDING | run 06 | open |
-| GDS shapes above M7 | none | PENDING | run 06 | open |
-| Grid share of M7 / M6 tracks | 30% / 20% | PENDING | run 06 | open |
-| Scan chain length | at most 1,500 flops | 10 chains of 1,053 to 1,058 | run 04, adfef04 | met |
-| Cells | about 50,000 | 41,656 synthesized, 45,442 placed | run 03, adfef04 | met |
-| Starting utilization | 52% | 48.5% placed | run 03, adfef04 | see note |
+| Throughput in, host_ready high | 1,000 flits per kcycle | 1,000 | S1, 4e62a16 | met |
+| Throughput out | 1,000 flits per kcycle | 1,000 | S1, 4e62a16 | met |
+| Single-flit latency | at most 9 cycles | 8 | S1, 4e62a16 | met |
+| Setup, func, SS with OCV | slack >= 0 | +36.8 ps | S1, 4e62a16 | met |
+| Setup, shift, SS with OCV | slack >= 0 | +603 ps | S1, 4e62a16 | met |
+| Hold, func, SS / FF | slack >= 0 | +21.5 / +8.2 ps | S1, 4e62a16 | met |
+| Hold, shift | slack >= 0 | -122.1 ps at the cfg_clk port | S1, 4e62a16 | open, constraint fixed since |
+| Clock skew per domain | at most 80 ps | clk_core 66.7 ps at SS without derates, 96.9 ps with them; scan_clk 101.6 ps in shift | 06, 4e62a16 | open |
+| Insertion delay clk_core / clk_cfg | 350 / 420 ps | 327.2 / 245.6 ps at SS | 06, 4e62a16 | met |
+| SLVT share of cells | at most 28% | 7.3% | 06, 4e62a16 | met |
+| Static IR drop per rail | at most 3% | 2.46% (VSS), 1.70% (VDD) | S1, 4e62a16 | met |
+| GDS shapes above M7 | none | none | 06, 4e62a16 | met |
+| Grid share of M7 / M6 tracks | 30% / 20% | 26.2% / 16.8% (over a pool macro) | 06, 4e62a16 | met |
+| DRC | no class beyond a stock block's | V6.S.1-2-3 (37,149), V1.S.3 (91) | S1, 4e62a16 | open |
+| Scan chain length | at most 1,500 flops | 10 chains of 1,053 to 1,058 | 06, 4e62a16 | met |
+| Cells | about 50,000 | 41,530 logic cells synthesized, 48,378 placed with buffers | S1, 4e62a16 | met |
+
+Power on the workload is 131.1 mW at TT, of which 106.5 mW is the SRAMs'
+given figures, so it is an estimate. The SRAM timing views are typical only,
+and paths through them are estimates too. The die is 249.3 x 167.4 um
+(41,736 um2) around a core of 245.0 x 163.1 um.
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, both Murphi models, the
 reference model and the self-checking testbench (all nine runs pass on the
-RTL in both simulators and in the sign-off command's bench check, mutants and
-coverage pass their bars), the RTL of every unit at 16 buckets, the reduced
-stack, the constraints of both modes, and the flow through placement with its
-checks, which CI runs on every landing.
+RTL in both simulators and in the sign-off command's bench and gate-level
+checks), coverage (99.7% of lines, 99.3% of branches), mutants (90% and
+80%), equivalence of the final netlist with the synthesized one and with the
+RTL, crossings in func, routing with no violation, LVS, IR drop, power, the
+port budgets and the constraints. CI runs the bench, mutants, the flow
+through placement, equivalence, the early sign-off run and the floorplan
+checks on every landing.
 
-Open: every item in `signoff/pending`, with its figure and reason.
+Open, each with its figure in `signoff/pending`: the two DRC rules in the
+grid's via arrays, the scan_out port buffers, the derated clock skew, and
+the recorded run. The structure allowances, the shift-mode crossing entry and
+cfg_clk's shift constraint were fixed after run S1 and are judged again by
+the next whole run. The RTL is frozen at commit eb93a1b (outline: die 249.318 x 167.400 um, core 244.998 x 163.080 um); a later RTL change names its reason in its commit.
 
 ## Building
 
