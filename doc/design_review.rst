@@ -33,7 +33,7 @@ finding with the run or check that covers it.
        settles at 0.52 to 0.57 flits per cycle.
      - High
      - Packets of at most 16 flits, and a credit count that keeps spare
-       slots free (23 per VC, see section 2)
+       slots free (23 per VC, see section 3)
      - ``workload``, both throughput figures at 1,000
    * - R2
      - A body flit's read slot leaves the link memory too late to steer the
@@ -119,7 +119,7 @@ finding with the run or check that covers it.
        to 3, and every later write holds a read, so output drops to about
        half rate.
      - High
-     - 23 credits per VC, so free slots always span two banks (section 2)
+     - 23 credits per VC, so free slots always span two banks (section 3)
      - ``workload`` with the fill and drain order of the case, BANK_HOLDS at
        0, Murphi pipeline model
    * - Case 2
@@ -157,17 +157,75 @@ finding with the run or check that covers it.
        timing
    * - Credits
      - The change from 28 to 23 credits per VC, worked through as its own
-       case (section 2)
+       case (section 3)
      - None found
      - No change needed
      - ``workload`` (one-VC phase and full-credit drain), Murphi message
        model, ``router_late_reset``, ``power_on``
 
 The names in the last column are the testbench runs of the RXB Receive
-Buffer Specification, section 15.1. Their results are kept in the run
-records, not in this table.
+Buffer Specification, section 15.1.
 
-2 Credit Change
+2 Status of the Covering Runs
+=============================
+
+The table below gives the result of each row's runs on the design as last
+built: the testbench through the sign-off command's bench and gate-level
+checks, the Murphi models by ``make model``, and the layout checks of the
+first routed run (run 06) and its sign-off run (S1). Every row's runs exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - ID
+     - Result
+     - Run
+   * - R1, Case 1
+     - 1,000 flits in and out per kcycle after the full-credit fill and the
+       case's drain order, BANK_HOLDS at 0
+     - ``workload``, S1
+   * - R2
+     - No bank assertion fired in any run, pipeline model clean
+     - Every run, ``make model``
+   * - R3
+     - One-VC phase at one flit per cycle
+     - ``workload``, S1
+   * - R4, R8
+     - Every error kind followed by completed 16-flit packets, counters
+       checked
+     - ``errors``, ``registers``, S1
+   * - R5, R6, R7
+     - Each reset alone in mid-traffic, the late router and the power-on
+       sequence pass, and the four-state power-on check finds no unknown
+       control output
+     - ``resets``, ``router_late_reset``, ``power_on``, reset check
+   * - R9
+     - Insertion 327.2 ps (clk_core) and 245.6 ps (clk_cfg) at SS, within
+       limits. Skew is a miss: clk_core 96.9 ps at SS with the 5% derates
+       (67.5 ps without), against 80 ps, and listed as pending
+     - Clock check on run 06
+   * - R10
+     - Setup slack +36.8 ps in func at SS with OCV, single-flit phase at
+       full rate
+     - S1, ``workload``
+   * - R11
+     - Single-flit latency 8 cycles
+     - ``latency``, S1
+   * - Case 2
+     - Full rate at weight 1 with 16-flit packets, shares exact at 1:2:4:8,
+       weight 0 acts as 1
+     - ``workload``, ``registers``
+   * - Case 3
+     - No assertion fired, same-row collisions seen in the pipeline model's
+       cover
+     - ``reassembly``, ``workload``, ``make model``
+   * - Case 4
+     - cfg_clk port arrival 167.9, 119.8 and 92.9 ps at SS, TT and FF, so
+       the master's tree must add 68.6, 57.2 and 51.3 ps
+     - Clock check on run 06
+
+3 Credit Change
 ===============
 
 The fix for case 1 changes the architecture, so it was worked through as a
