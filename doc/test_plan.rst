@@ -159,14 +159,15 @@ The runs below are the whole bench, twelve at most by the sign-off rules.
        steps, stalls of several hundred cycles among them. Counters read
        while they count, within the window the Interface allows.
    * - ``test=errors``
-     - Orphan body and tail with the credit back at once, head on an open
-       packet, head-and-tail on an open packet, a 21-flit packet closed at
-       16 with five orphans after it, class field mismatches on accepted
-       and dropped flits, a head and a tail without credit at a full count
-       (MC7), then 16-flit packets on every VC that saw an error. Counters
-       exact. Then the completion FIFO at its bound (MC4), and 2,000 cycles
-       of every error kind at random on four VCs with the host and the
-       hold-back of class 1 toggling (MC10).
+     - An orphan body or tail on every VC, one VC a cycle, each credit
+       pulsing two cycles after its flit and every VC back at 23 credits.
+       Head on an open packet, head-and-tail on an open packet, a 21-flit
+       packet closed at 16 with five orphans after it, class field
+       mismatches on accepted and dropped flits, a head and a tail without
+       credit at a full count (MC7), then 16-flit packets on every VC that
+       saw an error. Counters exact. Then the completion FIFO at its bound
+       (MC4), and 2,000 cycles of every error kind at random on four VCs
+       with the host and the hold-back of class 1 toggling (MC10).
    * - ``test=resets``
      - Core reset alone in mid-traffic, with the router and host sink,
        flits driven during the reset, counters and status read as 0. A
@@ -189,10 +190,13 @@ The runs below are the whole bench, twelve at most by the sign-off rules.
        outputs. The sequence again in mid-traffic: settings and counters
        cleared.
    * - ``test=registers``
-     - Reset values, all ones, all zeros, patterns and all fifteen strobe
-       patterns, writes to read-only registers, SLVERR on unlisted and
-       unaligned addresses with nothing changed, a write and a read of one
-       register at one edge. Back-off levels and status at known
+     - First brings every counter that can count to a value whose three
+       low bits are set (each error counter to 7), so that all later reads
+       would show a counter bit leaking into them. Reset values, all ones,
+       all zeros, patterns and all fifteen strobe patterns, writes to
+       read-only registers, SLVERR on unlisted and unaligned addresses
+       with nothing changed, a write and a read of one register at one
+       edge. Back-off levels and status at known
        occupancies, AVG_SHIFT 0 and 12, THOLD 0 holding class 1 and its
        release, mismatched class fields counted by their VC's group,
        weight 0 acting as 1.
@@ -345,9 +349,9 @@ run times below were measured on this machine.
      - 0.62 s
      -
    * - ``test=errors``
-     - 4,048
-     - 0.16 s
-     - 0.40 s
+     - 4,110
+     - 0.17 s
+     - 0.39 s
      -
    * - ``test=resets``
      - 5,650
@@ -365,9 +369,9 @@ run times below were measured on this machine.
      - 0.28 s
      -
    * - ``test=registers``
-     - 8,854
-     - 0.48 s
-     - 0.51 s
+     - 9,476
+     - 0.40 s
+     - 0.71 s
      -
 
 The runs take about 2.6 s together in Verilator, after a build of about two
@@ -375,32 +379,6 @@ minutes, and every run also passed with seeds 1 to 30. The workload's
 shares at weights 1:2:4:8 were exact over ten rounds (16, 32, 64 and 128
 flits in every round). The fill held 742 flits, so the egress FIFO holds 6
 beyond the pool's 736.
-
-The sign-off mutant check, with these runs, caught 27 of the 30 mutants
-drawn over all modules and 16 of the 20 drawn in control logic. The
-survivors are listed below with what the ports show of them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 40 48
-
-   * - Mutant
-     - Change
-     - At the ports
-   * - 18
-     - One bit of a counter's read select stuck in the register read mux
-     - Only that counter's bit 2 leaks into other reads. It stays 0 if the
-       counter is BANK_HOLDS, which never counts in legal traffic.
-   * - 21, 90, 91, 99, 103
-     - Reset values and reset condition of the allocator's free bitmap and
-       free counts
-     - Nothing seen in any run, the fills of all 736 credits right after
-       reset included
-   * - 26
-     - One bit of the credit unit's arrival kind stuck in its orphan
-       compare
-     - Nothing seen, although orphan credits are checked to return at once.
-       The mutant may not change the compare for the kinds in use.
 
 After the power-on sequence host_data is unknown in the four-state run
 while host_valid is low. The run reports it as a note and not as a
@@ -414,3 +392,65 @@ held off by reset. Runs in Verilator with registers started at all ones or
 at random values stop at the first clock edge on one of them, before the
 reset has acted. From a start at zero, as the bench runs, and in the
 four-state runs they hold throughout.
+
+7 Mutant Survivors
+==================
+
+With the runs above, the sign-off mutant check catches 28 of the 30 mutants
+drawn over all modules and 16 of the 20 drawn in control logic. The orphan
+on every VC in the errors run catches a stuck orphan compare in the credit
+count of one VC (mutant 26). The registers run reads every address while
+each counter that can count has its three low bits set, and a bit of any of
+these counters leaking into another register's read fails the run.
+
+The six survivors are listed below with the reason no port-level test
+reaches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 56
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 18
+     - The read select of BANK_HOLDS stuck at 1 in bit 2 of the read mux
+     - Bit 2 of BANK_HOLDS would show in every read, but BANK_HOLDS never
+       counts. A read is held only when a single bank has a listed free
+       slot at the write's I1. The other three banks then have no listed
+       slot and at most three free slots together (the slot freed in the
+       cycle before and the two candidates in I2). The credit count caps
+       the pool at 736 flits whatever the router sends, so at least 288
+       slots are free, and 285 of them would have to lie in one bank of
+       256.
+   * - 21
+     - Reset value of bank 3's free count 257 instead of 256
+     - The free counts only rank the banks for candidates A and B (RXB
+       Receive Buffer Specification, section 4.3), so a wrong count changes
+       the bank that a flit is written to and nothing else. Host data is
+       the same in any slot, and no read is held whatever the ranking (see
+       mutant 18). The bank also selects the link macro of the slot's
+       entry, so it decides when a join waits for a link write port. The
+       Interface keeps join order in that case (section 8) but does not
+       give the slot, so only the cycle of a join and the order across
+       VOQs that follows from it can change, and neither is checked.
+   * - 99
+     - Bank 3's free count never decremented by a write, because the reset
+       synchronizer's output is stuck in the decrement's enable
+     - As for mutant 21. The count only grows, so bank 3 ranks first
+       whenever it has a listed slot.
+   * - 90, 91
+     - One bit of the free bitmap (bank 0 slot 45, bank 2 slot 202)
+       cleared in every cycle
+     - The slot is lost to the pool from reset on. With at most 736 flits
+       held, at least 287 slots stay free, more than one bank can hold, so
+       no read is held, and the placement of the other flits is not seen
+       (as for mutant 21).
+   * - 103
+     - One bit of the free bitmap (bank 2 slot 46) set only in core reset,
+       so its slot never returns once freed
+     - The slot is lost after its first use, with the same outcome as
+       mutants 90 and 91.
+
+Every run ends by reading BANK_HOLDS as 0, so a held read would fail any of
+them.

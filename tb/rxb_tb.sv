@@ -183,6 +183,8 @@ module rxb_tb;
   bit        idle_data_noted   = 1'b0;
   bit        hold_expected[CLASSES];
   int        mirror_credit[VCS];
+  longint    vc_flit_cycle[VCS];
+  longint    vc_credit_cycle[VCS];
   longint    west_flits        = 0;
   longint    host_flits        = 0;
   longint    last_west_cycle   = 0;
@@ -244,6 +246,8 @@ module rxb_tb;
   initial begin
     for (int v = 0; v < VCS; v++) begin
       mirror_credit[v]   = 0;
+      vc_flit_cycle[v]   = -1;
+      vc_credit_cycle[v] = -1;
       sequence_number[v] = 0;
       generator_vc[v]    = 1'b0;
       generator_sg[v]    = -1;
@@ -338,8 +342,9 @@ module rxb_tb;
         if (mirror_credit[vc] > 0)
           mirror_credit[vc]--;
         west_flits++;
-        last_west_cycle = cycle;
-        last_activity   = cycle;
+        vc_flit_cycle[vc] = cycle;
+        last_west_cycle   = cycle;
+        last_activity     = cycle;
         if (first_west_cycle < 0)
           first_west_cycle = cycle;
       end
@@ -350,6 +355,7 @@ module rxb_tb;
         first_credit_cycle = cycle;
       for (int v = 0; v < VCS; v++) begin
         if (in_credit[v] === 1'b1) begin
+          vc_credit_cycle[v] = cycle;
           if (rst_core_n)
             model.credit_pulse(v);
           if (!router_rst_n) begin
@@ -1156,13 +1162,7 @@ module rxb_tb;
     host.ready_percent = 0;
     wait_cycles(10);
 
-    // orphan body and orphan tail: dropped, credit back at once
-    push_flit(3, 0, 10'h011, 1'b0, 1'b0, 1'b0, 0, 9000);
-    push_flit(4, 0, 10'h012, 1'b0, 1'b1, 1'b0, 0, 9001);
-    wait_cycles(14);
-    if (router.credit[3] != CREDITS || router.credit[4] != CREDITS)
-      fail($sformatf("orphan credits not returned at once: VC 3 has %0d, VC 4 has %0d",
-                     router.credit[3], router.credit[4]));
+    orphan_sweep();
 
     // head on an open packet, then head and tail on an open packet
     serial = packet_serial++;
@@ -1227,7 +1227,7 @@ module rxb_tb;
     $display("errors: no credit %0d, orphan %0d, head on open %0d, over-long %0d, class mismatch %0d",
              model.err_no_credit, model.err_orphan, model.err_head_on_open, model.err_overlong,
              model.err_class_mismatch);
-    if (model.err_no_credit != 2 || model.err_orphan != 8 || model.err_head_on_open != 2 ||
+    if (model.err_no_credit != 2 || model.err_orphan != VCS + 6 || model.err_head_on_open != 2 ||
         model.err_overlong != 1 || model.err_class_mismatch != 4)
       fail("the error sequence did not produce the intended errors");
     check_counters();
@@ -1235,6 +1235,28 @@ module rxb_tb;
     completion_fifo_bound();
     random_errors();
     final_checks();
+  endtask
+
+  // An orphan on every VC, one VC a cycle, bodies on even VCs and tails on
+  // odd ones. Each credit must pulse two cycles after its flit, and every VC
+  // must end with all of its credits.
+  task automatic orphan_sweep();
+    router.random_pick = 0;
+    router.gap_percent = 0;
+    router.last_vc     = VCS - 1;
+    for (int v = 0; v < VCS; v++) begin
+      vc_credit_cycle[v] = -1;
+      push_flit(v, v / 8, 10'(v), 1'b0, v % 2 == 1, 1'b0, 0, packet_serial++);
+    end
+    wait_cycles(VCS + 10);
+    for (int v = 0; v < VCS; v++) begin
+      if (vc_credit_cycle[v] - vc_flit_cycle[v] != 2)
+        fail($sformatf("orphan on VC %0d at cycle %0d, its credit at cycle %0d, expected two cycles later",
+                       v, vc_flit_cycle[v], vc_credit_cycle[v]));
+      if (router.credit[v] != CREDITS)
+        fail($sformatf("VC %0d holds %0d credits after its orphan, expected %0d", v, router.credit[v], CREDITS));
+    end
+    router.random_pick = 1;
   endtask
 
   // MC4: a head without tail on every VC in turn, then a head-and-tail flit
@@ -1629,8 +1651,9 @@ module rxb_tb;
     startup();
     axi.response_delay = 2;
     same_edges = 0;
+    counter_pattern();
 
-    // reset values
+    // reset values of the settings, with every counter that can count non-zero
     rw_addresses.push_back(ADDR_AVG_SHIFT);
     for (int c = 0; c < CLASSES; c++) begin
       rw_addresses.push_back(class_address(c, CLASS_WEIGHT));
@@ -1740,6 +1763,77 @@ module rxb_tb;
     check_hold_back();
     check_weights();
     final_checks();
+  endtask
+
+  // Every counter that can count is brought to a value whose three low bits
+  // are set, so that a counter bit leaking into the read of another register
+  // shows in the reads that follow. BANK_HOLDS stays 0.
+  task automatic counter_pattern();
+    int         serial;
+    int         one_flit_packets;
+    int         two_flit_packets;
+    logic [9:0] group;
+    host.ready_percent = 0;
+    router.random_pick = 1;
+    router.gap_percent = 0;
+
+    // seven orphans
+    for (int v = 0; v < 7; v++)
+      push_flit(v, 0, 10'h011, 1'b0, v % 2 == 1, 1'b0, 0, packet_serial++);
+
+    // seven heads on open packets
+    for (int v = 8; v < 15; v++) begin
+      push_flit(v, 1, 10'h0A8, 1'b1, 1'b0, 1'b0, 0, packet_serial++);
+      push_packet(v, 1, 10'h0A8);
+    end
+
+    // seven packets closed at their sixteenth flit
+    for (int v = 16; v < 23; v++) begin
+      serial = packet_serial++;
+      group  = random_group();
+      for (int i = 0; i < MAX_PACKET; i++)
+        push_flit(v, 2, group, i == 0, 1'b0, 1'b0, i, serial);
+    end
+
+    // seven flits whose class field is not their VC's
+    serial = packet_serial++;
+    for (int i = 0; i < 7; i++)
+      push_flit(24, 0, 10'h318, i == 0, i == 6, 1'b0, i, serial);
+
+    // VC 25 spent with the host stalled, then seven flits without a credit
+    group = 10'h019;
+    while (router.credit[25] > 0 || router.pending_flits(25) > 0 || in_credit[25]) begin
+      if (router.pending_flits(25) == 0 && router.credit[25] > 0)
+        push_packet(25, (router.credit[25] > MAX_PACKET) ? MAX_PACKET : router.credit[25], group);
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+    for (int i = 0; i < 7; i++)
+      push_flit(25, 3, group, 1'b1, 1'b1, 1'b1, 0, packet_serial++);
+    wait_cycles(30);
+    host.ready_percent = 100;
+    wait_drained(2000);
+
+    // One-flit and two-flit packets set the low bits of the flit and packet
+    // counts. Each two-flit packet moves the flit count one ahead of the
+    // packet count.
+    two_flit_packets = int'(model.packets_out - model.flits_in) & 7;
+    one_flit_packets = (7 - int'(model.packets_out) - two_flit_packets) & 7;
+    for (int i = 0; i < two_flit_packets; i++)
+      push_packet(26, 2, 10'h01A);
+    for (int i = 0; i < one_flit_packets; i++)
+      push_packet(27, 1, 10'h01B);
+    wait_drained(1000);
+
+    // the averages decay before the status registers are read
+    wait_cycles(220);
+    $display("counters: flits in %0d, flits out %0d, packets out %0d, no credit %0d, orphan %0d, head on open %0d, over-long %0d, class mismatch %0d",
+             model.flits_in, model.flits_out, model.packets_out, model.err_no_credit, model.err_orphan,
+             model.err_head_on_open, model.err_overlong, model.err_class_mismatch);
+    if (model.flits_in[2:0] != 3'd7 || model.flits_out[2:0] != 3'd7 || model.packets_out[2:0] != 3'd7 ||
+        model.err_no_credit != 7 || model.err_orphan != 7 || model.err_head_on_open != 7 ||
+        model.err_overlong != 7 || model.err_class_mismatch != 7)
+      fail("the counters did not reach the intended pattern");
   endtask
 
   // back-off levels against thresholds, with class 0 steady at known occupancies
