@@ -147,8 +147,13 @@ $(FLOW_DIR)/final.gds: $(HASH_DIR)/gds.sha256
 	@grep "^gds:" $(FLOW_DIR)/gds.log
 
 # The whole flow to GDS, then every sign-off check; one run at a time
+# The whole sign-off, then the project's own checks and their bad cases; the
+# target fails if either part fails, after both have run
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
-	$(SIGNOFF) run signoff/rxb.toml -j 8
+	status=0; \
+	$(SIGNOFF) run signoff/rxb.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-cases || status=1; \
+	exit $$status
 
 # Unconstrained endpoints, illegal macros and open supplies fail here;
 # a constraint that names nothing has failed every stage before.

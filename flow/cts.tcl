@@ -158,9 +158,9 @@ foreach iterm [$root_net getITerms] {
 set center_x [microns [expr {$sum_x / $sinks}]]
 set center_y [microns [expr {$sum_y / $sinks}]]
 
-# Where the mean place falls on a macro, the tap stands below it: on the link
-# macros it was legalized beside their pins, and its wires crowded the pins'
-# access.
+# Where the mean place falls on a macro, the tap stands on the rows below it
+# rather than wherever legalizing pushes it, which was beside the link
+# macros' pins.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue

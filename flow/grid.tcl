@@ -42,7 +42,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
     -starts_with POWER
-add_pdn_connect -grid core -layers {M1 M7}
+
+# pdngen puts the stack's V6 cuts 34 nm apart, under the 45 nm that V6 needs
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch [list $m67_cut_pitch $m67_cut_pitch]
 puts [format "grid: M7 straps from %.3f um at %.3f um" $m7_offset $m7_pitch]
 
 # ------------------------------------------------------------------------------
@@ -89,6 +91,35 @@ foreach master_name [list $pool_master $link_master] {
 }
 
 pdngen -failed_via_report $stage_out.failed_vias.rpt
+
+# ------------------------------------------------------------------------------
+# M2 end caps of the rail vias
+# ------------------------------------------------------------------------------
+
+# The stack's M2 ends 5 nm past the outer V1 cuts, which leaves them without
+# an end cap, so a signal V1 diagonally next to one needs 30 nm (V1.S.3, not
+# in the LEF). M2 under the whole strap width gives those cuts an end cap.
+set m2 [$tech findLayer M2]
+set strap_half [expr {round($m7_width * $dbu / 2)}]
+set end_caps 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"
+                || ![string match via1_2_* [[$sbox getBlockVia] getName]]} {
+                continue
+            }
+            set box [$sbox getBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set half_height [expr {([$box yMax] - [$box yMin]) / 2}]
+            odb::dbSBox_create $swire $m2 [expr {$x - $strap_half}] [expr {$y - $half_height}] \
+                [expr {$x + $strap_half}] [expr {$y + $half_height}] STRIPE
+            incr end_caps
+        }
+    }
+}
+puts "grid: $end_caps rail vias given M2 end caps"
 
 # ------------------------------------------------------------------------------
 # Checks

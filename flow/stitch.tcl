@@ -124,8 +124,27 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     insert_buffer -net [[[$block findBTerm "scan_in\[$index\]"] getNet] getName] -buffer_cell $port_buffer \
         -buffer_name scan_in_${index}_buffer -net_name scan_in_${index}_buffered
 }
-global_connect
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# Output buffers go in after global placement, at their ports, so that no
+# scan_out port is driven from a flip-flop's own output net
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set row_bottom [[$block getCoreArea] yMin]
+for {set index 0} {$index < $scan_chains} {incr index} {
+    lassign [port_net "scan_out\[$index\]"] out_port out_net
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_${index}_buffer]
+    set buffered [odb::dbNet_create $block scan_out_${index}_buffered]
+    $out_port disconnect
+    [$buffer findITerm A] connect $out_net
+    [$buffer findITerm Y] connect $buffered
+    $out_port connect $buffered
+    set pin_box [$out_port getBBox]
+    set buffer_x [expr {([$pin_box xMin] + [$pin_box xMax] - [$buffer_master getWidth]) / 2}]
+    $buffer setLocation $buffer_x $row_bottom
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
