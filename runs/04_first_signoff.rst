@@ -66,3 +66,17 @@ The causes and fixes are these:
 The deck ran on 85 of the die's 425 windows, as the command samples them, so
 the DRC counts are of those windows only. The SRAMs have no layout, and DRC
 and LVS take them as their LEF pins.
+
+A partial run (F1) with the fixed constraints and allowances then judged the
+same layout of run 06. Structure, crossings and slack passed, and
+electrical failed only on the scan_out buffers, which that layout still
+lacks. Its sdc, exceptions, constrained and clocks checks had not ended when
+this record was written.
+
+::
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    3 of 3 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
+   PASS  slack        36 of 36 items passed

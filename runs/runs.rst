@@ -115,3 +115,15 @@ only, without fill, taps or macros.
      - 8,428
      - \-
      - `04 First sign-off <04_first_signoff.rst>`_
+   * - F1
+     - 0ac6f17
+     - Partial sign-off run on run 06 after the constraint fixes
+     - +36.8
+     - 0
+     - +8.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `04 First sign-off <04_first_signoff.rst>`_

@@ -32,7 +32,7 @@ specification against the latest measured figure, with the run that gave it
 | Setup, func, SS with OCV | slack >= 0 | +36.8 ps | S1, 4e62a16 | met |
 | Setup, shift, SS with OCV | slack >= 0 | +603 ps | S1, 4e62a16 | met |
 | Hold, func, SS / FF | slack >= 0 | +21.5 / +8.2 ps | S1, 4e62a16 | met |
-| Hold, shift | slack >= 0 | -122.1 ps at the cfg_clk port | S1, 4e62a16 | open, constraint fixed since |
+| Hold, shift | slack >= 0 | met at every corner (was -122.1 ps at the cfg_clk port in S1) | F1, 0ac6f17 on run 06 | met |
 | Clock skew per domain | at most 80 ps | clk_core 66.7 ps at SS without derates, 96.9 ps with them; scan_clk 101.6 ps in shift | 06, 4e62a16 | open |
 | Insertion delay clk_core / clk_cfg | 350 / 420 ps | 327.2 / 245.6 ps at SS | 06, 4e62a16 | met |
 | SLVT share of cells | at most 28% | 7.3% | 06, 4e62a16 | met |
@@ -63,8 +63,12 @@ checks on every landing.
 Open, each with its figure in `signoff/pending`: the two DRC rules in the
 grid's via arrays, the scan_out port buffers, the derated clock skew, and
 the recorded run. The structure allowances, the shift-mode crossing entry and
-cfg_clk's shift constraint were fixed after run S1 and are judged again by
-the next whole run. The RTL is frozen at commit eb93a1b (outline: die 249.318 x 167.400 um, core 244.998 x 163.080 um); a later RTL change names its reason in its commit.
+cfg_clk's shift constraint were fixed after run S1, and the partial run F1 on
+the layout of run 06 passed structure, crossings and slack (its sdc,
+exceptions, constrained and clocks checks had not ended when this was
+written), with electrical still failing on the scan_out buffers.
+The grid's via fixes and the scan_out buffers are in the flow, and no whole
+sign-off run has judged them yet. The RTL is frozen at commit eb93a1b (outline: die 249.318 x 167.400 um, core 244.998 x 163.080 um); a later RTL change names its reason in its commit.
 
 ## Building
 
