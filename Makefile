@@ -36,7 +36,7 @@ STACK_RULES := $(STACK_DIR)/rcx_m7.rules
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(STACK_FILES)
 
 .PHONY: all stack synth floorplan scan grid place stitch cts route gds signoff check-floorplan check-floorplan-case \
-        early eqcheck feeds picture clean FORCE
+        early equiv feeds picture clean FORCE
 
 all: place check-floorplan
 
@@ -55,7 +55,7 @@ INPUTS_stitched  := flow/stitch.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/p
 INPUTS_cts       := flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/stitched.odb
 INPUTS_final     := flow/route.tcl flow/report.tcl $(FLOW_COMMON) $(STACK_RULES) $(FLOW_DIR)/cts.odb
 INPUTS_gds       := flow/gds.py $(STACK_FILES) $(KIT_GDS) $(FLOW_DIR)/final.def
-INPUTS_eqcheck   := $(EQUIV_JOB) $(RTL_FILES) $(FLOW_DIR)/placed.v $(SYNTH_DIR)/rxb.v
+INPUTS_equiv     := $(EQUIV_JOB) $(RTL_FILES) $(FLOW_DIR)/placed.v $(SYNTH_DIR)/rxb.v
 
 $(HASH_DIR)/%.sha256: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -189,16 +189,16 @@ early: $(FLOW_DIR)/checks.rpt
 # The checker refuses paths through links and inputs in its working folder, so
 # it runs in the real folder with its inputs one level down. Scan outputs are
 # taken off both sides, and the libraries are unpacked.
-EQ_DIR  := $(FLOW_DIR)/eqcheck
+EQ_DIR  := $(FLOW_DIR)/equiv
 EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
                $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
            $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 
 $(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.odb
 
-eqcheck: $(EQ_DIR)/report.json
+equiv: $(EQ_DIR)/report.json
 
-$(EQ_DIR)/report.json: $(HASH_DIR)/eqcheck.sha256
+$(EQ_DIR)/report.json: $(HASH_DIR)/equiv.sha256
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/libs
 	for lib in $(EQ_LIBS); do zcat -f $$lib > $(EQ_DIR)/in/libs/$$(basename $$lib .gz); done
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints

@@ -25,7 +25,7 @@ bench-local:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci-flow: place check-floorplan check-floorplan-case eqcheck early
+ci-flow: place check-floorplan check-floorplan-case equiv early
 
 ci: function ci-flow
 	@echo "ci: function, flow through placement, equivalence, early sign-off and floorplan checks passed"
