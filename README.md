@@ -43,8 +43,8 @@ specification against the latest measured figure, with the run that gave it
 | Scan chain length | at most 1,500 flops | 10 chains of 1,053 to 1,058 | 06, 4e62a16 | met |
 | Cells | about 50,000 | 41,530 logic cells synthesized, 48,378 placed with buffers | S1, 4e62a16 | met |
 
-Power on the workload is 131.1 mW at TT, of which 106.5 mW is the SRAMs'
-given figures, so it is an estimate. The SRAM timing views are typical only,
+Power on the workload is 131.1 mW at TT in run S1, of which 106.5 mW is the
+SRAMs' given figures, so it is an estimate. The SRAM timing views are typical only,
 and paths through them are estimates too. The die is 249.3 x 167.4 um
 (41,736 um2) around a core of 245.0 x 163.1 um.
 
