@@ -68,10 +68,9 @@ the DRC counts are of those windows only. The SRAMs have no layout, and DRC
 and LVS take them as their LEF pins.
 
 A partial run (F1) with the fixed constraints and allowances then judged the
-same layout of run 06. Structure, crossings and slack passed, and
-electrical failed only on the scan_out buffers, which that layout still
-lacks. Its sdc, exceptions, constrained and clocks checks had not ended when
-this record was written.
+same layout of run 06. Structure, crossings, slack, sdc, exceptions,
+constrained and clocks passed, and electrical failed only on the scan_out
+buffers, which that layout still lacks.
 
 ::
 

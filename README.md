@@ -64,9 +64,9 @@ Open, each with its figure in `signoff/pending`: the two DRC rules in the
 grid's via arrays, the scan_out port buffers, the derated clock skew, and
 the recorded run. The structure allowances, the shift-mode crossing entry and
 cfg_clk's shift constraint were fixed after run S1, and the partial run F1 on
-the layout of run 06 passed structure, crossings and slack (its sdc,
-exceptions, constrained and clocks checks had not ended when this was
-written), with electrical still failing on the scan_out buffers.
+the layout of run 06 passed structure, crossings, slack, sdc, exceptions,
+constrained and clocks, with electrical still failing on the scan_out
+buffers.
 The grid's via fixes and the scan_out buffers are in the flow, and no whole
 sign-off run has judged them yet. The RTL is frozen at commit eb93a1b (outline: die 249.318 x 167.400 um, core 244.998 x 163.080 um); a later RTL change names its reason in its commit.
 
