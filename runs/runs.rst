@@ -127,3 +127,27 @@ only, without fill, taps or macros.
      - \-
      - \-
      - `04 First sign-off <04_first_signoff.rst>`_
+   * - 07
+     - 956f263
+     - Routed again with the grid's via fixes and scan_out buffers
+     - +50.3
+     - 0
+     - +8.2
+     - 0
+     - 0 router
+     - 48,475
+     - 8,434
+     - 50.6%
+     - `05 Second sign-off <05_second_signoff.rst>`_
+   * - S2
+     - 956f263
+     - Whole sign-off run on run 07, unfinished at the end of the session
+     - slack passed
+     - \-
+     - slack passed
+     - \-
+     - 0 V6.S.1-2-3, 0 V1.S.3
+     - \-
+     - \-
+     - \-
+     - `05 Second sign-off <05_second_signoff.rst>`_

@@ -19,8 +19,9 @@ macros outlined), drawn by `flow/picture.py` (`make build/flow/final.png`).
 ## Targets and results
 
 **The block is not signed off.** The first whole sign-off run (S1, on the
-routed run 06 of commit 4e62a16) ended in SIGNOFF FAIL on six checks, listed
-below and in `signoff/pending`. The table gives each target of the
+routed run 06 of commit 4e62a16) ended in SIGNOFF FAIL on six checks. Their
+causes were fixed (runs/05_second_signoff.rst), and the second whole run (S2)
+had not ended when the session closed. The table gives each target of the
 specification against the latest measured figure, with the run that gave it
 (`runs/runs.rst`) and the commit it was measured on.
 
@@ -29,7 +30,7 @@ specification against the latest measured figure, with the run that gave it
 | Throughput in, host_ready high | 1,000 flits per kcycle | 1,000 | S1, 4e62a16 | met |
 | Throughput out | 1,000 flits per kcycle | 1,000 | S1, 4e62a16 | met |
 | Single-flit latency | at most 9 cycles | 8 | S1, 4e62a16 | met |
-| Setup, func, SS with OCV | slack >= 0 | +36.8 ps | S1, 4e62a16 | met |
+| Setup, func, SS with OCV | slack >= 0 | +36.8 ps (S1); slack check passed in S2, flow's figure +50.3 ps | S1, 4e62a16; S2, 956f263 | met |
 | Setup, shift, SS with OCV | slack >= 0 | +603 ps | S1, 4e62a16 | met |
 | Hold, func, SS / FF | slack >= 0 | +21.5 / +8.2 ps | S1, 4e62a16 | met |
 | Hold, shift | slack >= 0 | met at every corner (was -122.1 ps at the cfg_clk port in S1) | F1, 0ac6f17 on run 06 | met |
@@ -39,7 +40,7 @@ specification against the latest measured figure, with the run that gave it
 | Static IR drop per rail | at most 3% | 2.46% (VSS), 1.70% (VDD) | S1, 4e62a16 | met |
 | GDS shapes above M7 | none | none | 06, 4e62a16 | met |
 | Grid share of M7 / M6 tracks | 30% / 20% | 26.2% / 16.8% (over a pool macro) | 06, 4e62a16 | met |
-| DRC | no class beyond a stock block's | V6.S.1-2-3 (37,149), V1.S.3 (91) | S1, 4e62a16 | open |
+| DRC | no class beyond a stock block's | none beyond stock in all 85 windows (S1 had V6.S.1-2-3 37,149 and V1.S.3 91) | S2, 956f263 | met, whole run unfinished |
 | Scan chain length | at most 1,500 flops | 10 chains of 1,053 to 1,058 | 06, 4e62a16 | met |
 | Cells | about 50,000 | 41,530 logic cells synthesized, 48,378 placed with buffers | S1, 4e62a16 | met |
 
@@ -53,22 +54,21 @@ and paths through them are estimates too. The die is 249.3 x 167.4 um
 Closed: the specification and its review table, both Murphi models, the
 reference model and the self-checking testbench (all nine runs pass on the
 RTL in both simulators and in the sign-off command's bench and gate-level
-checks), coverage (99.7% of lines, 99.3% of branches), mutants (90% and
-80%), equivalence of the final netlist with the synthesized one and with the
-RTL, crossings in func, routing with no violation, LVS, IR drop, power, the
-port budgets and the constraints. CI runs the bench, mutants, the flow
-through placement, equivalence, the early sign-off run and the floorplan
-checks on every landing.
+checks), coverage (99.7% of lines, 99.3% of branches), mutants, equivalence
+of the final netlist with the synthesized one and with the RTL, crossings,
+structure, routing with no violation, LVS, IR drop, power, setup and hold in
+both modes, and the grid's via DRC and the scan_out port buffers that run S1
+found. CI runs the bench, mutants, the flow through placement, equivalence,
+the early sign-off run and the floorplan checks on every landing.
 
-Open, each with its figure in `signoff/pending`: the two DRC rules in the
-grid's via arrays, the scan_out port buffers, the derated clock skew, and
-the recorded run. The structure allowances, the shift-mode crossing entry and
-cfg_clk's shift constraint were fixed after run S1, and the partial run F1 on
-the layout of run 06 passed structure, crossings, slack, sdc, exceptions,
-constrained and clocks, with electrical still failing on the scan_out
-buffers.
-The grid's via fixes and the scan_out buffers are in the flow, and no whole
-sign-off run has judged them yet. The RTL is frozen at commit eb93a1b (outline: die 249.318 x 167.400 um, core 244.998 x 163.080 um); a later RTL change names its reason in its commit.
+Open, each with its figure in `signoff/pending`: the derated clock skew
+(clk_core 97.2 ps at SS with the 5% derates, 67.6 ps without, against 80 ps)
+and the recorded run. The second whole run (S2, on run 07 of commit 956f263)
+had passed every check that had reported when the session closed, but it did
+not end, so it gave no verdict and no record. The block is therefore not
+signed off. The RTL is frozen at commit eb93a1b (outline: die 249.318 x
+167.400 um, core 244.998 x 163.080 um); a later RTL change names its reason
+in its commit.
 
 ## Building
 
