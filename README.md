@@ -13,7 +13,7 @@ cut to M7, clocked at 1.0 GHz.
 
 ![Routed layout of rxb: pool macros in the north row, logic band in the south](doc/images/rxb_layout.png)
 
-The picture shows the routed database of run 06 (the top metal, with the
+The picture shows the routed database of run 07 (the top metal, with the
 macros outlined), drawn by `flow/picture.py` (`make build/flow/final.png`).
 
 ## Targets and results
