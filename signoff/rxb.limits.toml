@@ -102,3 +102,19 @@ min = 1000
 [[goal]]
 figure = "bench_single_flit_latency_cycles"
 max = 9
+
+# Outline, fixed at RTL freeze from the 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 41736.0
+
+[[goal]]
+figure = "die_width_um"
+min = 249.26
+max = 249.38
+
+[[goal]]
+figure = "die_height_um"
+min = 167.34
+max = 167.46
