@@ -227,14 +227,19 @@ feeds: $(FLOW_DIR)/grid.odb flow/feeds.tcl
 # Pictures
 # ------------------------------------------------------------------------------
 
-picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png
+picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png doc/images/rxb_layout.png
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.py
-	RXB_STACK=$(abspath $(STACK_DIR)) $(KLAYOUT) -zz -r flow/picture.py \
-	    -rd def=$(FLOW_DIR)/$*.def -rd image=$@ $(PICTURE_ARGS_$*)
+	$(KLAYOUT) -zz -r flow/picture.py -rd def=$(FLOW_DIR)/$*.def -rd image=$@ $(PICTURE_ARGS_$*)
 
-# The routed picture is kept small, with the top layer
-PICTURE_ARGS_final := -rd width=800 -rd layers=M7
+# The README's picture names the run and commit that made the routed layout:
+# give both on the command line for a new layout.
+LAYOUT_RUN    ?= 07
+LAYOUT_COMMIT ?= 8870599
+PICTURE_ARGS_final = -rd caption="Routed run $(LAYOUT_RUN), commit $(LAYOUT_COMMIT)"
+
+doc/images/rxb_layout.png: $(FLOW_DIR)/final.png
+	cp $< $@
 
 clean:
 	rm -rf $(FLOW_DIR) $(STACK_DIR)
