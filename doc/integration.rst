@@ -14,88 +14,207 @@ One RXB instance serves each network port. The router's ejection port
 abuts the west edge, the host interface meets the east edge, and the
 injection unit lies across the die from the north edge. The AXI4-Lite
 master connects on the south edge and is clocked by the block's cfg_clk.
-clk_core enters at the southwest corner, where the top level's clock spine
-ends. The block is a flat hard macro on the reduced stack, with signals on
-M2 to M7 and no shape above M7. Its ports and registers are specified in
-the RXB Receive Buffer Interface.
+The block is a flat hard macro of 249.318 x 167.400 um on the reduced stack,
+with signals on M2 to M7 and no shape above M7. Its ports and
+registers are specified in the RXB Receive Buffer Interface.
 
-2 Resets
-========
+The routed layout of run 07 is shown below.
 
-The block has two reset domains, and each neighbour must share the reset
-of the block's logic it talks to, so that no transfer is left half done on
-one side. The rules are listed below.
+.. figure:: images/rxb_layout.png
+   :width: 100%
+   :alt: Routed layout of rxb from run 07, commit 8870599. Eight pool SRAMs
+         stand in a row along the north edge, the logic band below them is
+         shaded by unit, and the clock trunk runs east from the southwest
+         corner.
+
+   Routed layout of run 07 (commit 8870599), drawn by ``make picture``.
+   Flits enter from the router on the west edge and leave to the host on
+   the east edge, and the pool banks stand along the north edge. Cells are
+   shaded by unit, and logic without a unit name takes the unit of the
+   nearest named registers.
+
+2 Edges and Pins
+================
+
+2.1 Pins and Budgets
+--------------------
+
+Every pin lies on the die edge. West and east pins are on M4, the others on
+M5, and each bus runs from bit 0 upward, from south to north on the west and
+east edges and from west to east on the others. A pin shape is 0.024 um wide
+and reaches 0.084 um into the block. A budget is the outside delay at the
+pin, counted from the mean clock arrival at the block's registers, with a
+minimum outside delay of zero. Drivers and loads are given in the RXB
+Receive Buffer Interface, section 1.
+
+The groups are listed below in their order along each edge. Positions are
+those of the first and last pin centres in the routed run 07, in um along
+the edge from the die's southwest corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 28 50
+   :widths: 14 32 7 17 30
 
-   * - Neighbour
-     - Reset and clock
-     - Rule
-   * - Router
-     - rst_core_n, clk_core
-     - Its credit counters for the block reset with rst_core_n and must
-       leave reset within the 16 cycles before the block's first credit.
-       The first pulse follows the 18th clk_core rising edge after
-       rst_core_n rises, so the router must be counting by the 19th. It
-       sends a flit only on a credit it has sampled.
-   * - Host sink
-     - rst_core_n, clk_core
-     - Resets with rst_core_n, so that it drops the fragment of a packet
-       cut by a core reset.
-   * - AXI4-Lite master
+   * - Edge
+     - Ports in order
+     - Pins
+     - Position (um)
+     - Budget
+   * - West
+     - in_credit[31:0]
+     - 32
+     - 4.140 to 11.244
+     - 400 ps out, clk_core
+   * - West
+     - in_valid, in_sideband[39:0], in_data[255:0]
+     - 297
+     - 11.484 to 79.164
+     - 400 ps in, clk_core
+   * - East
+     - host_ready
+     - 1
+     - 4.140
+     - 450 ps in, clk_core
+   * - East
+     - host_valid, host_last, host_class[1:0], host_bucket[4:0],
+       host_data[255:0]
+     - 265
+     - 4.428 to 79.164
+     - 450 ps out, clk_core
+   * - North
+     - backoff_level[7:0]
+     - 8
+     - 116.700 to 132.588
+     - 550 ps out, clk_core
+   * - South corner
+     - clk_core, scan_clk, rst_core_n
+     - 3
+     - 3.180, 5.676, 8.172
+     - Clocks (section 3), asynchronous reset
+   * - South
+     - test_mode, scan_en, scan_in[9:0], scan_out[9:0]
+     - 22
+     - 14.172 to 49.644
+     - test_mode static, the others 500 ps on clk_core in func
+   * - South
      - rst_cfg_n, cfg_clk
-     - Runs on cfg_clk and resets with rst_cfg_n, so that it never waits
-       for a response that the reset dropped.
-   * - Injection unit
-     - None
-     - backoff_level is 0 during a core reset and needs no handshake.
+     - 2
+     - 51.324, 53.004
+     - Asynchronous reset, forwarded clock (section 4)
+   * - South
+     - AXI4-Lite ports in name order, axi_araddr to axi_wvalid
+     - 112
+     - 54.684 to 242.172
+     - 1.0 ns in and out, clk_cfg
 
-Each reset input must stay low for at least three rising edges of its
-running clock. Either reset may be asserted alone at any time. Traffic
-continues through a cfg reset with the default settings, and the AXI4-Lite
-port continues through a core reset.
+West pins stand 0.192 or 0.240 um apart on M4 tracks, east pins 0.240 or
+0.288 um, south pins about 1.68 um and north pins about 2.28 um. The west
+and east edges carry no pins beside the pool band, above 79.2 um, and the
+north edge carries only the back-off levels, which leave through the middle
+channel between banks 1 and 2. In shift mode every port has a 3.0 ns
+budget against scan_clk. rst_core_n and rst_cfg_n must reach their first
+synchronizer stage within one clk_core period and have no hold requirement.
 
-3 Power-on Sequence
-===================
+2.2 Abutment and Keep-outs
+--------------------------
 
-The block leaves power-on reset in the order below. clk_core must run
-throughout, and test_mode and scan_en must be 0.
+The router abuts the west edge with no channel between the two. Its ports
+should meet the block's west pins at the same heights on M4, so that each
+connection is a straight stub across the shared edge. The 400 ps budgets
+are the router's part of each path, its clock-to-output delay and the stub
+for flits in, and the stub and its setup time for credits out. The host
+interface and the AXI4-Lite master are reached through the top level's
+routing.
 
-#. Hold rst_core_n and rst_cfg_n low for at least three clk_core edges.
-   clk_cfg, and with it cfg_clk, stops while both are asserted.
-#. Release rst_core_n, and with it the router's credit counters and the
-   host sink. clk_cfg starts about three clk_core edges later.
-#. Release rst_cfg_n at least 8 clk_core cycles after rst_core_n, and with
-   it the AXI4-Lite master.
+The block uses every layer from M1 to M7 over its whole outline, and its
+M7 straps alone take 26.2% of the M7 tracks, so the top level routes around
+the block, not over it. The core lies 2.16 um inside the die edge on every
+side. In run 07 the block's wiring keeps at least 1.9 um from every edge,
+except the wiring that leaves its pins, which comes within 0.045 um of the
+edge on M2 to M7 beside the pins. A neighbour that abuts therefore keeps
+its shapes on M2 to M7 at least one minimum spacing of the layer away from
+the shared edge, except the wires that join the pins.
 
-The first credits appear on in_credit after the 18th clk_core rising edge
-that follows the rise of rst_core_n, two synchronizer edges and then 16
-cycles (RXB Receive Buffer Interface, section 7.1). The same order
-applies whenever both resets are asserted together.
+3 Clock Pin and Spine
+=====================
+
+clk_core enters on the south edge at the southwest corner, where the top
+level's clock spine ends, with scan_clk and rst_core_n beside it (section
+2.1). The port buffer, the clock mux and the trunk driver sit at the
+corner. A trunk of 0.160 um wires on M6 and M7 runs from there east along
+the south edge, passes the clk_cfg clock gate about 50 um from the corner,
+and ends at the root of the clk_core tree near the middle of the band, as
+the picture in section 1 shows.
+
+The spine must end in a buffer at the corner that is at least as strong as
+the BUFx4_ASAP7_75t_R that the constraints take as the driver of every
+input, so that the transition at clk_core is no slower than the timed one.
+The budgets count from the block's mean clk_core register arrival, so the
+router's and the host's registers that meet the block's ports must clock at
+the spine's arrival at clk_core plus that mean. The block's clock figures
+from the clk_core port are given below, with the constraints' 5% derates on
+the extracted parasitics of run 07 (``make clock-report``). Without the
+derates the means are less than 1 ps lower. The same report puts the
+clk_core skew at 97.9 ps at SS with the derates, over the 80 ps limit, an
+item still open in the block's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, run 07
+     - SS
+     - TT
+     - FF
+   * - Mean clk_core register arrival
+     - 292.3 ps
+     - 221.1 ps
+     - 182.2 ps
+   * - Latest clk_core register arrival (insertion)
+     - 346.8 ps
+     - 259.5 ps
+     - 211.1 ps
 
 4 cfg_clk
 =========
 
 cfg_clk is a forwarded copy of clk_cfg, tapped at the clock gate's output
-next to the root of the clk_cfg tree at the southwest corner. The AXI4-Lite
-budgets count from the mean clk_cfg arrival at the block's registers, so
-they hold at the master only if the master's registers clock at that same
-time. The master's clock tree delay, from its cfg_clk input to its
-registers, must therefore be
+next to the root of the clk_cfg tree. The gate stands on the clock trunk
+about 50 um from the southwest corner, and the tap's buffer sits under the
+cfg_clk pin at 53.004 um on the south edge. The AXI4-Lite budgets count
+from the mean clk_cfg arrival at the block's registers, so they hold at the
+master only if the master's registers clock at that same time. The delay from the
+cfg_clk pin to the master's registers, the top level's wire included,
+must therefore be
 
    master tree delay = mean clk_cfg register arrival - cfg_clk port arrival
 
-at each corner, so that the registers at both ends align. The port arrival
-and the mean register arrival will be given per corner by the block's
-clock check once the tree is built. They are pending the first clock tree
-run. The plan puts clk_cfg's mean register arrival at 250 to 280 ps and
-cfg_clk's port arrival near 100 ps, so a master tree of about 150 to 180 ps
-is expected (estimate).
+at each corner. The figures of run 07 are given below, from the same clock
+report with the constraints' derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, run 07
+     - SS
+     - TT
+     - FF
+   * - Mean clk_cfg register arrival
+     - 232.7 ps
+     - 174.0 ps
+     - 141.4 ps
+   * - cfg_clk port arrival
+     - 168.2 ps
+     - 119.9 ps
+     - 93.0 ps
+   * - Master tree delay
+     - 64.5 ps
+     - 54.0 ps
+     - 48.5 ps
 
 A mismatch *d*, with the master's registers clocking *d* later than the
-block's, moves margin between setup and hold at both ends.
+block's, moves margin between setup and hold at both ends, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -117,49 +236,66 @@ zero. The hold margin at each end is then only the launching side's
 clock-to-output delay less the capturing register's hold time, so the
 mismatch must stay well inside it at every corner.
 
-5 Pins
-======
+5 Resets
+========
 
-Pins sit on the edge of their group in the order written by the
-floorplan's pin placement, each bus from bit 0 upward, from south to north
-on the west and east edges and from west to east on the others. West and
-east pins are on M4, the others on M5. The groups are listed below in
-their order along the edge, with the stretch of the edge they take,
-measured from the core's southwest corner.
+5.1 Neighbours
+--------------
+
+The block has two reset domains, and each neighbour shares the reset of the
+block's logic it talks to, so that no transfer is left half done on one
+side. The rules are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 18 54
+   :widths: 22 28 50
 
-   * - Edge
-     - Pins
-     - Stretch
-     - Ports in order
-   * - West
-     - 329
-     - 2 to 77 um
-     - in_credit, in_valid, in_sideband, in_data
-   * - East
-     - 266
-     - 2 to 77 um
-     - host_ready, host_valid, host_last, host_class, host_bucket,
-       host_data
-   * - North
-     - 8
-     - Middle channel
-     - backoff_level
-   * - South, at the corner
-     - 3
-     - 1 to 6 um
-     - clk_core, scan_clk, rst_core_n
-   * - South
-     - 136
-     - 12 to 240 um
-     - test_mode, scan_en, scan_in, scan_out, rst_cfg_n, cfg_clk, then
-       the AXI4-Lite ports
+   * - Neighbour
+     - Reset and clock
+     - Rule
+   * - Router
+     - rst_core_n, clk_core
+     - Its credit counters for the block reset with rst_core_n and must
+       leave reset within the 16 cycles before the block's first credit.
+       The first pulse follows the 18th clk_core rising edge after
+       rst_core_n rises, so the router must be counting by the 19th. It
+       sends a flit only on a credit it has sampled.
+   * - Host sink
+     - rst_core_n, clk_core
+     - Resets with rst_core_n, so that it drops the fragment of a packet
+       cut by a core reset.
+   * - AXI4-Lite master
+     - rst_cfg_n, cfg_clk
+     - Runs on cfg_clk and resets with rst_cfg_n, so that it does not wait
+       for a response that the reset dropped.
+   * - Injection unit
+     - None
+     - backoff_level is 0 during a core reset and needs no handshake.
 
-The exact positions are written to the LEF view and the pin order file,
-which are pending the first floorplan run.
+Each reset input must stay low for at least three rising edges of its
+running clock. Either reset may be asserted alone at any time. Traffic
+continues through a cfg reset with the default settings, and the AXI4-Lite
+port continues through a core reset. The port behaviour of each reset is
+given in the RXB Receive Buffer Interface, section 7.
+
+5.2 Power-on Sequence
+---------------------
+
+The block leaves power-on reset in the order below. clk_core must run
+throughout, and test_mode and scan_en must be 0.
+
+#. Hold rst_core_n and rst_cfg_n low for at least three clk_core edges.
+   clk_cfg, and with it cfg_clk, stops while both are asserted.
+#. Release rst_core_n, and with it the router's credit counters and the
+   host sink. clk_cfg starts about three clk_core edges later.
+#. Release rst_cfg_n at least 8 clk_core cycles after rst_core_n, and with
+   it the AXI4-Lite master.
+
+The first credits appear on in_credit after the 18th clk_core rising edge
+that follows the rise of rst_core_n, two synchronizer edges and then 16
+cycles, and the initial return lasts 23 cycles. The same order applies
+whenever both resets are asserted together (RXB Receive Buffer
+Specification, section 11.3).
 
 6 Power Feed
 ============
