@@ -14,8 +14,8 @@ One RXB instance serves each network port. The router's ejection port
 abuts the west edge, the host interface meets the east edge, and the
 injection unit lies across the die from the north edge. The AXI4-Lite
 master connects on the south edge and is clocked by the block's cfg_clk.
-The block is a flat hard macro of 249.318 x 167.400 um on the reduced stack,
-with signals on M2 to M7 and no shape above M7. Its ports and
+The block is a flat hard macro of 249.318 x 167.400 um on the reduced stack
+(section 10), with signals on M2 to M7 and no shape above M7. Its ports and
 registers are specified in the RXB Receive Buffer Interface.
 
 The routed layout of run 07 is shown below.
@@ -111,7 +111,7 @@ West pins stand 0.192 or 0.240 um apart on M4 tracks, east pins 0.240 or
 0.288 um, south pins about 1.68 um and north pins about 2.28 um. The west
 and east edges carry no pins beside the pool band, above 79.2 um, and the
 north edge carries only the back-off levels, which leave through the middle
-channel between banks 1 and 2. In shift mode every port has a 3.0 ns
+channel between banks 1 and 2. In shift mode each port has a 3.0 ns
 budget against scan_clk. rst_core_n and rst_cfg_n must reach their first
 synchronizer stage within one clk_core period and have no hold requirement.
 
@@ -126,10 +126,10 @@ for flits in, and the stub and its setup time for credits out. The host
 interface and the AXI4-Lite master are reached through the top level's
 routing.
 
-The block uses every layer from M1 to M7 over its whole outline, and its
+The block uses all layers from M1 to M7 over its whole outline, and its
 M7 straps alone take 26.2% of the M7 tracks, so the top level routes around
 the block, not over it. The core lies 2.16 um inside the die edge on every
-side. In run 07 the block's wiring keeps at least 1.9 um from every edge,
+side. In run 07 the block's wiring keeps at least 1.9 um from each edge,
 except the wiring that leaves its pins, which comes within 0.045 um of the
 edge on M2 to M7 beside the pins. A neighbour that abuts therefore keeps
 its shapes on M2 to M7 at least one minimum spacing of the layer away from
@@ -147,7 +147,7 @@ and ends at the root of the clk_core tree near the middle of the band, as
 the picture in section 1 shows.
 
 The spine must end in a buffer at the corner that is at least as strong as
-the BUFx4_ASAP7_75t_R that the constraints take as the driver of every
+the BUFx4_ASAP7_75t_R that the constraints take as the driver of each
 input, so that the transition at clk_core is no slower than the timed one.
 The budgets count from the block's mean clk_core register arrival, so the
 router's and the host's registers that meet the block's ports must clock at
@@ -234,7 +234,7 @@ The setup side has room, since each direction's budget is half the 2.0 ns
 period. Hold is the risk, because the budgets' minimum outside delay is
 zero. The hold margin at each end is then only the launching side's
 clock-to-output delay less the capturing register's hold time, so the
-mismatch must stay well inside it at every corner.
+mismatch must stay well inside it at each corner.
 
 5 Resets
 ========
@@ -297,20 +297,70 @@ cycles, and the initial return lasts 23 cycles. The same order applies
 whenever both resets are asserted together (RXB Receive Buffer
 Specification, section 11.3).
 
-6 Power Feed
-============
+6 Power Feed and IR Drop
+========================
 
-The block's power grid has M1 rails and M6 and M7 straps, and its VDD and
-VSS straps on M7 are its supply pins. The top level must feed every M7
-strap at points 40 um apart along its length, with the first and last point
-within 20 um of the strap's ends. The block's static IR analysis uses
-exactly these feed points, and a coarser feed is not covered by it.
+The block's power grid has M1 rails along the rows, M6 straps over the
+SRAMs and M7 straps over the whole core. Its VDD and VSS straps on M7 are
+its supply pins, each 0.544 um wide and running from 2.1 to 165.2 um above
+the die's south edge. The top level feeds every M7 strap at points 40 um
+apart along its length, with the points of a strap centred on it. These are
+the points that the block's static IR analysis uses, and a coarser feed is
+not covered by it. The points are listed in the sign-off feed file, which
+``make feeds`` writes from the power grid, and are summarized below.
 
-The block is flat and holds the whole 3% static drop limit (21 mV at the
-typical 0.70 V), counted from its feed points. The drop in the top level's
-grid up to the feed points adds to it and is not part of the block's
-analysis. The analysis takes 8 mW for each 256x128 macro and 4 mW for each
-128x64 macro.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 22 22 34
+
+   * - Net
+     - Straps
+     - Strap centres, x (um)
+     - Points per strap
+     - Point heights, y (um)
+   * - VDD
+     - 46
+     - 3.984 to 245.904
+     - 5, 230 in all
+     - 3.700, 43.700, 83.700, 123.700, 163.700
+   * - VSS
+     - 45
+     - 6.672 to 243.216
+     - 5, 225 in all
+     - 3.691, 43.691, 83.691, 123.691, 163.691
+
+Straps of one net stand 5.376 um apart. Static drop is judged at the
+typical corner (0.70 V) against 3% on each rail, 21 mV, and the analysis
+takes 8 mW for each 256x128 macro and 4 mW for each 128x64 macro. The drop
+of the last whole sign-off run is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 28 22
+
+   * - Rail
+     - Drop
+     - Limit
+     - Left of the limit
+     - Run
+   * - VSS
+     - 2.46% (17.2 mV)
+     - 3% (21 mV)
+     - 0.54% (3.8 mV)
+     - S1, on run 06
+   * - VDD
+     - 1.70% (11.9 mV)
+     - 3% (21 mV)
+     - 1.30% (9.1 mV)
+     - S1, on run 06
+
+The unfinished run S2 on run 07 reported the same figures before it
+stopped (Runs 07 and S2: Grid Vias and Ports). The block is flat and holds
+the whole 3% limit, counted from its feed points, and it uses most of it.
+The drop in the top level's grid up to the feed points adds to the block's.
+A top level with a drop of its own must therefore share the 3% between the
+levels in the chip's power plan, and the block's share then becomes the
+limit of its analysis.
 
 7 Link-Macro Assumption
 =======================
@@ -322,47 +372,117 @@ assumes that a bit-masked write leaves the unmasked bits of its row
 readable, so that the entry being read returns its stored value. The
 block's own macro model returns unknown data for the written bits of a row
 that is read and written at one edge, and keeps the other bits. The design
-never reads an entry in the cycle it is written, which an assertion in the
-queue manager checks in every simulation. A macro
-that does not give this guarantee would corrupt the queues' chains, and any
-replacement macro must be checked against it.
+does not read an entry in the cycle it is written, which an assertion in
+the queue manager checks in every simulation (RXB Receive Buffer Design
+Review, section 1, case 3). A macro that does not give this guarantee
+would corrupt the queues' chains, and a replacement macro must be checked
+against it.
 
-8 Hand-off
-==========
+8 SRAM Views
+============
 
-The views below are handed to chip integration. They are built by the
-Makefile from the routed database, and none had been built when this was
-written.
+The kit's timing and power views of ``fakeram_256x128`` and
+``fakeregfile_128x64`` are typical only, and the same view serves SS, TT
+and FF. The constraints derate the macros' cell delays by 10% (0.90 early,
+1.10 late) in place of the 5% on the other cells. Timing figures through the
+SRAMs are therefore estimates at all corners, and so are the power and IR
+figures, which take the macros' given power (RXB Receive Buffer
+Specification, section 3). The block's Liberty views inherit the same
+estimate on the paths they model through the SRAMs.
+
+9 Hand-off Views
+================
+
+The views below are handed to chip integration. ``make handoff`` builds
+them from the routed database into build/handoff/, and the LEF and Liberty
+views are also committed in views/. The target is still being written, and
+no view had been built by it when these notes were made.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 30 54
 
    * - View
+     - File
      - Content
    * - GDS
-     - Merged layout with the kit's cells and the ten macros, no shape
-       above M7
+     - build/handoff/
+     - Merged layout with the kit's cells and no shape above M7. The kit
+       ships no layout of the SRAMs, which stay empty cells at their
+       places for the chip's merge to fill.
    * - LEF
+     - views/rxb.lef
      - Abstract on the reduced stack, with signal pins, M7 supply pins and
        obstructions
    * - Liberty
-     - Timing model of the block in func mode at SS and FF
+     - views/rxb_SS.lib, views/rxb_TT.lib, views/rxb_FF.lib
+     - Timing model of the block at each corner
    * - Netlist
-     - Routed Verilog netlist with the scan chains stitched
+     - build/handoff/
+     - Routed Verilog netlist with the scan chains stitched, one with
+       supply ports and one without
    * - SPEF
-     - Extracted parasitics at each corner
+     - build/handoff/
+     - Extracted parasitics at SS, TT and FF
    * - SDC
+     - build/handoff/
      - Constraints for func and shift, with the clocks, budgets, drivers
        and loads of the interface
-   * - Stack script
-     - Builds the reduced technology LEF, RC settings and GDS layer map
-       from the installed kit by removing the layers above M7 (V7, M8, V8,
-       M9, V9 and the pad layer). The top level must use the same stack.
-   * - Layer and track report
-     - Wire length on each layer, the grid's share of M6 and M7 tracks
-       (limits 20% and 30%) and the check that no shape lies above M7
-   * - Pin order
-     - Pin names, edges, layers and positions from the floorplan
+   * - Stack
+     - build/stack/
+     - The reduced stack of section 10
 
-The block's sign-off status is given in the README.
+``make report-layers`` adds the wire length on each layer and the grid's
+share of the M6 and M7 tracks (limits 20% and 30%), and ``make
+check-gds-layers`` checks that the GDS holds no shape above M7. The block's
+sign-off status is given in the README, section What is closed and what is
+open.
+
+10 Reduced Stack
+================
+
+The block and the top level use the kit's stack cut at M7. The stack script
+(scripts/make_stack.py) builds it from the installed kit and only removes
+layers: V7, M8, V8, M9, V9 and the pad layer. ``make stack`` runs it into
+build/stack/, which is the same as the command below.
+
+::
+
+   python3 scripts/make_stack.py --platform $FLOW_HOME/platforms/asap7 --out build/stack
+
+The files it writes are listed below with what each loses against the kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - File
+     - Made from
+     - Removed
+   * - asap7_tech_m7.lef
+     - Technology LEF
+     - The six layers, and each via and via rule that uses one of them
+   * - setRC_m7.tcl
+     - RC settings
+     - The lines of the removed layers and vias
+   * - rcx_m7.rules
+     - Extraction rules
+     - Every table of a metal above M7 or against one, with the layer
+       count set to 7
+   * - asap7_m7.lyt, asap7_m7.lyp
+     - KLayout technology and layer properties
+     - The removed layers' map entries, connections and display entries
+       (GDS layers 75, 80, 85, 90 and 95). The technology names the cut
+       LEF in place of the kit's.
+   * - asap7_m7.map
+     - The cut KLayout technology
+     - Nothing further. It lists the GDS numbers of the kept layers.
+
+The script copies each kept layer, via and table of the kit as it stands,
+and stops with an error if the kit no longer holds the six layers or if a
+removed layer is still named after the cut. The kit's DRC and LVS decks
+therefore apply unchanged. The kept layers keep their names, GDS numbers
+and rules, and the removed layers are only absent, since the GDS holds no
+shape on them. Every rule on a kept layer applies as written, and a rule of
+a removed layer finds nothing to check. The top level must use the same
+stack.
