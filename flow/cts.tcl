@@ -80,6 +80,7 @@ set cfg_gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" $c
 if {[llength $cfg_gate] != 1} {
     error "cts: found [llength $cfg_gate] clk_cfg gates"
 }
+set cfg_gate_cell $cfg_gate
 set cfg_gate [$block findInst [get_full_name $cfg_gate]]
 puts "cts: root [$root_net getName] from [$clock_mux getName], clk_cfg from [$cfg_gate getName]"
 
@@ -115,6 +116,68 @@ foreach iterm $macro_pins {
     $iterm disconnect
 }
 puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+
+# A clock gate from synthesis serves registers that placement may spread far
+# apart, and its long output net then gives the slowest and the earliest edges
+# of the tree. Such a gate is copied, each copy with the same inputs and the
+# registers of one stretch of the net.
+set gate_copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $cfg_gate} {
+        continue
+    }
+    set gclk [$inst findITerm GCLK]
+    set loads [lmap iterm [[$gclk getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set places [lmap iterm $loads { lrange [$iterm getAvgXY] 1 2 }]
+    set xs [lsort -real [lmap place $places { lindex $place 0 }]]
+    set ys [lsort -real [lmap place $places { lindex $place 1 }]]
+    set span_x [microns [expr {[lindex $xs end] - [lindex $xs 0]}]]
+    set span_y [microns [expr {[lindex $ys end] - [lindex $ys 0]}]]
+    set parts [expr {int(ceil(($span_x + $span_y) / $gate_span))}]
+    if {$parts < 2} {
+        continue
+    }
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set order [lsort -real -indices [lmap place $places { lindex $place $axis }]]
+    set per_part [expr {int(ceil([llength $loads] / double($parts)))}]
+    for {set part 1} {$part < $parts} {incr part} {
+        set members [lrange $order [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]]
+        if {![llength $members]} {
+            continue
+        }
+        set name "[string map {$ _ . _} [$inst getName]]_copy$part"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        [$copy findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach index $members {
+            set iterm [lindex $loads $index]
+            $iterm disconnect
+            $iterm connect $net
+            lassign [lindex $places $index] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+    # the first stretch keeps the gate, moved to its middle
+    set members [lrange $order 0 [expr {$per_part - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach index $members {
+        lassign [lindex $places $index] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+}
+puts "cts: $gate_copies clock gate copies for long gated nets"
 
 # cfg_clk leaves through its port buffer, which is tapped at the gate's output
 # once the clk_cfg tree stands.
@@ -238,14 +301,36 @@ puts "cts: $upsized leaf drivers upsized to $leaf_buffer"
 # Macros and the forwarded clock back on the tree
 # ------------------------------------------------------------------------------
 
-# Each macro gets a buffer of its own, like the leaf buffer nearest to it and
-# fed from the same net, so that it is clocked with that leaf's registers.
-set by_macro {}
-foreach iterm $macro_pins {
-    dict lappend by_macro [$iterm getInst] $iterm
+# Clock arrivals from here on are those of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
 }
-dict for {macro pins} $by_macro {
-    lassign [[lindex $pins 0] getAvgXY] found x y
+
+# The median late arrival at clk_core's registers is the aim for the SRAMs'
+# clock pins and for clk_cfg's registers.
+foreach pin [all_registers -clock clk_cfg -edge_triggered -clock_pins] {
+    set on_cfg([get_full_name $pin]) 1
+}
+set core_arrivals {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {![info exists on_cfg([get_full_name $pin])]} {
+        lappend core_arrivals [late_arrival $pin]
+    }
+}
+set core_arrivals [lsort -real $core_arrivals]
+set aim [lindex $core_arrivals [expr {[llength $core_arrivals] / 2}]]
+puts [format "cts: median clk_core register arrival %.1f ps" $aim]
+
+# Each SRAM clock pin gets a buffer of its own beside it. Its input is the net
+# of the nearest leaf buffer or the net above, and its size and input are those
+# that clock the pin nearest the aim.
+foreach iterm $macro_pins {
+    set macro [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
     set best ""
     foreach net $leaves {
         foreach pin [$net getITerms] {
@@ -259,18 +344,87 @@ dict for {macro pins} $by_macro {
             }
         }
     }
-    set feed [[input_pin $best] getNet]
-    foreach iterm $pins {
-        $iterm connect $feed
+    set parent [[input_pin $best] getNet]
+    set feeds [list [output_net $best] $parent]
+    foreach pin [$parent getITerms] {
+        if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            lappend feeds [[input_pin [$pin getInst]] getNet]
+        }
     }
-    # New names take the macro's without brackets, which the parasitics file
-    # would otherwise carry in a form its readers refuse
-    set load_pins [lmap iterm $pins { get_pins "[$macro getName]/[[$iterm getMTerm] getName]" }]
-    set name [string trim [regsub -all {[^A-Za-z0-9]+} [$macro getName] _] _]
-    set buffer [insert_buffer -load_pins $load_pins -buffer_cell [[$best getMaster] getName] \
+    $iterm connect [lindex $feeds 1]
+    set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+    set name [string trim [regsub -all {[^A-Za-z0-9]+} $pin_name _] _]
+    set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [lindex $clock_buffers 0] \
         -location [list [microns $x] [microns $y]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock]
-    puts [format "cts: %s clocked by %s beside %s" [$macro getName] [get_full_name $buffer] [$best getName]]
+    set buffer [$block findInst [get_full_name $buffer]]
+    set buffer_input [input_pin $buffer]
+    set choice ""
+    foreach feed $feeds {
+        $buffer_input disconnect
+        $buffer_input connect $feed
+        foreach cell $clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set error [expr {abs([late_arrival [get_pins $pin_name]] - $aim)}]
+            if {$choice eq "" || $error < $choice_error} {
+                set choice [list $feed $cell]
+                set choice_error $error
+            }
+        }
+    }
+    lassign $choice feed cell
+    $buffer_input disconnect
+    $buffer_input connect $feed
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    puts [format "cts: %s clocked by %s from %s, %.1f ps from the aim" $pin_name $cell [$feed getName] $choice_error]
 }
+estimate_parasitics -placement
+
+# clk_cfg's tree is short, so delay buffers ahead of its gate bring its
+# registers to the aim. Paths between the two clocks then see no more skew
+# than those within one, and scan_clk reaches all registers alike.
+set cfg_clock_pin_name "[get_full_name $cfg_gate_cell]/CLK"
+set cfg_pins [all_registers -clock clk_cfg -edge_triggered -clock_pins]
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [late_arrival $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+set gate_pin [$cfg_gate findITerm CLK]
+set trunk_net [$gate_pin getNet]
+$trunk_net setDoNotTouch 0
+$cfg_gate setDoNotTouch 0
+set delays 0
+set cfg_mean [mean_arrival $cfg_pins]
+while {$delays < 8} {
+    set feed [$gate_pin getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cfg_delay_cell] clk_cfg_delay$delays]
+    set delayed [odb::dbNet_create $block clk_cfg_delayed$delays]
+    $delayed setSigType CLOCK
+    [input_pin $delay] connect $feed
+    [$delay findITerm Y] connect $delayed
+    $gate_pin disconnect
+    $gate_pin connect $delayed
+    $delay setLocation $mux_x [expr {$mux_y + int(0.54 * ($delays + 2) * $dbu)}]
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set later [mean_arrival $cfg_pins]
+    if {abs($later - $aim) >= abs($cfg_mean - $aim)} {
+        $gate_pin disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed
+        $gate_pin connect $feed
+        estimate_parasitics -placement
+        break
+    }
+    set cfg_mean $later
+    incr delays
+}
+$trunk_net setDoNotTouch 1
+$cfg_gate setDoNotTouch 1
+puts [format "cts: %d delay buffers ahead of the clk_cfg gate, its registers at %.1f ps" $delays $cfg_mean]
 detailed_placement
 
 $cfg_port_input connect [$cfg_gclk getNet]

@@ -93,16 +93,18 @@ set sync_first_stage *sync*stage1*
 # the wide-metal spacing of 0.072 um would. Lower layers keep their width at
 # double spacing.
 set cfg_gate_pattern *cfg_gate*
-set trunk_driver     BUFx16f_ASAP7_75t_L
-set trunk_tap        BUFx16f_ASAP7_75t_L
+set trunk_driver     BUFx16f_ASAP7_75t_SL
+set trunk_tap        BUFx16f_ASAP7_75t_SL
 set trunk_layers     M6-M7
 set trunk_widths     {M6:M7 0.160}
 set trunk_spacings   {M2:M5 *2 M6:M7 0.096}
 set tap_clearance    3.0
-set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers    {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew   50
-set leaf_buffer      BUFx12f_ASAP7_75t_L
+set leaf_buffer      BUFx12f_ASAP7_75t_SL
 set leaf_min_loads   16
+set gate_span        30.0
+set cfg_delay_cell   BUFx2_ASAP7_75t_R
 
 # Slack in ps kept in hand by repair after the tree
 set setup_margin     10
