@@ -14,7 +14,9 @@ Each run below was made on this machine with the flow at the commit named.
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, and the
 specification's uncertainty. Before the clock tree, clocks are ideal. A dash
 means the stage did not give the figure. Cells and area are standard cells
-only, without fill, taps or macros.
+only, without fill, taps or macros. runs/signoff.csv is written by the
+sign-off command's ``--record`` option, and holds the figures of the last
+recorded whole run.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +153,15 @@ only, without fill, taps or macros.
      - \-
      - \-
      - `05 Second sign-off <05_second_signoff.rst>`_
+   * - S3
+     - 8870599
+     - Whole sign-off run on run 07, recorded; fails only on the stale record row
+     - +56.2
+     - 0
+     - +9.4
+     - \-
+     - 0
+     - 41,530 logic
+     - 8,434
+     - \-
+     - `06 Third sign-off <06_third_signoff.rst>`_
