@@ -832,7 +832,7 @@ against the 0.048 um M4 pitch. The other pins are on M5.
 ---------------
 
 The clock enters at the southwest corner, where the top level's spine ends.
-The clock mux, the clk_cfg gate and the cfg_clk tap sit at the corner. A
+The clock mux sits at the corner. A
 designed trunk on M6 and M7 runs east through the logic band, and branches
 feed the channel mouths, the register groups and the east end. The farthest
 macro clock pin, on the high half of bank 3, lies at about (223, 80) um, or
@@ -869,17 +869,36 @@ delays at SS are given below.
      - 350 ps
 
 The 70 ps margin covers the difference between the trunk at minimum width
-and at 0.160 um, which is why the wide trunk is needed. clk_cfg adds the
-clock gate (about 40 ps) at the root, and its tree to the south-edge
-registers is short. It is meant to be built to clk_core's mean register arrival, so that paths
-between the two domains see no more skew than paths within one. In the first
-routed run (run 06) the clk_cfg registers clock about 54 ps before
-clk_core's mean at SS, and the timing of that run includes the difference.
-Its planned insertion is then at most about 280 ps, 140 ps inside its 420 ps
-limit.
-Skew is built to 50 ps in each domain, leaving 30 ps of the 80 ps limit for
-extraction and OCV. cfg_clk's port arrival at each corner is pending the
-first clock tree run (RXB Receive Buffer Integration Notes, section 4).
+and at 0.160 um, which is why the wide trunk is needed.
+
+Skew is judged as the latest late arrival at a register or SRAM clock pin
+less the earliest early arrival, with the 5% derates of the constraints
+(10% on the SRAMs). The derates alone add about a tenth of the insertion
+delay, so the tree is built for low insertion as well as for balance. It
+is built as follows.
+
+- Every clock cell of the trunk and the tree is SLVT. The tree holds about
+  450 buffers, under 1% of the cells.
+- Synthesis gives each group of up to six registers with one enable a clock
+  gate of its own, and placement can spread such a group over 100 um. A
+  gate whose registers span more than 30 um (width plus height) is copied
+  before the tree is built, each copy with the same clock, enable and test
+  enable and with the registers of one stretch of the span. About 26 copies
+  are made. Left alone, these nets gave edges of over 100 ps at their far
+  registers and the earliest and latest arrivals of the domain.
+- The SRAMs are held off the tree while it is built. Each SRAM clock pin
+  (25 fF) then gets a buffer of its own beside it, whose size and input
+  (the nearest leaf net or one of the two nets above it) are chosen to clock
+  the pin nearest the median register arrival.
+- clk_cfg's own tree is short. Delay buffers ahead of its clock gate bring
+  the mean clk_cfg register arrival to clk_core's median, so that paths
+  between the two domains see no more skew than paths within one, and
+  scan_clk, which reaches every register in shift, sees one tree.
+
+The clk_cfg gate stands on the trunk about 50 um east of the corner, next to
+the cfg_clk pin, and cfg_clk is tapped at its output. The figures of the
+built tree, with cfg_clk's port arrival at each corner, are given in the
+RXB Receive Buffer Integration Notes, section 4, and in the run records.
 
 13.6 Power Grid, Track Shares and IR Drop
 -----------------------------------------
