@@ -46,7 +46,7 @@ all: place check-floorplan
 
 INPUTS_stack     := scripts/make_stack.py $(KIT_FILES)
 INPUTS_synth     := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(STACK_FILES)
-INPUTS_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/rxb.v
+INPUTS_floorplan := flow/floorplan.tcl flow/pins.tbl $(FLOW_COMMON) $(SYNTH_DIR)/rxb.v
 INPUTS_scan      := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb
 INPUTS_grid      := flow/grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan.odb
 INPUTS_placed    := flow/place.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grid.odb
@@ -174,7 +174,7 @@ check-floorplan-case: $(STACK_DIR)/asap7_tech_m7.lef
 	@mkdir -p $(FLOW_DIR)
 	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
 	    --lef $(STACK_DIR)/asap7_tech_m7.lef > $(FLOW_DIR)/floorplan_bad.log
-	@for failure in utilization "pool orientation" keep-outs pins: "above M7" "not scan"; do \
+	@for failure in utilization "pool orientation" keep-outs pins: "pin order" "pin spacing" "above M7" "not scan"; do \
 	    grep -q "^FAIL.*$$failure" $(FLOW_DIR)/floorplan_bad.log || { echo "check_floorplan missed: $$failure"; exit 1; }; \
 	done
 	@echo "check_floorplan: fails on tests/cases/floorplan_bad.def as it must"

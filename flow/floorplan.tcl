@@ -175,31 +175,62 @@ proc place_edge {ports edge layer from to} {
     }
 }
 
-set west [ports_in_order {in_credit in_valid in_sideband in_data}]
-place_edge $west west $pin_layer_h [expr {$core_y0 + [lindex $west_span 0]}] [expr {$core_y0 + [lindex $west_span 1]}]
+# Groups of the pin table, each as {interface edge layer reference from to
+# spacing ports}
+proc read_pin_groups {path} {
+    set groups {}
+    set source [open $path]
+    foreach line [split [read $source] \n] {
+        set line [regsub {#.*} $line {}]
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[string is space [string index $line 0]]} {
+            if {![llength $groups]} {
+                error "floorplan: $path begins with a continued line"
+            }
+            lset groups end 7 [concat [lindex $groups end 7] $line]
+            continue
+        }
+        if {[llength $line] < 8} {
+            error "floorplan: $path has a row without ports: $line"
+        }
+        lappend groups [concat [lrange $line 0 6] [list [lrange $line 7 end]]]
+    }
+    close $source
+    return $groups
+}
 
-set east [ports_in_order {host_ready host_valid host_last host_class host_bucket host_data}]
-place_edge $east east $pin_layer_h [expr {$core_y0 + [lindex $east_span 0]}] [expr {$core_y0 + [lindex $east_span 1]}]
-
-# Back-off levels leave over the middle channel
 set middle_channel [lindex $channels [expr {[llength $channels] / 2}]]
-set north [ports_in_order {backoff_level}]
-place_edge $north north $pin_layer_v [expr {[lindex $middle_channel 0] + 3.0}] [expr {[lindex $middle_channel 1] - 3.0}]
-
-set corner [ports_in_order {clk_core scan_clk rst_core_n}]
-place_edge $corner south $pin_layer_v [expr {$core_x0 + [lindex $corner_span 0]}] [expr {$core_x0 + [lindex $corner_span 1]}]
-
-set axi {}
-foreach bterm [$block getBTerms] {
-    if {[string match axi_* [$bterm getName]]} {
-        regexp {^([^\[]+)} [$bterm getName] -> bus
-        if {$bus ni $axi} {
-            lappend axi $bus
+set placed_ports {}
+foreach group [read_pin_groups [file join [file dirname [info script]] pins.tbl]] {
+    lassign $group interface edge layer reference from to spacing buses
+    if {$spacing ne "even"} {
+        error "floorplan: pin group $interface has the spacing rule $spacing, not even"
+    }
+    switch $reference {
+        core {
+            set origin [expr {$edge in {west east} ? $core_y0 : $core_x0}]
+            set from [expr {$origin + $from}]
+            set to [expr {$origin + $to}]
+        }
+        channel {
+            set from [expr {[lindex $middle_channel 0] + $from}]
+            set to [expr {[lindex $middle_channel 1] - $to}]
+        }
+        default {
+            error "floorplan: pin group $interface has the reference $reference, not core or channel"
         }
     }
+    set ports [ports_in_order $buses]
+    foreach port $ports {
+        if {$port in $placed_ports} {
+            error "floorplan: port $port is in two pin groups"
+        }
+    }
+    lappend placed_ports {*}$ports
+    place_edge $ports $edge $layer $from $to
 }
-set south [ports_in_order [concat {test_mode scan_en scan_in scan_out rst_cfg_n cfg_clk} $axi]]
-place_edge $south south $pin_layer_v [expr {$core_x0 + [lindex $south_span 0]}] [expr {$core_x0 + [lindex $south_span 1]}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -40,14 +40,7 @@ set macro_halo       2.0
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 
-# Pins: edge layers and the stretch of each edge that holds a group, in um
-# from the core's lower left corner along the edge
-set pin_layer_h      M4
-set pin_layer_v      M5
-set west_span        {2.0 77.0}
-set east_span        {2.0 77.0}
-set corner_span      {1.0 6.0}
-set south_span       {12.0 240.0}
+# Pins: each interface's edge, layer, stretch and order stand in pins.tbl
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -18,14 +18,7 @@ UTILIZATION = (0.44, 0.60)          # cells and macros over the core, planned 0.
 ASPECT = (1.45, 1.55)               # core width over height
 TRACK_SHARE = {"M6": 0.20, "M7": 0.30}
 TOP_LAYER = 7                       # M7
-EDGES = [
-    ("west", ["in_"]),
-    ("east", ["host_"]),
-    ("north", ["backoff_"]),
-    ("south", ["axi_", "cfg_clk", "rst_cfg_n", "test_mode", "scan_en", "scan_in", "scan_out"]),
-    ("southwest", ["clk_core", "scan_clk", "rst_core_n"]),
-]
-CORNER_REACH = 20.0                 # um from the southwest corner along either edge
+PIN_SPACING_TRACKS = 2              # least step between neighbouring pins
 POOL_ORIENTATIONS = ("FS", "S")     # MX (pins west) then R180 (pins east), west to east
 LINK_ORIENTATIONS = ("N", "FN")     # R0 then MY, back to back
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
@@ -61,6 +54,33 @@ def read_settings(path):
             value = match.group(2).strip("{}")
             settings[match.group(1)] = value
     return settings
+
+
+def read_pin_table(path):
+    """Groups of the pin table: interface, edge, layer, reference, stretch,
+    spacing rule and buses in order."""
+    groups = []
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#", 1)[0].rstrip()
+        if not text.strip():
+            continue
+        if text[0].isspace():
+            if not groups:
+                raise ValueError(f"{path}:{number}: a continued line before any row")
+            groups[-1]["buses"] += text.split()
+            continue
+        words = text.split()
+        if len(words) < 8:
+            raise ValueError(f"{path}:{number}: a row without ports")
+        interface, edge, layer, reference, start, end, spacing = words[:7]
+        if edge not in ("west", "east", "south", "north") or reference not in ("core", "channel") \
+                or spacing != "even":
+            raise ValueError(f"{path}:{number}: unknown edge, reference or spacing rule")
+        groups.append({"interface": interface, "edge": edge, "layer": layer, "reference": reference,
+                       "from": float(start), "to": float(end), "buses": words[7:]})
+    if not groups:
+        raise ValueError(f"{path}: no pin group")
+    return groups
 
 
 def read_lef(paths):
@@ -311,50 +331,108 @@ def check_keepouts(design, sizes, settings, boxes):
         passed(f"keep-outs: no cell in the pool band or within {halo} um of a macro")
 
 
-def check_pins(design, settings):
+def edge_of(pin, die):
+    for edge, distance in (("west", pin["x"] - die[0]), ("east", die[2] - pin["x"]),
+                           ("south", pin["y"] - die[1]), ("north", die[3] - pin["y"])):
+        if abs(distance) < 0.5:
+            return edge
+    return None
+
+
+def check_pins(design, layers, groups, core, boxes, settings):
+    """Every signal pin on the edge, layer and stretch of its group in the pin
+    table, in the table's order and at its even spacing."""
     die = design["die"]
-    horizontal = settings["pin_layer_h"]
-    vertical = settings["pin_layer_v"]
-    wrong = []
-    counts = defaultdict(int)
     signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["supply"]}
-    for name, pin in signal_pins.items():
-        if pin["x"] is None:
-            wrong.append(f"{name} not placed")
-            continue
-        side = None
-        if abs(pin["x"] - die[0]) < 0.5:
-            side = "west"
-        elif abs(pin["x"] - die[2]) < 0.5:
-            side = "east"
-        elif abs(pin["y"] - die[1]) < 0.5:
-            side = "south"
-        elif abs(pin["y"] - die[3]) < 0.5:
-            side = "north"
-        expected = None
-        for edge, prefixes in EDGES:
-            if any(name.startswith(prefix) for prefix in prefixes):
-                expected = edge
-        if expected == "southwest":
-            near = (side == "south" and pin["x"] - die[0] <= CORNER_REACH) or \
-                   (side == "west" and pin["y"] - die[1] <= CORNER_REACH)
-            if not near:
-                wrong.append(f"{name} on the {side} edge, not at the southwest corner")
-            counts["southwest"] += 1
-        elif expected is None:
-            wrong.append(f"{name} has no edge by its prefix")
-        elif side != expected:
-            wrong.append(f"{name} on the {side} edge, not {expected}")
+    pool = sorted(box for name, box in boxes if design["components"][name]["master"] == settings["pool_master"])
+    channel = None
+    if len(pool) == 8:
+        edges = [core[0]] + [value for index in range(0, 8, 2) for value in (pool[index][0], pool[index + 1][2])]
+        edges.append(core[2])
+        channels = [(edges[index], edges[index + 1]) for index in range(0, len(edges), 2)]
+        channel = channels[len(channels) // 2]
+
+    wrong = []
+    order = []
+    spacing = []
+    grouped = {}
+    absent = []
+    for group in groups:
+        names = []
+        complete = True
+        for bus in group["buses"]:
+            bits = sorted((int(match.group(1)), name) for name in signal_pins
+                          for match in [re.fullmatch(re.escape(bus) + r"\[(\d+)\]", name)] if match)
+            found = ([(-1, bus)] if bus in signal_pins else []) + bits
+            if not found:
+                absent.append(bus)
+                complete = False
+            names += [name for _, name in found]
+        for name in names:
+            grouped[name] = group["interface"]
+
+        if group["reference"] == "core":
+            origin = core[1] if group["edge"] in ("west", "east") else core[0]
+            low, high = origin + group["from"], origin + group["to"]
+        elif channel is not None:
+            low, high = channel[0] + group["from"], channel[1] - group["to"]
         else:
-            counts[side] += 1
-        layer = horizontal if side in ("west", "east") else vertical
-        if pin["layer"] != layer:
-            wrong.append(f"{name} on {pin['layer']}, not {layer}")
+            wrong.append(f"{group['interface']}: no pool row, so no middle channel")
+            continue
+        pitch = float(layers.get(group["layer"], {}).get("PITCH", 0.0))
+        if not pitch:
+            wrong.append(f"{group['interface']}: layer {group['layer']} has no pitch in the LEF")
+            continue
+
+        placed = []
+        for name in names:
+            pin = signal_pins[name]
+            if pin["x"] is None:
+                wrong.append(f"{name} not placed")
+                continue
+            edge = edge_of(pin, die)
+            along = pin["y"] if group["edge"] in ("west", "east") else pin["x"]
+            if edge != group["edge"]:
+                wrong.append(f"{name} on the {edge} edge, not {group['edge']} ({group['interface']})")
+            elif pin["layer"] != group["layer"]:
+                wrong.append(f"{name} on {pin['layer']}, not {group['layer']} ({group['interface']})")
+            elif not low - pitch <= along <= high + pitch:
+                wrong.append(f"{name} at {along:.3f} um, outside {low:.3f} to {high:.3f} um ({group['interface']})")
+            else:
+                placed.append((name, along))
+
+        # Order and even spacing hold among the pins on their own edge
+        for (first, first_at), (second, second_at) in zip(placed, placed[1:]):
+            if second_at <= first_at:
+                order.append(f"{second} at {second_at:.3f} um lies before {first} at {first_at:.3f} um")
+            elif second_at - first_at < PIN_SPACING_TRACKS * pitch - 1e-3:
+                spacing.append(f"{first} and {second} {second_at - first_at:.3f} um apart, "
+                               f"under {PIN_SPACING_TRACKS} tracks")
+        if complete and len(names) > 1 and len(placed) == len(names):
+            step = (high - low) / (len(names) - 1)
+            for index, (name, along) in enumerate(placed):
+                if abs(along - (low + index * step)) > pitch / 2 + 1e-3:
+                    spacing.append(f"{name} at {along:.3f} um, not on the even step of {step:.3f} um "
+                                   f"from {low:.3f} um ({group['interface']})")
+                    break
+
+    outside = sorted(name for name in signal_pins if name not in grouped)
+    if absent:
+        fail(f"pins: {len(absent)} ports of the pin table are not in the layout, such as {', '.join(absent[:3])}")
+    if outside:
+        fail(f"pins: {len(outside)} ports are in no group of the pin table, such as {', '.join(outside[:3])}")
     if wrong:
         fail(f"pins: {len(wrong)} misplaced, such as {'; '.join(wrong[:5])}")
-    else:
-        passed(f"pins: {len(signal_pins)} on their edges by prefix "
-               f"({', '.join(f'{edge} {counts[edge]}' for edge, _ in EDGES)})")
+    if order:
+        fail(f"pins: pin order breaks the pin table, such as {'; '.join(order[:3])} ({len(order)} in all)")
+    if spacing:
+        fail(f"pins: pin spacing breaks the even rule, such as {'; '.join(spacing[:3])} ({len(spacing)} in all)")
+    if not (absent or outside or wrong or order or spacing):
+        counts = defaultdict(int)
+        for group in groups:
+            counts[group["interface"]] = sum(1 for name, interface in grouped.items() if interface == group["interface"])
+        passed(f"pins: {len(signal_pins)} in the order, layer and spacing of the pin table "
+               f"({', '.join(f'{name} {count}' for name, count in counts.items())})")
 
 
 def check_layers(design, layers, settings):
@@ -501,6 +579,7 @@ def main():
     parser = argparse.ArgumentParser(description="placed design against floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pins", default="flow/pins.tbl", help="pin table of the floorplan")
     parser.add_argument("--lef", action="append", required=True,
                         help="technology LEF first; the kit's cell and SRAM LEFs are added")
     args = parser.parse_args()
@@ -509,12 +588,17 @@ def main():
     lefs = args.lef + [os.path.join(platform, name) for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeregfile_128x64.lef")]
-    for path in lefs + [args.def_file, args.settings]:
+    for path in lefs + [args.def_file, args.settings, args.pins]:
         if not os.path.isfile(path):
             fail(f"missing file {path}")
             return 1
 
     settings = read_settings(args.settings)
+    try:
+        groups = read_pin_table(args.pins)
+    except ValueError as error:
+        fail(f"pins: {error}")
+        return 1
     sizes, classes, layers = read_lef(lefs)
     design = read_def(args.def_file)
     print(f"check_floorplan: {args.def_file}, {len(design['components'])} instances, {len(design['pins'])} pins")
@@ -524,7 +608,7 @@ def main():
     boxes = check_macros(design, sizes, settings, core)
     if boxes:
         check_keepouts(design, sizes, settings, boxes)
-    check_pins(design, settings)
+    check_pins(design, layers, groups, core, boxes, settings)
     check_layers(design, layers, settings)
     if boxes:
         check_tracks(design, layers, boxes, core)

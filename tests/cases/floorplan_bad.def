@@ -3,8 +3,9 @@
 # ==============================================================================
 #
 # scripts/check_floorplan.py must fail on it: a pool macro in R0, a cell in the
-# pool band, a port on the wrong edge and layer, a strap on M8, a flip-flop
-# without scan and a core with hardly any cells.
+# pool band, a port on the wrong edge and layer, two ports out of the pin
+# table's order, two ports one track apart, a strap on M8, a flip-flop without
+# scan and a core with hardly any cells.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -26,7 +27,15 @@ COMPONENTS 13 ;
     - plain_register DFFHQNx1_ASAP7_75t_R + PLACED ( 10044 10260 ) N ;
     - scan_register SDFHx1_ASAP7_75t_R + PLACED ( 20044 10260 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 6 ;
+    - in_credit[1] + NET in_credit[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 4140 ) N ;
+    - in_credit[0] + NET in_credit[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 4380 ) N ;
     - in_valid + NET in_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -39,6 +48,10 @@ PINS 3 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 3180 42 ) N ;
+    - scan_clk + NET scan_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 3228 42 ) N ;
 END PINS
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
