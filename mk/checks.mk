@@ -77,7 +77,7 @@ report-layers-case: $(STACK_DIR)/asap7_tech_m7.lef
 	$(PYTHON) scripts/report_layers.py --def tests/cases/grid_dense.def $(LAYER_LEFS) \
 	    --report $(CHECKS_DIR)/grid_dense.rpt > $(CHECKS_DIR)/grid_dense.log; \
 	    test $$? -eq 1 || { cat $(CHECKS_DIR)/grid_dense.log; echo "$@: report_layers did not fail"; exit 1; }
-	$(call must_fail,$(CHECKS_DIR)/grid_dense.log,"FAIL  M6 grid takes" "FAIL  M7 grid takes")
+	$(call must_fail,$(CHECKS_DIR)/grid_dense.log,"FAIL  M6 grid takes" "FAIL  M7 grid takes" "FAIL  shapes above M7")
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain

@@ -12,6 +12,7 @@ import sys
 from collections import defaultdict
 
 LIMITS_PCT = {"M6": 20.0, "M7": 30.0}
+TOP_METAL = 7
 
 METHOD = """\
 Method
@@ -28,11 +29,24 @@ Method
   groups of their own. The limit holds for every region, and the worst
   region is judged. Tracks are the DEF's tracks in the layer's preferred
   direction. In the table, tracks are those that cross the region and
-  blocked those with a blocked stretch in it."""
+  blocked those with a blocked stretch in it.
+
+  Shapes are counted from the DEF: signal wires and supply shapes are its
+  path segments and patches, pins its port shapes, and vias their cuts. A
+  shape on a layer above M7 is counted and fails the report."""
 
 
 class InputError(Exception):
     pass
+
+
+def above_top(name):
+    """M8 and up, V7 and up, and the pad layer, which only joins M9."""
+    match = re.match(r"^([MV])(\d+)$", name)
+    if match:
+        number = int(match.group(2))
+        return number > TOP_METAL if match.group(1) == "M" else number >= TOP_METAL
+    return name.lower() == "pad"
 
 
 # ------------------------------------------------------------------------------
@@ -477,9 +491,27 @@ def main():
         supply_length = defaultdict(float)
         signal_vias = defaultdict(int)
         supply_vias = defaultdict(int)
+        signal_wires = defaultdict(int)
+        supply_wires = defaultdict(int)
+        pin_shapes = defaultdict(int)
+        above = defaultdict(int)
         supply_shapes = defaultdict(list)
         straps = defaultdict(list)
         routed_nets = 0
+
+        # Shapes on layers that the stack does not have are counted, not drawn
+        def off_stack(layer, count=1):
+            if layer in routing or layer in cuts:
+                return False
+            if not above_top(layer):
+                raise InputError(f"layer {layer} is in the DEF but not in the LEF")
+            above[layer] += count
+            return True
+
+        def count_via_layers(name, count):
+            for layer in {shape[0] for shape in vias.get(name, [])}:
+                if above_top(layer):
+                    above[layer] += count
 
         def cut_of(name):
             shapes = vias.get(name)
@@ -495,12 +527,16 @@ def main():
             if paths:
                 routed_nets += 1
             for path in paths:
+                if off_stack(path["layer"], max(len(path["items"]) - 1, 1)):
+                    continue
                 if path["layer"] not in routing:
                     raise InputError(f"net {name} is routed on {path['layer']}, not a routing layer of the LEF")
                 for layer, start, end in segments(path, vias, routing):
                     signal_length[layer] += abs(end[0] - start[0]) + abs(end[1] - start[1])
+                    signal_wires[layer] += 1
                 for via in path["vias"]:
                     signal_vias[cut_of(via["name"])] += len(via_places(via))
+                    count_via_layers(via["name"], len(via_places(via)))
         if routed_nets == 0:
             raise InputError("no net has routing: the DEF is not routed")
 
@@ -512,26 +548,39 @@ def main():
             if use not in ("POWER", "GROUND"):
                 continue
             for layer, *box in rects:
+                if off_stack(layer):
+                    continue
                 supply_shapes[layer].append(tuple(box))
+                supply_wires[layer] += 1
             for path in paths:
+                if off_stack(path["layer"], max(len(path["items"]) - 1, 1)):
+                    continue
                 if path["layer"] not in routing:
                     raise InputError(f"supply net {name} is routed on {path['layer']}, not a routing layer")
                 for layer, start, end in segments(path, vias, routing):
                     supply_length[layer] += abs(end[0] - start[0]) + abs(end[1] - start[1])
+                    supply_wires[layer] += 1
                     box = segment_rect(path, start, end)
                     supply_shapes[layer].append(box)
                     if path["shape"] == "STRIPE" and path["width"] > layers[layer]["width"]:
                         straps[layer].append(box)
                 for box in path["rects"]:
                     supply_shapes[path["layer"]].append(box)
+                    supply_wires[path["layer"]] += 1
                 for via in path["vias"]:
                     places = via_places(via)
                     supply_vias[cut_of(via["name"])] += len(places)
+                    count_via_layers(via["name"], len(places))
                     for x, y in places:
                         for layer, left, bottom, right, top in vias[via["name"]]:
                             supply_shapes[layer].append((x + left, y + bottom, x + right, y + top))
 
-        # Wire length
+        # Pins
+        body = section(text, "PINS")
+        for layer in re.findall(r"\+\s*LAYER\s+(\S+)", body or ""):
+            if not off_stack(layer):
+                pin_shapes[layer] += 1
+
         out(f"report_layers: layer use and grid track share of {design['design']}")
         out(f"  DEF {args.def_file}")
         out(f"  LEF {', '.join(args.lef)}")
@@ -539,25 +588,37 @@ def main():
         out()
         out(METHOD)
         out()
-        out("Wire length")
-        out(f"  {'layer':<6} {'signal um':>12} {'supply um':>12}    {'cut':<4} {'signal vias':>12} {'supply vias':>12}")
+
+        # Wire length and shapes by layer
         ordered_cuts = sorted(cuts, key=lambda name: [int(n) for n in re.findall(r"\d+", name)] or [0])
         ordered_routing = sorted(routing, key=lambda name: [int(n) for n in re.findall(r"\d+", name)] or [0])
-        for index in range(max(len(ordered_routing), len(ordered_cuts))):
-            left = right = ""
-            if index < len(ordered_routing):
-                layer = ordered_routing[index]
-                left = f"{layer:<6} {signal_length[layer]:>12.1f} {supply_length[layer]:>12.1f}"
-            if index < len(ordered_cuts):
-                cut = ordered_cuts[index]
-                right = f"{cut:<4} {signal_vias[cut]:>12} {supply_vias[cut]:>12}"
-            out(f"  {left:<32}    {right}".rstrip())
-        out(f"  {'total':<6} {sum(signal_length.values()):>12.1f} {sum(supply_length.values()):>12.1f}    "
-            f"{'':<4} {sum(signal_vias.values()):>12} {sum(supply_vias.values()):>12}")
+        signal_total = sum(signal_length.values())
+        out("Wire length and shapes by layer")
+        out(f"  {'layer':<6} {'signal um':>11} {'share':>6} {'supply um':>11} {'signal wires':>13} "
+            f"{'supply shapes':>14} {'pins':>5}")
+        for layer in ordered_routing:
+            share = 100.0 * signal_length[layer] / signal_total if signal_total else 0.0
+            out(f"  {layer:<6} {signal_length[layer]:>11.1f} {share:>5.1f}% {supply_length[layer]:>11.1f} "
+                f"{signal_wires[layer]:>13} {supply_wires[layer]:>14} {pin_shapes[layer]:>5}")
+        out(f"  {'total':<6} {signal_total:>11.1f} {100.0 if signal_total else 0.0:>5.1f}% "
+            f"{sum(supply_length.values()):>11.1f} {sum(signal_wires.values()):>13} "
+            f"{sum(supply_wires.values()):>14} {sum(pin_shapes.values()):>5}")
+        out()
+        out(f"  {'cut':<6} {'signal vias':>11} {'supply vias':>13}")
+        for cut in ordered_cuts:
+            out(f"  {cut:<6} {signal_vias[cut]:>11} {supply_vias[cut]:>13}")
+        out(f"  {'total':<6} {sum(signal_vias.values()):>11} {sum(supply_vias.values()):>13}")
+        out()
+        if above:
+            out(f"  Shapes above M{TOP_METAL}: " + ", ".join(f"{layer} {count}" for layer, count in sorted(above.items())))
+            failures.append(f"shapes above M{TOP_METAL}: "
+                            + ", ".join(f"{count} on {layer}" for layer, count in sorted(above.items())))
+        else:
+            out(f"  Shapes above M{TOP_METAL}: none")
         out()
 
-        # Track share of each region, the worst judged
-        out("Grid track share")
+        # Track share of every region, the worst judged
+        out("Grid track share in every region")
         out(f"  {'layer':<6} {'region':<44} {'tracks':>7} {'blocked':>8} {'share':>7} {'limit':>6}")
         for layer_name in sorted(LIMITS_PCT):
             if layer_name not in layers:
@@ -578,15 +639,9 @@ def main():
             for label, box in regions:
                 share, tracks, hit = track_share(layer_name, layer, positions, shapes, box)
                 results.append((share, label, tracks, hit))
-            core_result = results[0]
-            group_results = sorted(results[1:], reverse=True)
-            shown = [core_result] + group_results[:1]
-            for share, label, tracks, hit in shown:
+            for share, label, tracks, hit in results[:1] + sorted(results[1:], reverse=True):
                 verdict = "FAIL" if share > limit else "pass"
                 out(f"  {layer_name:<6} {label:<44} {tracks:>7} {hit:>8} {share:>6.1f}% {limit:>5.0f}%  {verdict}")
-            if len(group_results) > 1:
-                out(f"  {'':<6} worst of {len(group_results)} strap groups shown, the least "
-                    f"{group_results[-1][0]:.1f}%")
             worst = max(results)
             if worst[0] > limit:
                 failures.append(f"{layer_name} grid takes {worst[0]:.1f}% of its tracks ({worst[1]}), "
@@ -602,7 +657,7 @@ def main():
     for failure in failures:
         out(f"FAIL  {failure}")
     if not failures:
-        out("pass  grid track shares within their limits")
+        out(f"pass  grid track shares within their limits, no shape above M{TOP_METAL}")
     if args.report:
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
         open(args.report, "w").write("\n".join(lines) + "\n")

@@ -1,6 +1,9 @@
 # ==============================================================================
 # grid_dense.def : routed block whose grid takes too many tracks
 # ==============================================================================
+#
+# scripts/report_layers.py must fail on it: M6 and M7 straps at twice the
+# pitch that their limits allow, and a strap on M8.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -39,6 +42,7 @@ SPECIALNETS 2 ;
       NEW M6 160 + SHAPE STRIPE ( 1080 6400 ) ( 22680 6400 )
       NEW M6 160 + SHAPE STRIPE ( 1080 8000 ) ( 22680 8000 )
       NEW M6 160 + SHAPE STRIPE ( 1080 9600 ) ( 22680 9600 )
+      NEW M8 800 + SHAPE STRIPE ( 1080 6000 ) ( 22680 6000 )
     ;
     - VSS ( * VSS ) + USE GROUND
       + ROUTED M7 544 + SHAPE STRIPE ( 3200 1080 ) ( 3200 10800 )
