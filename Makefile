@@ -248,3 +248,4 @@ FORCE:
 include model/murphi/model.mk
 include mk/ci.mk
 include mk/checks.mk
+include mk/handoff.mk
