@@ -112,3 +112,15 @@ names  = ["in_sideband[17]", "in_sideband[18]", "in_sideband[19]", "in_sideband[
           "in_sideband[32]", "in_sideband[33]", "in_sideband[34]", "in_sideband[35]", "in_sideband[36]",
           "in_sideband[37]"]
 reason = "the sequence number is a routing copy of the transport header, which the host restores order from"
+
+# ------------------------------------------------------------------------------
+# Views handed to integration, committed and rebuilt by make handoff
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/rxb.lef"
+built     = "build/handoff/rxb.lef"
+
+[[rebuilt]]
+committed = "views/rxb_*.lib"
+built     = "build/handoff/rxb_*.lib"
