@@ -37,11 +37,11 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
-    set boxes [[lindex [$bterm getBPins] 0] getBoxes]
-    if {[llength [$bterm getBPins]] != 1 || [llength $boxes] != 1} {
-        error "abstract: port [$bterm getName] has [llength [$bterm getBPins]] pins, expected one shape"
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+        error "abstract: port [$bterm getName] has [llength $pins] pins, expected one of one shape"
     }
-    set box [lindex $boxes 0]
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[$box xMin] == [$die xMin]} {
