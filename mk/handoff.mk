@@ -14,7 +14,7 @@ HANDOFF_VIEWS   = $(HANDOFF_DIR)/rxb.gds $(HANDOFF_DIR)/rxb.lef $(HANDOFF_LIBS) 
                   $(HANDOFF_DIR)/rxb_pg.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/rxb_pins.txt \
                   $(HANDOFF_DIR)/layers.rpt $(HANDOFF_DIR)/floorplan.rpt
 
-.PHONY: handoff views handoff-cases check-abstract-case check-liberty-case
+.PHONY: handoff views handoff-cases check-abstract-case check-liberty-case check-handoff-sdc-case
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/rxb_$(corner).lib)
 
 # Every view from the routed database. The whole sign-off compares the
@@ -117,7 +117,7 @@ $(HANDOFF_DIR)/floorplan.rpt: $(FLOW_DIR)/final.def scripts/check_floorplan.py f
 # The view checks on their bad inputs
 # ------------------------------------------------------------------------------
 
-handoff-cases: check-abstract-case check-liberty-case
+handoff-cases: check-abstract-case check-liberty-case check-handoff-sdc-case
 
 # The bad abstract lacks a pin, moves another, has no VSS pin and no M3
 # obstruction, and holds an M8 shape
@@ -143,3 +143,11 @@ check-liberty-case:
 	    > $(CHECKS_DIR)/liberty_order.log; \
 	    test $$? -eq 1 || { cat $(CHECKS_DIR)/liberty_order.log; echo "$@: the corner order did not fail"; exit 1; }
 	$(call must_fail,$(CHECKS_DIR)/liberty_order.log,"FAIL  corners: mean delay does not fall")
+
+# The bad constraints mix a derate with a port load in one paragraph
+check-handoff-sdc-case:
+	@mkdir -p $(CHECKS_DIR)/sdc_bad
+	$(PYTHON) scripts/handoff_sdc.py --constraints tests/cases/sdc_bad --views $(CHECKS_DIR)/sdc_bad \
+	    --model $(CHECKS_DIR)/sdc_bad/model > $(CHECKS_DIR)/sdc_bad.log; \
+	    test $$? -eq 1 || { cat $(CHECKS_DIR)/sdc_bad.log; echo "$@: handoff_sdc did not fail"; exit 1; }
+	$(call must_fail,$(CHECKS_DIR)/sdc_bad.log,"FAIL  handoff_sdc: .*chip settings share a paragraph with: set_load")
