@@ -165,3 +165,27 @@ recorded whole run.
      - 8,434
      - \-
      - `06 Third sign-off <06_third_signoff.rst>`_
+   * - 08
+     - 9b86420
+     - Clock tree rebuilt for skew, routed, GDS
+     - +50.7
+     - 0
+     - +4.1
+     - 0
+     - 0 router
+     - 47,734
+     - 8,400
+     - 50.6%
+     - `07 Clock tree <07_clock_tree.rst>`_
+   * - S4
+     - 36f7dbb
+     - Whole sign-off run on run 08, recorded: SIGNOFF PASS
+     - +58.4
+     - 0
+     - +1.0 (shift, FF)
+     - \-
+     - 0
+     - 41,530 logic
+     - 8,400
+     - \-
+     - `07 Clock tree <07_clock_tree.rst>`_
