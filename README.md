@@ -11,64 +11,60 @@ unit and can hold back credits. AXI4-Lite registers hold the settings and
 counters. The block is one flat level, `rxb`, on ASAP7 with the metal stack
 cut to M7, clocked at 1.0 GHz.
 
-![Routed layout of rxb: pool macros in the north row, logic band in the south](doc/images/rxb_layout.png)
+![Floorplan of the routed rxb: pool SRAMs in the north row, logic band in the south, units shaded](doc/images/rxb_layout.png)
 
-The picture shows the routed database of run 07 (the top metal, with the
-macros outlined), drawn by `flow/picture.py` (`make build/flow/final.png`).
+The picture shows the routed layout of run 07 (commit 8870599), drawn by
+`flow/picture.py` (`make picture`): the ten SRAMs, the cells shaded by unit,
+the clock trunk and the M7 straps. Flits enter from the router on the west
+edge, the pool lies to the north and the host stream leaves on the east edge.
 
 ## Targets and results
 
-**The block is not signed off.** The first whole sign-off run (S1, on the
-routed run 06 of commit 4e62a16) ended in SIGNOFF FAIL on six checks. Their
-causes were fixed (runs/05_second_signoff.rst), and the second whole run (S2)
-had not ended when the session closed. The table gives each target of the
-specification against the latest measured figure, with the run that gave it
-(`runs/runs.rst`) and the commit it was measured on.
+**The block is signed off at commit 36f7dbb: the whole sign-off run S4 on the
+routed run 08 gave SIGNOFF PASS, and the project's own checks pass on that
+layout.** The table gives each target of the specification against the
+latest figure, with the run that gave it (`runs/runs.rst`) and its commit.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput in, host_ready high | 1,000 flits per kcycle | 1,000 | S1, 4e62a16 | met |
-| Throughput out | 1,000 flits per kcycle | 1,000 | S1, 4e62a16 | met |
-| Single-flit latency | at most 9 cycles | 8 | S1, 4e62a16 | met |
-| Setup, func, SS with OCV | slack >= 0 | +36.8 ps (S1); slack check passed in S2, flow's figure +50.3 ps | S1, 4e62a16; S2, 956f263 | met |
-| Setup, shift, SS with OCV | slack >= 0 | +603 ps | S1, 4e62a16 | met |
-| Hold, func, SS / FF | slack >= 0 | +21.5 / +8.2 ps | S1, 4e62a16 | met |
-| Hold, shift | slack >= 0 | met at every corner (was -122.1 ps at the cfg_clk port in S1) | F1, 0ac6f17 on run 06 | met |
-| Clock skew per domain | at most 80 ps | clk_core 66.7 ps at SS without derates, 96.9 ps with them; scan_clk 101.6 ps in shift | 06, 4e62a16 | open |
-| Insertion delay clk_core / clk_cfg | 350 / 420 ps | 327.2 / 245.6 ps at SS | 06, 4e62a16 | met |
-| SLVT share of cells | at most 28% | 7.3% | 06, 4e62a16 | met |
-| Static IR drop per rail | at most 3% | 2.46% (VSS), 1.70% (VDD) | S1, 4e62a16 | met |
-| GDS shapes above M7 | none | none | 06, 4e62a16 | met |
-| Grid share of M7 / M6 tracks | 30% / 20% | 26.2% / 16.8% (over a pool macro) | 06, 4e62a16 | met |
-| DRC | no class beyond a stock block's | none beyond stock in all 85 windows (S1 had V6.S.1-2-3 37,149 and V1.S.3 91) | S2, 956f263 | met, whole run unfinished |
-| Scan chain length | at most 1,500 flops | 10 chains of 1,053 to 1,058 | 06, 4e62a16 | met |
-| Cells | about 50,000 | 41,530 logic cells synthesized, 48,378 placed with buffers | S1, 4e62a16 | met |
+| Throughput in, host_ready high | 1,000 flits per kcycle | 1,000 | S4, 36f7dbb | met |
+| Throughput out | 1,000 flits per kcycle | 1,000 | S4, 36f7dbb | met |
+| Single-flit latency | at most 9 cycles | 8 | S4, 36f7dbb | met |
+| Setup, func, SS with OCV | slack >= 0 | +58.4 ps | S4, 36f7dbb | met |
+| Setup, shift, SS with OCV | slack >= 0 | +648.5 ps | S4, 36f7dbb | met |
+| Hold, func, SS / FF | slack >= 0 | +22.0 / +3.0 ps | S4, 36f7dbb | met |
+| Hold, shift, FF | slack >= 0 | +1.0 ps | S4, 36f7dbb | met |
+| Clock skew per domain, with derates | at most 80 ps | clk_core 61.1 ps at SS, scan_clk 69.3 ps in shift | 08, 9b86420 | met |
+| Insertion delay clk_core / clk_cfg | 350 / 420 ps | 283.1 / 291.5 ps at SS with derates | 08, 9b86420 | met |
+| SLVT share of cells | at most 28% | 8.4% | 08, 9b86420 | met |
+| Static IR drop per rail | at most 3% | 2.46% (17.2 mV), the worse rail | S4, 36f7dbb | met |
+| GDS shapes above M7 | none | none | 08, 9b86420 | met |
+| Grid share of M7 / M6 tracks | 30% / 20% | 26.2% / 16.8% (over a pool macro) | 08, 9b86420 | met |
+| DRC | no class beyond a stock block's | 0 | S4, 36f7dbb | met |
+| Scan chain length | at most 1,500 flops | 10 chains of 1,053 to 1,058 | 08, 9b86420 | met |
+| Outline | die 249.318 x 167.400 um | 249.318 x 167.400 um, 41,735.8 um2 | S4, 36f7dbb | met |
+| Cells | about 50,000 | 41,530 logic cells synthesized, 47,734 placed with buffers | S4, 36f7dbb | met |
 
-Power on the workload is 131.1 mW at TT in run S1, of which 106.5 mW is the
-SRAMs' given figures, so it is an estimate. The SRAM timing views are typical only,
-and paths through them are estimates too. The die is 249.3 x 167.4 um
-(41,736 um2) around a core of 245.0 x 163.1 um.
+Power on the workload is 131.9 mW at TT in run S4, of which 106.5 mW is the
+SRAMs' given figures, so it is an estimate. The SRAM timing views are typical
+only, and paths through them are estimates too.
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, both Murphi models, the
-reference model and the self-checking testbench (all nine runs pass on the
-RTL in both simulators and in the sign-off command's bench and gate-level
-checks), coverage (99.7% of lines, 99.3% of branches), mutants, equivalence
-of the final netlist with the synthesized one and with the RTL, crossings,
-structure, routing with no violation, LVS, IR drop, power, setup and hold in
-both modes, and the grid's via DRC and the scan_out port buffers that run S1
-found. CI runs the bench, mutants, the flow through placement, equivalence,
-the early sign-off run and the floorplan checks on every landing.
+reference model and the self-checking testbench, coverage (99.9% of lines,
+99.6% of branches), mutants (93.3%, 80% in control logic), equivalence,
+crossings, structure, routing with no violation, LVS, DRC, IR drop, power,
+setup and hold in both modes at SS, TT and FF, the clock skew and insertion
+targets, and the project's own checks (clock report, SLVT share, no GDS shape
+above M7, grid track share, scan shift simulation through all ten chains,
+four-state power-on). `signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending`: the derated clock skew
-(clk_core 97.2 ps at SS with the 5% derates, 67.6 ps without, against 80 ps)
-and the recorded run. The second whole run (S2, on run 07 of commit 956f263)
-had passed every check that had reported when the session closed, but it did
-not end, so it gave no verdict and no record. The block is therefore not
-signed off. The RTL is frozen at commit eb93a1b (outline: die 249.318 x
-167.400 um, core 244.998 x 163.080 um); a later RTL change names its reason
-in its commit.
+Open: the hold margins at FF are thin (+3.0 ps in func, +1.0 ps in shift).
+The hand-off's Liberty views relate the AXI4-Lite ports to clk_core, not to
+clk_cfg. CI runs the bench, mutants, the flow through placement, equivalence,
+the early sign-off run and the floorplan checks on every landing; the whole
+sign-off run is not part of CI.
 
 ## Building
 
@@ -77,7 +73,10 @@ in its commit.
 | `make ci` | The test command: the bench, mutants, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan checks |
 | `make` | Synthesis through placement and the floorplan check |
 | `make route gds` | Clock tree, routing and the GDS |
-| `make signoff` | Every stage to GDS, then the whole sign-off and the project's own checks |
+| `make handoff` | The hand-off views of the routed block in build/handoff/ (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, pin table, layer report) |
+| `make views` | Copies the LEF and Liberty views into views/, where they are committed |
+| `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off, then the project's own checks and their bad cases |
+| `make picture` | The layout picture of the README |
 | `make model` | Both Murphi models (outside CI; needs the `rumur` package) |
 | `make bench-local` | Every bench run in both simulators, outside the sign-off command |
 
@@ -101,9 +100,10 @@ is built from the installed ASAP7 platform by `scripts/make_stack.py`.
 | `tb/` | Testbench, and the project's SRAM simulation models in `tb/macros/` |
 | `doc/` | Specification, interface, integration notes, review table, models, test plan |
 | `constraints/` | SDC by mode |
-| `flow/` | Layout scripts by stage, with `flow/settings.tcl` |
+| `flow/` | Layout scripts by stage, with `flow/settings.tcl` and the pin table `flow/pins.tbl` |
+| `views/` | Committed hand-off views: the LEF abstract and the Liberty models, generated by `make handoff views` |
 | `scripts/` | Stack script and the project's own checks |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
-| `runs/` | Run table and records |
+| `runs/` | Run table, run records and `runs/signoff.csv`, the figures of the last recorded whole run |
 | `tools/` | Everything that names the tools |
 | `tests/cases/` | Test inputs that the project writes |
