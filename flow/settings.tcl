@@ -101,7 +101,7 @@ set cfg_delay_cell   BUFx2_ASAP7_75t_R
 
 # Slack in ps kept in hand by repair after the tree
 set setup_margin     10
-set hold_margin      5
+set hold_margin      10
 
 # ------------------------------------------------------------------------------
 # Routing and fill
