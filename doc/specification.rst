@@ -339,15 +339,21 @@ rest on its typical-only view derated by 10% and are estimates.
 ----------------
 
 Each VC owns 23 credits, 736 in all. A full-rate read stream can come from
-one bank for a long time (128 reads in a row from bank 0 when its eight VCs
-are drained one after another), and every write must then find a free slot
-in another bank. One bank holds at most 256 free slots, so free slots span
-at least two banks whenever more than 256 are free. The held flits and the
-credits issued to the router together must therefore stay at or below
-1,024 - 257 = 767. With 23 credits the pool never holds more than 736 flits
-and at least 288 slots are free, spread over at least two banks. Twenty-four
-credits (768 in all) would break the bound, so 23 is the largest count that
-keeps it.
+one bank for a long time. When the pool is full and the eight VCs whose
+flits lie in bank 0 are drained one after another, 8 x 23 = 184 reads in a
+row come from bank 0, and every write must then find a free slot in another
+bank.
+
+A read is held back only when the write's candidates come from a single
+bank (section 4.3). The other three banks then have no listed slot and at
+most three free slots between them: the slot freed in the cycle before,
+which is still in the bitmap, the unused candidate of the write in I2, and
+the slot freed in the same cycle. A held read therefore needs at most
+256 + 3 = 259 free slots. A VC's held flits and the credits issued to the
+router for it together never exceed its 23 credits, so at least
+1,024 - 736 = 288 slots are free and no read is held, however long the run
+from one bank. Twenty-four credits (768 in all) would leave as few as 256
+free slots, so 23 is the largest count that keeps the bound.
 
 5.2 Credit Loop of One VC
 -------------------------
@@ -383,11 +389,34 @@ head in cycle 0 and host_ready high.
    * - 23
      - Flit 23 must go, and needs the head's credit
 
-Every later flit follows its predecessor by one cycle on both sides, and
-the next packet's reads start in cycle 35, right after this packet's last
-read in cycle 34. The loop therefore has one cycle of slack. The credit is
-owed in R1, not R0, because the slot's VC comes from the link read data. Any
-further cycle in the loop would stop a lone VC for a cycle in every packet.
+The credit is owed in R1, not R0, because the slot's VC comes from the
+link read data. The table leaves the loop one cycle of slack, but a stream
+loses it at the first join that waits. When the tail's intra-packet link
+write falls in the link macro of the old tail of a VOQ that still holds
+flits, the join waits a cycle (section 4.4), and the head's read, free and
+credit pulse each come a cycle later. The credit is then first usable in
+cycle 23, exactly when flit 23 needs it. Every later flit follows its
+predecessor by one cycle on both sides, so the reads cannot catch up, and
+the loop has no slack for the rest of the stream. When the second packet's
+join waits, flit 16's credit is first used by flit 39.
+
+The workload run's one-VC phases show this, since the router holds no
+spare credit after any of their sends. In the phase whose packets all join
+one VOQ, such joins recur throughout, and with one cycle added to the loop
+that phase took 789 flits in 800 cycles (RXB Receive Buffer Test Plan,
+section 6). Closure may therefore add no cycle to the credit loop.
+
+Interleaved VCs have a longer loop. When two VCs send 16-flit packets flit
+by flit from an empty block, their packets close in consecutive cycles and
+are read one after the other, so the VC read second gets its head's credit
+back only after the other packet's 16 reads. It waits up to 7 cycles for
+credit, and with three VCs one of them waits up to 15 cycles. A router that
+gives a waiting VC's cycles to another VC still sends 1,000 flits per
+kcycle, and the packets then close apart. A router that keeps each VC to
+its own cycles leaves them idle instead, 3 cycles with two VCs and 5 with
+three in the first 800 cycles, before the packets fall apart. More credits
+would break the bound of section 5.1, and a packet must leave contiguously,
+so the block cannot shorten this loop.
 
 5.3 Counting
 ------------
@@ -551,6 +580,21 @@ hold decisions are registered, one edge after the average. The default
 THOLD of 1,023 lies above the 184-flit maximum, so hold-back is off until it
 is programmed.
 
+The thresholds are clk_cfg registers, and after power-on they hold
+arbitrary values until clk_cfg resets them, some cycles after the core
+reset has ended (section 11.3). Compared with a zero average, such values
+would show a back-off level and a hold decision with no flit behind them.
+The levels and hold decisions are therefore held at 0 until the thresholds
+are valid. A flag on clk_core, settings_valid in the clocking unit, is
+cleared while the divider is held, which happens only while both resets
+are asserted, and is set at the first clk_cfg edge at which the
+synchronized cfg reset is asserted, the edge at which the cfg registers take
+their defaults. A reset of either domain alone leaves the flag set. The
+guard costs one flop and acts on the 12 level and hold flops, where
+resetting the 160 threshold flops before the core leaves reset would need a
+second reset on them, because clk_cfg does not run then. The levels at the
+ports through each reset are given in section 11.4.
+
 10 Clocks
 =========
 
@@ -704,6 +748,41 @@ later, so the 8-cycle rule leaves several cycles of margin for the
 divider's phase and the asynchronous sampling of both inputs. clk_core must
 run throughout. The shortest reset pulse is given in the RXB Receive Buffer
 Interface, section 7.
+
+11.4 Back-off and Credits Through Resets
+----------------------------------------
+
+backoff_level and in_credit show the values below during and after each
+reset. Edges A and B are those of the reset in question, counted on
+clk_core. For a cfg reset, its clk_cfg edge A+2 is clk_core edge A+4. A
+zero average gives level 0 and no hold under the default thresholds, and
+under programmed ones unless a threshold is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - backoff_level
+     - in_credit
+   * - rst_core_n alone
+     - 0 from cycle A+2 to cycle B+1. From cycle B+2, the level of a zero
+       average under the thresholds in force, until flits join.
+     - 0 from cycle A+1. All ones in cycles B+17 to B+39, the initial
+       return, for every VC whose class is not held back.
+   * - rst_cfg_n alone
+     - The level under the programmed thresholds up to cycle A+4, and from
+       cycle A+5 the level under the defaults, for the same average.
+     - Pulses as traffic returns credits. A class held back by a programmed
+       THOLD is released in cycle A+5, and its owed credits pulse from cycle
+       A+6, one per VC and cycle.
+   * - Both, and power-on
+     - 0 from cycle A+2 of the core reset until flits join. After cycle B+1
+       it is held at 0 until the cfg registers take their defaults, at most
+       three clk_cfg edges after clk_cfg restarts, and the defaults then
+       give 0 for the empty classes.
+     - 0 from cycle A+1 of the core reset. All ones in cycles B+17 to B+39
+       of the core reset.
 
 12 Modes
 ========
@@ -1005,10 +1084,12 @@ with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
      - What it checks
    * - workload
      - Sustained traffic after a host_ready pause has spent every credit,
-       packets of 1 to 16 flits on many VCs and on one VC alone, single-flit
-       packets from different VOQs, weights 1:2:4:8. Prints
+       packets of 1 to 16 flits on many VCs, on one VC alone and on one VC
+       into one VOQ (section 5.2), single-flit packets from different VOQs,
+       two and three VCs interleaved from an empty block, weights 1:2:4:8.
+       Each phase must reach 1,000 flits per kcycle in and out. Prints
        ``FIGURE in_flits_per_kcycle`` and ``FIGURE out_flits_per_kcycle``
-       over a steady window with host_ready high, and gives the activity for
+       over these phases with host_ready high, and gives the activity for
        power.
    * - latency
      - Single-flit packet into an idle block, prints
@@ -1023,16 +1104,22 @@ with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed below.
        the same VC that must complete, and a mismatched class field
    * - resets
      - Core reset alone and cfg reset alone in mid-traffic, each with an
-       access in the first cycle after the reset ends
+       access in the first cycle after the reset ends, and a cfg reset with
+       a class held back at a known level. backoff_level and in_credit as
+       section 11.4 gives them, cycle by cycle.
    * - router_late_reset
      - Router leaving reset 10 cycles after the block, then full-size
        packets on every VC
    * - power_on
-     - The power-on sequence of section 11.3
+     - The power-on sequence of section 11.3, with backoff_level and
+       in_credit checked in every cycle from the core reset's edge A+2
    * - registers
      - Every register's reset value, access and strobes, unlisted
        addresses, same-edge write and read, counters, hold-back by VC group,
        weight 0
+   * - lockstep
+     - Two and three VCs from an empty block, with a router that keeps each
+       VC to its own cycles, held to 1,000 flits per kcycle in and out
 
 Assertions in the RTL check in every run that no pool bank is given a read
 and a write at one edge, that a write always has a candidate outside the
@@ -1120,7 +1207,9 @@ run, not by the models.
 -----------------
 
 A four-state simulation checks that no control output is unknown after the
-power-on sequence, and a scan shift simulation runs through every chain.
+power-on sequence, and that backoff_level and in_credit take the values of
+section 11.4 from the core reset's edge A+2 on. A scan shift simulation runs
+through every chain.
 The clock check reports insertion delay, skew and cfg_clk's port arrival at
 every corner. The floorplan check holds the placed design to the
 utilization, keep-outs, pin sides, macro orientation, chains and routing
