@@ -11,7 +11,8 @@ module rxb_credit (
   input  logic [4:0]  arrive_vc,
   input  logic [1:0]  arrive_kind,
 
-  // slot freed by a pool read issue
+  // slot freed in R1, the cycle after its read issue, with the VC read from
+  // its link entry
   input  logic        free_valid,
   input  logic [4:0]  free_vc,
 

@@ -64,7 +64,9 @@ package rxb_pkg;
 
   typedef logic [SLOT_BITS-1:0] slot_t;
 
-  // link entry of a slot, describing the flit that follows it in its VOQ
+  // Link entry of a slot. vc and last describe the slot's own flit, and next
+  // is the slot after it in its VOQ. The entry is written only once next is
+  // known, by the packet's next flit or by the join of the VOQ's next packet.
   typedef struct packed {
     logic [VC_BITS-1:0] vc;
     logic               last;
