@@ -71,19 +71,21 @@ module rxb #(
   logic clk_cfg;
   logic rst;
   logic rst_cfg;
+  logic settings_valid;
   logic test_off;
 
   rxb_clocking u_clocking (
-    .clk_core   (clk_core),
-    .scan_clk   (scan_clk),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .rst_core_n (rst_core_n),
-    .rst_cfg_n  (rst_cfg_n),
-    .clk        (clk),
-    .clk_cfg    (clk_cfg),
-    .rst        (rst),
-    .rst_cfg    (rst_cfg)
+    .clk_core       (clk_core),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .clk            (clk),
+    .clk_cfg        (clk_cfg),
+    .rst            (rst),
+    .rst_cfg        (rst_cfg),
+    .settings_valid (settings_valid)
   );
 
   assign cfg_clk  = clk_cfg;
@@ -345,6 +347,7 @@ module rxb #(
     .level_t2          (level_t2),
     .level_t3          (level_t3),
     .hold_th           (hold_th),
+    .settings_valid    (settings_valid),
     .backoff_level     (backoff_level),
     .hold_class        (hold_class),
     .occupancy         (occupancy),

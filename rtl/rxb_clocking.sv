@@ -12,7 +12,8 @@ module rxb_clocking (
   output logic clk,
   output logic clk_cfg,
   output logic rst,
-  output logic rst_cfg
+  output logic rst_cfg,
+  output logic settings_valid
 );
 
   logic core_reset_n_sync;
@@ -88,5 +89,21 @@ module rxb_clocking (
     .test_enable (scan_en),
     .gated_clk   (clk_cfg)
   );
+
+  // ------------------------------------------------------------------------
+  // Settings valid
+  // ------------------------------------------------------------------------
+
+  // clk_cfg stops while both resets are asserted, so the cfg registers hold
+  // their power-on values until clk_cfg resets them after the core reset
+  // ends. The flag is cleared with the divider and set at the clk_cfg edge at
+  // which the cfg registers take their reset, where divider_enable is high.
+  always_ff @(posedge clk) begin
+    if (divider_hold) begin
+      settings_valid <= 1'b0;
+    end else if (divider_enable & rst_cfg) begin
+      settings_valid <= 1'b1;
+    end
+  end
 
 endmodule

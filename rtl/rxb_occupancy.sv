@@ -19,6 +19,7 @@ module rxb_occupancy (
   input  logic [3:0][9:0] level_t2,
   input  logic [3:0][9:0] level_t3,
   input  logic [3:0][9:0] hold_th,
+  input  logic            settings_valid,
 
   output logic [7:0]      backoff_level,
   output logic [3:0]      hold_class,
@@ -105,11 +106,19 @@ module rxb_occupancy (
     if (rst) begin
       occupancy_q <= '0;
       average_q   <= '0;
-      level_q     <= '0;
-      hold_q      <= '0;
     end else begin
       occupancy_q <= occupancy_next;
       average_q   <= average_next;
+    end
+  end
+
+  // Levels and hold decisions stay at 0 until the thresholds have been reset
+  // since power-on, so that no level is shown for an empty class.
+  always_ff @(posedge clk) begin
+    if (rst || !settings_valid) begin
+      level_q <= '0;
+      hold_q  <= '0;
+    end else begin
       for (int c = 0; c < CLASSES; c++) begin
         level_q[c] <= 2'(average_int[c] >= level_t1[c])
                     + 2'(average_int[c] >= level_t2[c])
