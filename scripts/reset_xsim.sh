@@ -5,11 +5,18 @@
 
 set -u
 
+# --rtl takes the design from another folder, such as a bad case from
+# tests/cases. Plusargs follow the options.
 build=build/checks/reset
-if [ "${1:-}" = --build ]; then
-  build=$2
+rtl=rtl
+while [ $# -gt 1 ]; do
+  case $1 in
+    --build) build=$2 ;;
+    --rtl) rtl=$2 ;;
+    *) break ;;
+  esac
   shift 2
-fi
+done
 
 fail() {
   echo "FAIL: reset_xsim: $*"
@@ -20,6 +27,7 @@ fail() {
 # takes from tools/tools.mk. Plusargs follow the list.
 [ -n "${XSIM:-}" ] || fail "XSIM names no simulator (make sets it from tools/tools.mk)"
 [ -f tb/rxb_reset_tb.sv ] || fail "run from the project's root"
+[ -f "$rtl/rxb_pkg.sv" ] || fail "no design in $rtl"
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -31,9 +39,9 @@ cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 list=$build/files.f
 {
-  echo rtl/rxb_pkg.sv
-  for file in rtl/*.sv; do
-    [ "$file" != rtl/rxb_pkg.sv ] && echo "$file"
+  echo "$rtl/rxb_pkg.sv"
+  for file in "$rtl"/*.sv; do
+    [ "$file" != "$rtl/rxb_pkg.sv" ] && echo "$file"
   done
   ls tb/macros/*.v
   echo tb/rxb_reset_tb.sv
@@ -54,7 +62,7 @@ $XSIM "$list" "$@" > "$log" 2>&1
 status=$?
 grep -E '^(rst_|RESET)|RESET FAIL' "$log"
 if [ $status -ne 0 ] || ! grep -q '^RESET PASS' "$log" || grep -q 'RESET FAIL' "$log"; then
-  echo "FAIL: power-on sequence leaves control outputs unknown or did not run, see $log"
+  echo "FAIL: power-on sequence leaves control outputs unknown or wrong, or did not run, see $log"
   exit 1
 fi
-echo "pass  no control output unknown after the power-on sequence"
+echo "pass  no control output unknown after the power-on sequence, backoff_level and in_credit as specified"

@@ -26,6 +26,7 @@ runs=(
   "test=router_late_reset"
   "test=power_on"
   "test=registers"
+  "test=lockstep"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

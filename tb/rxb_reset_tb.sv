@@ -126,6 +126,38 @@ module rxb_reset_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // First cycles: back-off and credits
+  // --------------------------------------------------------------------------
+
+  // From edge A+2 of the core reset on, with A the first edge, backoff_level
+  // is 0 throughout, since no flit is sent. in_credit is 0 until the initial
+  // return, all ones in cycles B+17 to B+39 with B the first edge after the
+  // release, and 0 after. Values are sampled before each edge, so the value
+  // of cycle k is seen at edge k+1.
+  int  edges          = 0;
+  int  release_edges  = 0;
+  int  first_failures = 0;
+
+  always @(posedge clk_core) begin
+    logic [31:0] expected_credit;
+    edges++;
+    release_edges = rst_core_n ? release_edges + 1 : 0;
+    expected_credit = (release_edges >= 19 && release_edges <= 41) ? '1 : '0;
+    if (edges >= 4 && backoff_level !== 8'd0) begin
+      first_failures++;
+      if (first_failures <= 10)
+        $error("RESET FAIL backoff_level %b at edge %0d, %0d edges after rst_core_n rose", backoff_level, edges,
+               release_edges);
+    end
+    if (edges >= 4 && in_credit !== expected_credit) begin
+      first_failures++;
+      if (first_failures <= 10)
+        $error("RESET FAIL in_credit %h at edge %0d, %0d edges after rst_core_n rose, expected %h", in_credit,
+               edges, release_edges, expected_credit);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Power-on sequence and check
   // --------------------------------------------------------------------------
 
@@ -133,7 +165,7 @@ module rxb_reset_tb;
     int cfg_gap;
     int unknown_cycles [OUTPUTS];
     int first_unknown [OUTPUTS];
-    int failures;
+    int unknown_outputs;
 
     // +cfg_gap=N releases rst_cfg_n N clk_core cycles after rst_core_n. The
     // broken variant +no_cfg_reset never asserts rst_cfg_n.
@@ -166,19 +198,20 @@ module rxb_reset_tb;
       end
     end
 
-    failures = 0;
+    unknown_outputs = 0;
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown_cycles[index] > 0) begin
-        failures++;
+        unknown_outputs++;
         $error("RESET FAIL %s unknown in %0d of %0d cycles, first in cycle %0d after the settling time",
                output_name(index), unknown_cycles[index], CHECK_CYCLES, first_unknown[index]);
       end
     end
-    if (failures == 0)
-      $display("RESET PASS: %0d control outputs known for %0d cycles, from %0d cycles after the last release",
-               OUTPUTS, CHECK_CYCLES, SETTLE_CYCLES);
+    if (unknown_outputs == 0 && first_failures == 0)
+      $display("RESET PASS: %0d control outputs known for %0d cycles from %0d cycles after the last release, %s",
+               OUTPUTS, CHECK_CYCLES, SETTLE_CYCLES, "backoff_level and in_credit as specified from edge 4");
     else
-      $display("RESET FAIL: %0d of %0d control outputs unknown", failures, OUTPUTS);
+      $display("RESET FAIL: %0d of %0d control outputs unknown, %0d wrong values of backoff_level or in_credit",
+               unknown_outputs, OUTPUTS, first_failures);
     $finish;
   end
 

@@ -243,6 +243,16 @@ module rxb_tb;
   int        both_low_edges    = 0;
   int        not_both_edges    = 0;
 
+  // credit loop watch, per VC
+  bit        credit_watch_on   = 1'b0;
+  int        vc_sent[VCS];
+  int        spare_least[VCS];
+  int        wait_run[VCS];
+  int        wait_longest[VCS];
+  int        cycles_lost[VCS];
+  longint    west_cycles[$];
+  longint    host_cycles[$];
+
   initial begin
     for (int v = 0; v < VCS; v++) begin
       mirror_credit[v]   = 0;
@@ -312,6 +322,7 @@ module rxb_tb;
   always @(posedge clk_core) begin
     int  vc;
     int  since_release;
+    int  expected_level;
     bit  router_was_out;
     bit  flit_now;
 
@@ -344,6 +355,8 @@ module rxb_tb;
         west_flits++;
         vc_flit_cycle[vc] = cycle;
         last_west_cycle   = cycle;
+        if (credit_watch_on)
+          west_cycles.push_back(cycle);
         last_activity     = cycle;
         if (first_west_cycle < 0)
           first_west_cycle = cycle;
@@ -405,6 +418,8 @@ module rxb_tb;
           end
         end
         model.host_flit(int'(host_class), int'(host_bucket), host_last, host_data);
+        if (credit_watch_on)
+          host_cycles.push_back(cycle);
         host_in_packet = !host_last;
         host_flits++;
         last_activity = cycle;
@@ -429,6 +444,17 @@ module rxb_tb;
         fail($sformatf("host_valid %b or in_credit %h during core reset", host_valid, in_credit));
       if (core_low_edges >= 4 && backoff_level !== '0)
         fail($sformatf("backoff_level %b during core reset", backoff_level));
+
+      // After a core reset, alone or at power-on, every class is empty: 0 up
+      // to edge B+1, then the level of a zero average against the thresholds
+      // in force, until a flit taken on the first credit can have joined.
+      if (rst_core_n && core_release_cycle >= 0 && core_high_edges <= 24)
+        for (int c = 0; c < CLASSES; c++) begin
+          expected_level = (core_high_edges <= 3) ? 0 : model.level_of(c, 0);
+          if (backoff_level[2 * c +: 2] !== 2'(expected_level))
+            fail($sformatf("backoff_level of class %0d is %b, %0d edges after rst_core_n rose, expected %0d",
+                           c, backoff_level[2 * c +: 2], core_high_edges, expected_level));
+        end
 
       // latency probes
       if (host_valid && !host_valid_before)
@@ -481,6 +507,29 @@ module rxb_tb;
         if (router.credit[v] != mirror_credit[v] - in_flight)
           fail($sformatf("router VC %0d holds %0d credits, monitor counts %0d", v, router.credit[v],
                          mirror_credit[v] - in_flight));
+      end
+    end
+  end
+
+  // The router decides at the rising edge, so its count after a send is
+  // settled at the falling edge.
+  always @(negedge clk_core) begin
+    bit sent;
+    bit waiting;
+    if (credit_watch_on) begin
+      for (int v = 0; v < VCS; v++) begin
+        sent    = router.next_valid && int'(router.next_sideband[4:0]) == v;
+        waiting = !sent && router.pending_flits(v) > 0 && router.credit[v] == 0;
+        if (sent) begin
+          vc_sent[v]++;
+          if (router.credit[v] < spare_least[v])
+            spare_least[v] = router.credit[v];
+        end
+        wait_run[v] = waiting ? wait_run[v] + 1 : 0;
+        if (wait_run[v] > wait_longest[v])
+          wait_longest[v] = wait_run[v];
+        if (waiting && !router.next_valid)
+          cycles_lost[v]++;
       end
     end
   end
@@ -878,13 +927,9 @@ module rxb_tb;
   // ==========================================================================
 
   task automatic run_workload();
-    longint in_start;
-    longint out_start;
     longint window_cycles;
     longint window_in;
     longint window_out;
-    longint phase_in;
-    longint phase_out;
     int     held;
 
     startup();
@@ -921,54 +966,39 @@ module rxb_tb;
     // phase 1: many VCs, packets of 1 to 16 flits
     host.ready_percent = 100;
     wait_cycles(64);
-    in_start  = west_flits;
-    out_start = host_flits;
-    wait_cycles(2000);
-    phase_in  = west_flits - in_start;
-    phase_out = host_flits - out_start;
-    $display("phase many VCs: %0d cycles, %0d flits in, %0d flits out", 2000, phase_in, phase_out);
-    window_cycles += 2000;
-    window_in     += phase_in;
-    window_out    += phase_out;
+    measure_phase("many VCs", 2000, 1'b0, window_cycles, window_in, window_out);
 
     // phase 2: VC 0 alone with 16-flit packets, once the others have drained
     generate_on(0, 0, 16, 16);
     while (west_flits == 0 || !others_drained(0))
       @(negedge clk_core);
     wait_cycles(100);
-    in_start  = west_flits;
-    out_start = host_flits;
-    wait_cycles(800);
-    phase_in  = west_flits - in_start;
-    phase_out = host_flits - out_start;
-    $display("phase one VC: %0d cycles, %0d flits in, %0d flits out", 800, phase_in, phase_out);
-    window_cycles += 800;
-    window_in     += phase_in;
-    window_out    += phase_out;
+    measure_phase("one VC", 800, 1'b0, window_cycles, window_in, window_out);
 
-    // phase 3: single-flit packets, each VC on a VOQ of its own, in turn
+    // phase 3: VC 0 alone into one VOQ, so that every join finds the VOQ
+    // still holding the last packet's final flits
+    generator_sg[0] = 3;
+    wait_cycles(100);
+    measure_phase("one VC, one VOQ", 800, 1'b0, window_cycles, window_in, window_out);
+
+    // phase 4: single-flit packets, each VC on a VOQ of its own, in turn
     generate_on(0, VCS - 1, 1, 1);
     for (int v = 0; v < VCS; v++)
       generator_sg[v] = v % 8;
     router.random_pick = 0;
     wait_cycles(100);
-    in_start  = west_flits;
-    out_start = host_flits;
-    wait_cycles(800);
-    phase_in  = west_flits - in_start;
-    phase_out = host_flits - out_start;
-    $display("phase single flits: %0d cycles, %0d flits in, %0d flits out", 800, phase_in, phase_out);
-    window_cycles += 800;
-    window_in     += phase_in;
-    window_out    += phase_out;
+    measure_phase("single flits", 800, 1'b0, window_cycles, window_in, window_out);
+
+    // phases 5 and 6: two and then three VCs interleaved from an empty
+    // block, 16-flit packets that close in consecutive cycles and are read
+    // one after the other. The router takes the next VC in turn that has a
+    // credit.
+    lockstep_phases(0, window_cycles, window_in, window_out);
 
     $display("FIGURE in_flits_per_kcycle %0d", (window_in * 1000) / window_cycles);
     $display("FIGURE out_flits_per_kcycle %0d", (window_out * 1000) / window_cycles);
-    if (window_in != window_cycles || window_out != window_cycles)
-      fail($sformatf("throughput below one flit per cycle: %0d in, %0d out in %0d cycles",
-                     window_in, window_out, window_cycles));
 
-    // phase 4: weights 1:2:4:8 with every class backlogged
+    // phase 7: weights 1:2:4:8 with every class backlogged
     router.random_pick = 1;
     for (int c = 0; c < CLASSES; c++)
       register_write(class_address(c, CLASS_WEIGHT), 32'(1 << c));
@@ -986,6 +1016,94 @@ module rxb_tb;
         return 0;
     return 1;
   endfunction
+
+  // Two and then three VCs in lock-step from an empty block. With strict set,
+  // each VC owns every second or third cycle and a VC without a credit
+  // leaves its cycle idle.
+  task automatic lockstep_phases(bit strict, inout longint window_cycles, inout longint window_in,
+                                 inout longint window_out);
+    string kind;
+    kind = strict ? "strict" : "turn-taking";
+    router.random_pick = 0;
+    for (int vcs = 2; vcs <= 3; vcs++) begin
+      generator_on = 1'b0;
+      wait_drained(3000);
+      wait_cycles(40);
+      generate_on(0, vcs - 1, 16, 16);
+      for (int v = 0; v < vcs; v++)
+        generator_sg[v] = v;
+      router.slot     = 0;
+      router.lockstep = strict ? vcs : 0;
+      measure_phase($sformatf("%0d VCs in %s lock-step", vcs, kind), 800, 1'b1, window_cycles, window_in,
+                    window_out);
+      router.lockstep = 0;
+    end
+  endtask
+
+  // Flits in and out over one phase with host_ready high, each of which must
+  // be 1,000 per kcycle. A phase that starts from an empty block counts each
+  // side from its first flit. Per VC, the fewest credits left after a send
+  // give the credit loop's slack in cycles. A cycle in which the router sends
+  // nothing while a flit waits for credit is lost.
+  task automatic measure_phase(string name, int cycles, bit from_idle, inout longint window_cycles,
+                               inout longint window_in, inout longint window_out);
+    longint start;
+    longint in_first;
+    longint out_first;
+    longint phase_in;
+    longint phase_out;
+    for (int v = 0; v < VCS; v++) begin
+      vc_sent[v]      = 0;
+      spare_least[v]  = CREDITS;
+      wait_run[v]     = 0;
+      wait_longest[v] = 0;
+      cycles_lost[v]  = 0;
+    end
+    west_cycles.delete();
+    host_cycles.delete();
+    start           = cycle;
+    credit_watch_on = 1'b1;
+    wait_cycles(from_idle ? cycles + 100 : cycles);
+    credit_watch_on = 1'b0;
+    in_first  = (from_idle && west_cycles.size() > 0) ? west_cycles[0] : start + 1;
+    out_first = (from_idle && host_cycles.size() > 0) ? host_cycles[0] : start + 1;
+    phase_in  = 0;
+    phase_out = 0;
+    foreach (west_cycles[i])
+      if (west_cycles[i] >= in_first && west_cycles[i] < in_first + cycles)
+        phase_in++;
+    foreach (host_cycles[i])
+      if (host_cycles[i] >= out_first && host_cycles[i] < out_first + cycles)
+        phase_out++;
+    $display("phase %s: %0d cycles, %0d flits in, %0d flits out", name, cycles, phase_in, phase_out);
+    for (int v = 0; v < VCS; v++)
+      if (vc_sent[v] > 0 && (vc_sent[v] >= cycles / 4 || cycles_lost[v] > 0))
+        $display("  VC %0d: %0d flits, fewest spare credits %0d, longest wait for credit %0d cycles, %0d cycles lost",
+                 v, vc_sent[v], spare_least[v], wait_longest[v], cycles_lost[v]);
+    if (phase_in != cycles || phase_out != cycles)
+      fail($sformatf("phase %s below one flit per cycle: %0d in, %0d out in %0d cycles",
+                     name, phase_in, phase_out, cycles));
+    window_cycles += cycles;
+    window_in     += phase_in;
+    window_out    += phase_out;
+  endtask
+
+  // ==========================================================================
+  // Run: strict lock-step
+  // ==========================================================================
+
+  task automatic run_lockstep();
+    longint window_cycles;
+    longint window_in;
+    longint window_out;
+    startup();
+    host.ready_percent = 100;
+    window_cycles = 0;
+    window_in     = 0;
+    window_out    = 0;
+    lockstep_phases(1, window_cycles, window_in, window_out);
+    final_checks();
+  endtask
 
   // ==========================================================================
   // Run: latency
@@ -1370,6 +1488,7 @@ module rxb_tb;
     startup();
     core_reset_alone();
     cfg_reset_alone();
+    cfg_reset_levels();
     final_checks();
   endtask
 
@@ -1486,6 +1605,104 @@ module rxb_tb;
     // traffic goes on without loss
     register_write(class_address(3, CLASS_WEIGHT), 32'd2);
     wait_cycles(500);
+  endtask
+
+  // cfg reset alone with class 0 at a steady occupancy of 42 to 48 flits: at
+  // level 1 and held back under its programmed thresholds (T1 32, T2 80, T3
+  // 112, THOLD 24), at level 0 and released under the defaults. With E the
+  // clk_cfg edge before rst_cfg_n falls, A is E+2 and the defaults are taken
+  // at clk_cfg edge A+2, clk_core edge E+6. The level is 0 from cycle E+7,
+  // and the credits that the hold kept back pulse from cycle E+8, one per VC
+  // and cycle.
+  task automatic cfg_reset_levels();
+    logic [31:0] status;
+    longint      fall_edge;
+    longint      level_edge;
+    longint      credit_edge;
+    longint      delivered;
+    int          router_credits;
+    int          held_credits;
+    int          pulses;
+    generator_on = 1'b0;
+    host.ready_percent = 100;
+    wait_drained(3000);
+    register_write(class_address(0, CLASS_LEVEL_TH), 32'h0050_0020);
+    register_write(class_address(0, CLASS_HOLD_TH), 32'h0018_0070);
+
+    // 64 flits on VCs 0 to 3 with the host stalled, then 16 of them out
+    host.ready_percent = 0;
+    for (int v = 0; v < 4; v++)
+      push_packet(v, 16, 10'(v));
+    wait_queued(0, 64, 2000);
+    delivered = host_flits;
+    host.ready_percent = 100;
+    while (host_flits < delivered + 16)
+      @(negedge clk_core);
+    host.ready_percent = 0;
+    wait_cycles(300);
+
+    // Held back: the credits of the flits read since the hold began are
+    // owed. The egress FIFO's first reads came before it.
+    register_read(class_address(0, CLASS_STATUS), status);
+    router_credits = 0;
+    for (int v = 0; v < 4; v++)
+      router_credits += router.credit[v];
+    held_credits = 4 * CREDITS - router_credits - int'(status[9:0]);
+    if (status[31] !== 1'b1 || status[29:28] !== 2'd1 || backoff_level !== 8'b0000_0001)
+      fail($sformatf("class 0 at %0d flits reads status %h, backoff_level %b, expected held at level 1",
+                     status[9:0], status, backoff_level));
+    if (held_credits < 16)
+      fail($sformatf("class 0 held back with %0d credits owed, expected at least 16", held_credits));
+
+    // cfg reset alone, asserted just after a clk_cfg edge
+    @(posedge cfg_clk);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1'b0;
+    model.reset_cfg();
+    fall_edge   = edge_at($realtime);
+    level_edge  = -1;
+    credit_edge = -1;
+    pulses      = 0;
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk_core);
+      if (i == 16)
+        rst_cfg_n = 1'b1;
+      if (level_edge < 0 && backoff_level !== 8'b0000_0001)
+        level_edge = cycle;
+      if (credit_edge < 0 && in_credit !== '0)
+        credit_edge = cycle;
+      pulses += $countones(in_credit);
+      if (backoff_level !== ((level_edge < 0) ? 8'b0000_0001 : 8'b0000_0000))
+        fail($sformatf("backoff_level %b in cycle E+%0d of the cfg reset", backoff_level, cycle - fall_edge));
+      if (in_credit[31:4] !== '0)
+        fail($sformatf("in_credit %h in cycle E+%0d of the cfg reset, beyond the held VCs", in_credit,
+                       cycle - fall_edge));
+    end
+    $display("cfg reset with class 0 held: level 0 from cycle E+%0d, %0d held credits released from cycle E+%0d",
+             level_edge - fall_edge, pulses, credit_edge - fall_edge);
+    if (level_edge - fall_edge != 7)
+      fail($sformatf("backoff_level changed in cycle E+%0d of the cfg reset, expected E+7", level_edge - fall_edge));
+    if (credit_edge - fall_edge != 8)
+      fail($sformatf("held credits released from cycle E+%0d of the cfg reset, expected E+8",
+                     credit_edge - fall_edge));
+    if (pulses != held_credits)
+      fail($sformatf("%0d credits released at the end of the hold, %0d were held", pulses, held_credits));
+    host.ready_percent = 100;
+    wait_drained(3000);
+  endtask
+
+  // until the router has sent everything and the class holds the given flits
+  task automatic wait_queued(int class_id, int flits, int limit);
+    longint start;
+    start = cycle;
+    while (router.pending_total() != 0 || model.queued_flits(class_id) < flits) begin
+      @(negedge clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d flits not queued after %0d cycles", flits, limit));
+        finish_run();
+      end
+    end
+    wait_cycles(8);
   endtask
 
   // ==========================================================================
@@ -1627,6 +1844,41 @@ module rxb_tb;
     register_check(class_address(2, CLASS_WEIGHT));
     register_check(ADDR_AVG_SHIFT);
     check_counters();
+
+    // Both resets once more, the cfg reset first, so that it is synchronized
+    // when clk_cfg stops, and released 400 cycles after rst_core_n. Class 0
+    // fills to 80 flits meanwhile, and its level under the default
+    // thresholds shows while the cfg reset still lasts.
+    generator_on = 1'b0;
+    host.ready_percent = 100;
+    wait_drained(3000);
+    rst_cfg_n = 1'b0;
+    wait_cycles(10);
+    assert_core_reset();
+    all_outputs_check = 1'b0;
+    wait_cycles(12);
+    @(negedge clk_core);
+    fork
+      power_on(0, 400);
+      begin
+        wait_cycles(9);
+        wait_initial_credits();
+        host.ready_percent = 0;
+        for (int v = 0; v < 5; v++)
+          push_packet(v, 16, 10'(v));
+        wait_queued(0, 80, 1000);
+        wait_cycles(150);
+        if (rst_cfg_n !== 1'b0)
+          fail("rst_cfg_n released before the level of class 0 was checked");
+        if (backoff_level !== 8'b0000_0001)
+          fail($sformatf("backoff_level %b with class 0 at 80 flits during the cfg reset, expected level 1",
+                         backoff_level));
+      end
+    join
+    all_outputs_check = 1'b1;
+    host.ready_percent = 100;
+    wait_drained(3000);
+
     for (int v = 1; v < VCS; v += 3)
       push_random_packet(v, 1, 16);
     final_checks();
@@ -2051,6 +2303,7 @@ module rxb_tb;
 
     case (test_name)
       "workload":     run_workload();
+      "lockstep":     run_lockstep();
       "latency":      run_latency();
       "reassembly":   run_reassembly();
       "backpressure": run_backpressure();

@@ -29,6 +29,8 @@ module rxb_tb_router
   bit           over_credit_allowed[VCS];
   int           gap_percent  = 0;
   bit           random_pick  = 1;
+  int           lockstep     = 0;
+  longint       slot         = 0;
   bit           idle_noise   = 0;
   bit           reset_noise  = 0;
   int           reset_edges  = 0;
@@ -137,13 +139,20 @@ module rxb_tb_router
         end
       end
 
-      // pick a VC
+      // pick a VC, or in lock-step only the VC whose turn it is, VCs 0 to
+      // lockstep - 1 taking one cycle each whether they send or not
       candidates.delete();
-      for (int i = 1; i <= VCS; i++) begin
-        int v;
-        v = (last_vc + i) % VCS;
-        if (ready_to_send(v, credit_now[v]))
-          candidates.push_back(v);
+      if (lockstep > 0) begin
+        if (ready_to_send(int'(slot % lockstep), credit_now[slot % lockstep]))
+          candidates.push_back(int'(slot % lockstep));
+        slot++;
+      end else begin
+        for (int i = 1; i <= VCS; i++) begin
+          int v;
+          v = (last_vc + i) % VCS;
+          if (ready_to_send(v, credit_now[v]))
+            candidates.push_back(v);
+        end
       end
       chosen = -1;
       if (candidates.size() > 0 && !random.chance(gap_percent)) begin
