@@ -195,11 +195,16 @@ set cfg_port_input [input_pin $cfg_port_buffer]
 $cfg_port_input disconnect
 $cfg_port_buffer setPlacementStatus FIRM
 
-# The clk_cfg gate is fed from the trunk at the corner, so that its own tree,
-# which the builder does not balance against the register tree, starts early
-# enough to end with it.
+# The clk_cfg gate is fed from the trunk near the corner, so that its own
+# tree, which the builder does not balance against the register tree, starts
+# early enough to end with it. It stands two rows above the cfg_clk port
+# buffer, wherever placement put it, since a gate placed near its registers
+# at the east end left a long, slow wire from the trunk.
 set cfg_clock_pin [$cfg_gate findITerm CLK]
 $cfg_clock_pin disconnect
+lassign [$cfg_port_buffer getLocation] port_x port_y
+$cfg_gate setPlacementStatus PLACED
+$cfg_gate setLocation $port_x [expr {$port_y + int(0.54 * $dbu)}]
 
 # ------------------------------------------------------------------------------
 # Trunk
@@ -407,7 +412,8 @@ while {$delays < 8} {
     [$delay findITerm Y] connect $delayed
     $gate_pin disconnect
     $gate_pin connect $delayed
-    $delay setLocation $mux_x [expr {$mux_y + int(0.54 * ($delays + 2) * $dbu)}]
+    lassign [$cfg_gate getLocation] gate_x gate_y
+    $delay setLocation $gate_x [expr {$gate_y + int(0.27 * ($delays + 1) * $dbu)}]
     $delay setPlacementStatus PLACED
     estimate_parasitics -placement
     set later [mean_arrival $cfg_pins]
