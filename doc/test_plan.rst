@@ -68,6 +68,12 @@ The four-state simulator is called through ``tools/fourstate_sim.sh``. Its
 runs are the short four-state simulation in which no control output may be
 unknown after reset.
 
+The script's list holds the nine runs of the sign-off bench and the
+``lockstep`` run, which fails and is listed as a miss in section 6.3. The
+sign-off bench runs the nine alone. ``make bench-cases`` builds the RTL
+with each fault that ``tests/cases/rtl_case.py`` plants and checks that the
+run meant to catch it fails with the expected line (section 6).
+
 3 Checks in Every Run
 =====================
 
@@ -103,6 +109,10 @@ The scoreboard applies the checks below in every cycle of every run.
    * - Core reset
      - in_credit and host_valid low after edge A+1, backoff_level 0 after
        A+2, no pulse taken by a router still in reset
+   * - First cycles after a core reset
+     - backoff_level 0 in cycles B and B+1, then for each class the level
+       of a zero average under the model's thresholds, in every cycle up to
+       the 24th edge after rst_core_n rose. This holds after power-on too.
    * - cfg_clk
      - Half the clk_core rate whenever either reset is released, stopped
        while both are asserted
@@ -126,6 +136,7 @@ BANK_HOLDS at 0 rules out.
 ======
 
 The runs below are the whole bench, twelve at most by the sign-off rules.
+The last, ``test=lockstep``, is not among the sign-off bench's runs.
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +147,21 @@ The runs below are the whole bench, twelve at most by the sign-off rules.
    * - ``test=workload``
      - Fills the pool with host_ready low, one VC after another, until
        every credit is spent, and checks the flits held and every class
-       status. Then host_ready high for 2,000 cycles of packets of 1 to 16
-       flits on all VCs, 800 cycles of VC 0 alone with 16-flit packets, and
-       800 cycles of single-flit packets from 32 different VOQs in turn.
-       Prints ``FIGURE in_flits_per_kcycle`` and
-       ``FIGURE out_flits_per_kcycle`` over these three windows, which must
-       be 1,000. Then weights 1:2:4:8 with every class backlogged, shares
-       within 5% over ten whole rounds.
+       status. Then host_ready high in six phases, each of which must reach
+       1,000 flits per kcycle in and out: 2,000 cycles of packets of 1 to 16
+       flits on all VCs, 800 cycles of VC 0 alone with 16-flit packets in
+       random buckets, 800 cycles of the same into one VOQ, so that joins
+       meet a VOQ that still holds the last packet's final flits, and 800
+       cycles of single-flit packets from 32 different VOQs in turn. Then
+       two and then three VCs with 16-flit packets from an empty block, the
+       router taking the next VC in turn that has a credit, 800 cycles
+       counted from each side's first flit. Each phase prints per VC the
+       fewest credits the router held after a send (the loop's slack), the
+       longest wait for credit and the cycles in which nothing was sent
+       for lack of it. Prints ``FIGURE in_flits_per_kcycle`` and
+       ``FIGURE out_flits_per_kcycle`` over the six phases. Then weights
+       1:2:4:8 with every class backlogged, shares within 5% over ten whole
+       rounds.
    * - ``test=latency``
      - One single-flit packet per class into an idle block. Prints
        ``FIGURE single_flit_latency_cycles``, the largest, which must be at
@@ -176,7 +195,11 @@ The runs below are the whole bench, twelve at most by the sign-off rules.
        cycle after the reset. Configuration kept. Then cfg reset alone in
        mid-traffic, cutting a write, a read in the first cycle after it
        taken at edge B+2, registers at their defaults, traffic on without
-       loss.
+       loss. Then a cfg reset alone with class 0 at 42 to 48 flits, held
+       back and at level 1 under programmed thresholds (T1 32, T2 80, T3
+       112, THOLD 24): backoff_level checked in every cycle, 1 up to cycle
+       E+6 and 0 from E+7, with E the clk_cfg edge before rst_cfg_n falls,
+       and the held credits pulsing from cycle E+8, as many as were held.
    * - ``test=router_late_reset``
      - The router leaves reset 10 cycles after the block. Every VC gets all
        23 credits, and 16-flit packets on every VC complete. Then core
@@ -186,9 +209,12 @@ The runs below are the whole bench, twelve at most by the sign-off rules.
        and as a single-flit packet (MC8).
    * - ``test=power_on``
      - Both resets from time zero, rst_cfg_n released 8 cycles after
-       rst_core_n, every output known from then on, including data
-       outputs. The sequence again in mid-traffic: settings and counters
-       cleared.
+       rst_core_n, backoff_level checked in every cycle from edge A+2 as
+       section 3 gives, every output known once both resets are released,
+       including data outputs. The sequence again in mid-traffic: settings
+       and counters cleared. Then both resets with the cfg reset first and
+       released 400 cycles after rst_core_n, class 0 filled to 80 flits
+       meanwhile, whose level 1 must show while rst_cfg_n is still low.
    * - ``test=registers``
      - First brings every counter that can count to a value whose three
        low bits are set (each error counter to 7), so that all later reads
@@ -200,6 +226,11 @@ The runs below are the whole bench, twelve at most by the sign-off rules.
        occupancies, AVG_SHIFT 0 and 12, THOLD 0 holding class 1 and its
        release, mismatched class fields counted by their VC's group,
        weight 0 acting as 1.
+   * - ``test=lockstep``
+     - Two and then three VCs with 16-flit packets from an empty block, the
+       router keeping each VC to its own cycles and leaving a cycle idle when
+       its VC has no credit. 800 cycles counted from each side's first flit
+       must reach 1,000 flits per kcycle in and out. Fails, see section 6.3.
 
 5 Review Coverage
 =================
@@ -264,6 +295,21 @@ The design review's findings are covered as below.
    * - Credits
      - workload, router_late_reset, power_on
      - One-VC phase, fill and drain, initial return
+   * - Reset levels
+     - power_on, resets, every run
+     - backoff_level after every core reset, a cfg reset with a held
+       class, a long cfg reset with a full class
+   * - Loop
+     - workload
+     - VC 0 alone into one VOQ, no spare credit after any send
+   * - Bank run
+     - every run
+     - BANK_HOLDS 0 at the end. The bench does not reach a long run from
+       one bank (section 6.1).
+   * - Lock-step
+     - workload, lockstep
+     - Two and three VCs from an empty block, with a turn-taking and a
+       strict router. The strict one fails (section 6.3).
 
 The directed cases from the Murphi models are covered as below.
 
@@ -315,9 +361,10 @@ The directed cases from the Murphi models are covered as below.
 6 Results
 =========
 
-Every run passes on the RTL in both simulators, at a clk_core period of
-1.0 ns, with the same stimulus and the same counts in both. The figures and
-run times below were measured on this machine.
+Every run but ``test=lockstep`` passes on the RTL in both simulators, at a
+clk_core period of 1.0 ns, with the same stimulus and the same counts in
+both. The figures and run times below were measured on this machine with
+``tb/run_bench.sh all``, at commit 6ed153b.
 
 .. list-table::
    :header-rows: 1
@@ -329,63 +376,65 @@ run times below were measured on this machine.
      - Four-state
      - Figures
    * - ``test=workload``
-     - 12,814
-     - 0.56 s
-     - 1.34 s
+     - 15,776
+     - 0.75 s
+     - 1.30 s
      - in_flits_per_kcycle 1000, out_flits_per_kcycle 1000
    * - ``test=latency``
      - 672
      - 0.02 s
-     - 0.32 s
+     - 0.16 s
      - single_flit_latency_cycles 8
    * - ``test=reassembly,seed=1``
      - 11,778
-     - 0.52 s
-     - 1.13 s
+     - 0.47 s
+     - 1.07 s
      -
    * - ``test=backpressure,seed=2``
      - 5,820
-     - 0.22 s
-     - 0.62 s
+     - 0.17 s
+     - 0.57 s
      -
    * - ``test=errors``
      - 4,110
-     - 0.17 s
-     - 0.39 s
+     - 0.11 s
+     - 0.43 s
      -
    * - ``test=resets``
-     - 5,650
-     - 0.33 s
-     - 0.63 s
+     - 6,152
+     - 0.17 s
+     - 0.71 s
      -
    * - ``test=router_late_reset``
      - 6,350
-     - 0.26 s
-     - 0.63 s
+     - 0.18 s
+     - 0.50 s
      -
    * - ``test=power_on``
-     - 1,201
-     - 0.08 s
-     - 0.28 s
+     - 1,718
+     - 0.07 s
+     - 0.32 s
      -
    * - ``test=registers``
      - 9,476
-     - 0.40 s
-     - 0.71 s
+     - 0.35 s
+     - 0.67 s
      -
+   * - ``test=lockstep``
+     - 2,468
+     - 0.09 s
+     - 0.28 s
+     - Fails, see section 6.3
 
-The runs take about 2.6 s together in Verilator, after a build of about two
-minutes, and every run also passed with seeds 1 to 30. The workload's
-shares at weights 1:2:4:8 were exact over ten rounds (16, 32, 64 and 128
-flits in every round). The fill held 742 flits, so the egress FIFO holds 6
-beyond the pool's 736.
+The nine sign-off runs take about 2.3 s together in Verilator, after a
+build of about three minutes, and all ten runs gave the same results with
+seeds 1 to 30. The workload's shares at weights 1:2:4:8 were exact over ten
+rounds (16, 32, 64 and 128 flits in every round). The fill held 742 flits,
+so the egress FIFO holds 6 beyond the pool's 736.
 
 After the power-on sequence host_data is unknown in the four-state run
 while host_valid is low. The run reports it as a note and not as a
 failure, since only control outputs and data under a valid must be known.
-In Verilator, whose registers start at zero, backoff_level is all ones for
-two cycles after rst_core_n rises at power-on, before the cfg reset has set
-the thresholds. It is 0 again before rst_cfg_n rises.
 
 The RTL's own assertions (the pool's bank assertion among them) are not
 held off by reset. Runs in Verilator with registers started at all ones or
@@ -393,13 +442,131 @@ at random values stop at the first clock edge on one of them, before the
 reset has acted. From a start at zero, as the bench runs, and in the
 four-state runs they hold throughout.
 
+6.1 Workload Phases
+-------------------
+
+The phases of the workload run gave the figures below. Slack is the fewest
+credits that the router held for the VC after a send, the wait is the
+longest run of cycles in which the VC had a flit and no credit, and no
+cycle was lost for lack of credit in any phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Phase
+     - In
+     - Out
+     - Credit loop
+   * - Many VCs, 2,000 cycles
+     - 2,000
+     - 2,000
+     -
+   * - VC 0 alone, 800 cycles
+     - 800
+     - 800
+     - Slack 0
+   * - VC 0 alone into one VOQ, 800 cycles
+     - 800
+     - 800
+     - Slack 0
+   * - Single flits from 32 VOQs, 800 cycles
+     - 800
+     - 800
+     -
+   * - Two VCs from an empty block, 800 cycles
+     - 800
+     - 800
+     - VC 1 waits up to 7 cycles, slack 0
+   * - Three VCs from an empty block, 800 cycles
+     - 800
+     - 800
+     - VC 0 waits up to 15 cycles and VC 2 up to 7, slack 0
+
+In both one-VC phases the router never held a spare credit after a send,
+so the loop runs exactly at its limit (RXB Receive Buffer Specification,
+section 5.2). A debug build of the workload run with a print at the join
+(not kept) showed one join in three waiting for its old tail's link port in
+the one-VOQ phase. The same build counted at most 14 reads in a row from
+one bank over the whole run: the allocator spreads the fill over the banks,
+so the 184-read run of section 5.1 of the specification is an argument,
+not a case the bench reaches.
+
+6.2 Reset Checks
+----------------
+
+In the resets run the cfg reset with class 0 held back gave level 0 from
+cycle E+7, and its 17 held credits pulsed from cycle E+8. In every run the
+levels after each core reset matched the model, and in the power_on run
+class 0 showed level 1 at 80 flits while rst_cfg_n was still low.
+
+The four-state runs and the four-state power-on simulation cannot show
+thresholds left unset after power-on. In them the cfg registers take their
+reset at time zero, at the unknown clk_cfg edges before the divider is
+held, so the RTL without the guard passes there too
+(``scripts/reset_xsim.sh --rtl`` on it printed ``RESET PASS``). The
+Verilator runs, whose registers start at zero, show it.
+
+Each new check was seen to fail on a bad input, as below. The first three
+inputs are ``make bench-cases`` (``tests/cases/rtl_case.py``), which passed
+at commit 6ed153b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Check
+     - Bad input
+     - Failure
+   * - backoff_level after each core reset
+     - RTL without the guard
+     - ``test=power_on``: backoff_level of class 0 is 11, 4 edges after
+       rst_core_n rose, expected 0 (and at edge 5, in every class)
+   * - cfg reset with a held class
+     - Guard that follows the cfg reset
+     - ``test=resets``: backoff_level changed in cycle E+6 of the cfg
+       reset, expected E+7. Held credits released from cycle E+7,
+       expected E+8
+   * - Phase of VC 0 into one VOQ
+     - One more cycle in the credit loop, on the freed slot's VC
+     - ``test=workload``: 789 flits in and out of 800. The random-bucket
+       phase and every other check of the run passed with it.
+   * - Level during a long cfg reset
+     - Flag set at a clk_cfg edge with the cfg reset released, sign-off
+       mutant 8 of run fix1
+     - ``test=power_on``: backoff_level 00000000 with class 0 at 80 flits
+       during the cfg reset, expected level 1
+   * - Four-state power-on simulation, edge 4 on
+     - ``+no_cfg_reset``, the input of ``make reset-xsim-case``
+     - RESET FAIL backoff_level xxxxxxxx at edge 14, 4 edges after
+       rst_core_n rose
+
+6.3 Listed Misses
+-----------------
+
+``test=lockstep`` fails, with every seed from 1 to 30. With the router
+keeping each VC to its own cycles, two VCs took 797 flits in 800 cycles
+and three VCs 795, while 800 left in both. VC 1 of two waited up to 7
+cycles for credit and lost 3 of its cycles, and VC 2 of three waited up to
+15 and lost 5, in the first rounds, before the packets closed apart. The
+same phases with a router that gives those cycles to another VC reach
+1,000 in the workload run. The miss stays listed in the design review
+(row Lock-step) until the requirement or the router's arbitration is
+settled.
+
 7 Mutant Survivors
 ==================
 
 With the runs above, the sign-off mutant check catches 28 of the 30 mutants
-drawn over all modules and 16 of the 20 drawn in control logic. The orphan
-on every VC in the errors run catches a stuck orphan compare in the credit
-count of one VC (mutant 26). The registers run reads every address while
+drawn over all modules and 16 of the 20 drawn in control logic, and the
+runs cover 99.87% of the RTL's lines and 99.64% of its branches
+(``signoff run signoff/rxb.toml --only lock,design,bench,coverage,mutants``
+at commit 6ed153b). The orphan on every VC in the errors run catches a
+stuck orphan compare in the credit count of one VC (mutant 26). Mutant 8
+inverts the cfg reset where it sets the back-off guard, so the guard is set
+only after the cfg reset ends. It survived a first run, since an empty
+class shows level 0 either way, and the power_on run's long cfg reset with
+class 0 at 80 flits now catches it. The registers run reads every address while
 each counter that can count has its three low bits set, and a bit of any of
 these counters leaking into another register's read fails the run.
 
@@ -418,8 +585,8 @@ reaches them.
      - Bit 2 of BANK_HOLDS would show in every read, but BANK_HOLDS never
        counts. A read is held only when a single bank has a listed free
        slot at the write's I1. The other three banks then have no listed
-       slot and at most three free slots together (the slot freed in the
-       cycle before and the two candidates in I2). The credit count caps
+       slot and at most three free slots together (RXB Receive Buffer
+       Specification, section 5.1). The credit count caps
        the pool at 736 flits whatever the router sends, so at least 288
        slots are free, and 285 of them would have to lie in one bank of
        256.
