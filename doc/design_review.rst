@@ -13,10 +13,15 @@ RXB Receive Buffer Design Review
 The plan was reviewed against the requirements before any design work, and
 a second review later worked four more cases through it. Every finding
 below was shown with a concrete case and fixed in the plan, and the RXB
-Receive Buffer Specification carries the result. High severity means data
-loss, a hang or a missed target in legal use. Medium means a target at risk
-or a failure that needs a narrower condition. The table below gives each
-finding with the run or check that covers it.
+Receive Buffer Specification carries the result. A review of the frozen
+RTL and of the credit change against the requirements added the last four
+rows. Their failing cases give the review's figures, and the status table
+in section 2 what the bench showed. The lock-step row has no fix and stays
+a listed miss. High severity means data loss, a hang or a missed target in legal
+use. Medium means a target at risk or a failure that needs a narrower
+condition. Text means a wrong figure in the specification with no effect
+on the design. The table below gives each finding with the run or check
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +167,43 @@ finding with the run or check that covers it.
      - No change needed
      - ``workload`` (one-VC phase and full-credit drain), Murphi message
        model, ``router_late_reset``, ``power_on``
+   * - Reset levels
+     - backoff_level can read all ones for two cycles after rst_core_n
+       rises at power-on, and the injection unit acts on it. The thresholds
+       are clk_cfg registers, which clk_cfg resets only after the core has
+       left its reset, and a zero average compared with their power-on
+       values shows a level and a hold.
+     - Medium
+     - Levels and hold decisions held at 0 until the cfg registers have
+       taken their reset since both resets were asserted, one flop in the
+       clocking unit (sections 9 and 11.4)
+     - ``power_on`` and ``resets``, backoff_level and in_credit in every
+       cycle after each reset, four-state reset simulation
+   * - Loop
+     - The one-VC credit loop has no slack, not one cycle. When the tail's
+       link write falls in the old tail's link macro the join waits a
+       cycle, and flit 16's credit is first used by flit 39, exactly at the
+       limit. Section 5.2 gave one cycle of slack.
+     - Medium
+     - Section 5.2 corrected. Closure may add no cycle to the credit loop.
+     - ``workload``, phase of VC 0 alone with 16-flit packets into one VOQ
+   * - Bank run
+     - The single-bank read run after a full pool is 8 x 23 = 184 reads,
+       not the 128 of section 5.1. The bound holds: at least 288 slots are
+       free while a held read needs at most 262.
+     - Text
+     - Section 5.1 corrected, with the held read counted slot by slot: at
+       most 259 free slots
+     - ``workload`` fill and drain, BANK_HOLDS 0 at the end of every run
+   * - Lock-step
+     - Not worked to the end: two and three VCs interleaved in lock-step
+       with 16-flit packets, where the VC read second can stall about 6
+       cycles.
+     - Medium
+     - None in the design. More credits would break the bound of section
+       5.1, and packets leave contiguously. Section 5.2 gives the case.
+     - ``workload`` phases of two and three VCs, ``lockstep`` (a listed
+       miss)
 
 The names in the last column are the testbench runs of the RXB Receive
 Buffer Specification, section 15.1.
@@ -173,6 +215,9 @@ The table below gives the result of each row's runs on the design as last
 built: the testbench through the sign-off command's bench and gate-level
 checks, the Murphi models by ``make model``, and the layout checks of the
 first routed run (run 06) and its sign-off run (S1). Every row's runs exist.
+The last four rows were run on the RTL of commit 31af3f3 with the bench of
+commit 6ed153b, in both simulators and through the sign-off command's bench
+and mutant checks, and not yet at gate level or in a layout.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +269,27 @@ first routed run (run 06) and its sign-off run (S1). Every row's runs exist.
      - cfg_clk port arrival 167.9, 119.8 and 92.9 ps at SS, TT and FF, so
        the master's tree must add 68.6, 57.2 and 51.3 ps
      - Clock check on run 06
+   * - Reset levels
+     - backoff_level 0 in every cycle after each core reset up to the level
+       of an empty class, the held class's level falls in cycle E+7 of a cfg
+       reset and its credits pulse from E+8, a full class shows its level
+       during a long cfg reset. The RTL without the guard fails
+       ``power_on``. The four-state runs cannot show unset thresholds.
+     - ``power_on``, ``resets``, ``make bench-cases``
+   * - Loop
+     - 800 flits in and out of 800 with no spare credit after any send. One
+       more cycle in the loop gives 789 of 800 in this phase only.
+     - ``workload``, ``make bench-cases``
+   * - Bank run
+     - BANK_HOLDS 0 in every run. The bench reaches at most 14 reads in a
+       row from one bank, so the 184-read run rests on the count of section
+       5.1.
+     - Every run
+   * - Lock-step
+     - Turn-taking router: 800 of 800 in and out with two and three VCs,
+       waits up to 7 and 15 cycles. Strict router: 797 and 795 in of 800, a
+       listed miss
+     - ``workload``, ``lockstep``
 
 3 Credit Change
 ===============
@@ -231,20 +297,24 @@ first routed run (run 06) and its sign-off run (S1). Every row's runs exist.
 The fix for case 1 changes the architecture, so it was worked through as a
 review case of its own. Two figures had to hold.
 
-* Two-bank bound. One bank holds at most 256 free slots, so writes can
-  always avoid the bank being read only while more than 256 slots are free,
-  that is, while held flits and issued credits stay at or below 767. With
-  23 credits per VC, at most 736 slots are in use and at least 288 are free.
+* Two-bank bound. A read is held only when the write's candidates come
+  from one bank, and the other three banks then hold at most three free
+  slots, so a held read needs at most 259 free slots. With 23 credits per
+  VC, at most 736 slots are in use and at least 288 are free, however long
+  a run of reads from one bank (up to 8 x 23 = 184 after a full pool).
   With 24 the total would be 768, so 23 is the largest count that works.
+  Row "Bank run" above corrects the figures first given here.
 * One-VC loop. A lone VC sends flit *f* + 23 on the credit of flit *f*. For
   a 16-flit packet whose head arrives in cycle 0, the tail arrives in cycle
   15, joins in 17, is a scheduler candidate in 18, and the head's read is
   issued in 19. The head's slot is freed in 20, when the link read data
   gives its VC, and its credit pulses in cycle 21. The router can use it
-  from cycle 22, while flit 23 needs it in cycle 23. The loop has one cycle
-  of slack, and one VC still streams at one flit per cycle. The plan had the
-  pulse a cycle earlier and two cycles of slack. The RTL owes the credit a
-  cycle later because the slot's VC is known only from the link read data.
+  from cycle 22, while flit 23 needs it in cycle 23. When the join waits a
+  cycle for its old tail's link port, that slack is gone, and once a read
+  has come late the later reads cannot catch up (row "Loop" above). One VC
+  still streams at one flit per cycle, with no cycle to spare. The plan had
+  the pulse a cycle earlier. The RTL owes the credit a cycle later because
+  the slot's VC is known only from the link read data.
 
 The change also lowers a class's largest occupancy to 8 x 23 = 184 flits,
 below the default hold threshold of 1,023, so hold-back stays off until it
