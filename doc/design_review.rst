@@ -217,7 +217,9 @@ checks, the Murphi models by ``make model``, and the layout checks of the
 first routed run (run 06) and its sign-off run (S1). Every row's runs exist.
 The last four rows were run on the RTL of commit 31af3f3 with the bench of
 commit 6ed153b, in both simulators and through the sign-off command's bench
-and mutant checks, and not yet at gate level or in a layout.
+and mutant checks. ``make ci`` placed that RTL (setup +11.3 ps, hold
++30.3 ps with ideal clocks) and proved the placed netlist equal to it, but
+it has not been simulated at gate level or routed.
 
 .. list-table::
    :header-rows: 1
