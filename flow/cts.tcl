@@ -96,7 +96,10 @@ foreach inst $corner_cells {
 # The port buffers and the mux take the fastest threshold of their cells
 foreach inst [list $clock_buffer $scan_buffer $clock_mux] {
     set fast [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $fast]
+    $inst setDoNotTouch $held
 }
 
 # ------------------------------------------------------------------------------
@@ -192,6 +195,7 @@ if {$cfg_port_buffer eq "" || [[input_pin $cfg_port_buffer] getNet] ne [$cfg_gcl
     error "cts: cfg_clk has no port buffer on the clk_cfg gate's output"
 }
 set cfg_port_input [input_pin $cfg_port_buffer]
+$cfg_port_buffer setDoNotTouch 0
 $cfg_port_input disconnect
 $cfg_port_buffer setPlacementStatus FIRM
 

@@ -29,6 +29,21 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# Timing repair remaps the logic behind a port together with its buffer, which
+# -keep_port_buffers does not stop, so the buffers are held as they are.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------

@@ -77,12 +77,14 @@ foreach order $chains {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # scan_out was tied low until now
+    # scan_out was tied low until now, through a port buffer that placement
+    # held, and gets a buffer of its own below
     lassign [port_net "scan_out\[$index\]"] out_port out_net
     if {$out_net ne "NULL"} {
         foreach iterm [$out_net getITerms] {
             set driver [$iterm getInst]
             if {[$iterm isOutputSignal] && [regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+                $driver setDoNotTouch 0
                 odb::dbInst_destroy $driver
             }
         }
