@@ -163,9 +163,12 @@ after its read is issued, and the credit pulses on its own VC in the cycle
 after that. A single-flit packet with in_valid high in cycle 0 on an idle
 block therefore returns its credit in cycle 6. A flit dropped as an orphan in
 cycle 0 returns its credit in cycle 2. For a lone VC sending 16-flit packets
-back to back, the head's credit pulses in cycle 21 after the head, one cycle
-before the router needs it for flit 23. Pulses come later when another
-credit of the same VC is waiting. While class *c* is held back, the bits of
+back to back, the head's credit of the first packet pulses in cycle 21
+after the head, so the router can use it from cycle 22, a cycle before flit
+23. After the first join that waits, that cycle is gone and each credit
+comes back exactly when the router needs it (RXB Receive Buffer
+Specification, section 5.2). Pulses come later when another credit of the
+same VC is waiting. While class *c* is held back, the bits of
 VCs 8\ *c* to 8\ *c*\ +7 stay low, and the credits owed to them are released
 one per VC per cycle when the hold ends. The initial return after a core
 reset is given in section 7.1.
