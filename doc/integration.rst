@@ -18,16 +18,16 @@ The block is a flat hard macro of 249.318 x 167.400 um on the reduced stack
 (section 10), with signals on M2 to M7 and no shape above M7. Its ports and
 registers are specified in the RXB Receive Buffer Interface.
 
-The routed layout of run 07 is shown below.
+The routed layout of run 10 is shown below.
 
 .. figure:: images/rxb_layout.png
    :width: 100%
-   :alt: Routed layout of rxb from run 07, commit 8870599. Eight pool SRAMs
+   :alt: Routed layout of rxb from run 10, commit e4bb1f1. Eight pool SRAMs
          stand in a row along the north edge, the logic band below them is
          shaded by unit, and the clock trunk runs east from the southwest
          corner.
 
-   Routed layout of run 07 (commit 8870599), drawn by ``make picture``.
+   Routed run 10, commit e4bb1f1, drawn by ``make picture``.
    Flits enter from the router on the west edge and leave to the host on
    the east edge, and the pool banks stand along the north edge. Cells are
    shaded by unit, and logic without a unit name takes the unit of the
@@ -47,9 +47,12 @@ pin, counted from the mean clock arrival at the block's registers, with a
 minimum outside delay of zero. Drivers and loads are given in the RXB
 Receive Buffer Interface, section 1.
 
-The groups are listed below in their order along each edge. Positions are
-those of the first and last pin centres in the routed run 07, in um along
-the edge from the die's southwest corner.
+The pin order is the committed pin table (flow/pins.tbl), which the
+floorplan reads and the floorplan check holds, and ``make handoff`` writes
+the placed positions of every pin to build/handoff/rxb_pins.txt. The groups
+are listed below in their order along each edge. Positions are those of the
+first and last pin centres in the routed run 10 (commit e4bb1f1), unchanged
+from run 07, in um along the edge from the die's southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +132,10 @@ routing.
 The block uses all layers from M1 to M7 over its whole outline, and its
 M7 straps alone take 26.2% of the M7 tracks, so the top level routes around
 the block, not over it. The core lies 2.16 um inside the die edge on every
-side. In run 07 the block's wiring keeps at least 1.9 um from each edge,
-except the wiring that leaves its pins, which comes within 0.045 um of the
-edge on M2 to M7 beside the pins. A neighbour that abuts therefore keeps
+side. In run 10 the block's wiring keeps at least 2.2 um from the west,
+east and north edges and 1.5 um from the south edge, where an M4 wire of a
+scan input runs below the core, except the wiring that leaves its pins,
+which comes within 0.045 um of the edge on M2 to M7 beside the pins. A neighbour that abuts therefore keeps
 its shapes on M2 to M7 at least one minimum spacing of the layer away from
 the shared edge, except the wires that join the pins.
 
@@ -141,10 +145,16 @@ the shared edge, except the wires that join the pins.
 clk_core enters on the south edge at the southwest corner, where the top
 level's clock spine ends, with scan_clk and rst_core_n beside it (section
 2.1). The port buffer, the clock mux and the trunk driver sit at the
-corner. A trunk of 0.160 um wires on M6 and M7 runs from there east along
-the south edge, passes the clk_cfg clock gate about 50 um from the corner,
-and ends at the root of the clk_core tree near the middle of the band, as
-the picture in section 1 shows.
+corner. A trunk of 0.160 um wires on M6 and M7 runs from there east, through
+a repeater halfway, to the root of the clk_core tree near the middle of the
+band (127.9 um east of the corner in run 10), as the picture in section 1
+shows. The SRAM clock pins hang on leaves of that tree.
+
+The clk_cfg clock gate stands two rows above the cfg_clk port buffer, under
+the cfg_clk pin at 53.004 um on the south edge. It is fed from the first
+stretch of the trunk through delay buffers, whose number is chosen when the
+tree is built so that the mean clk_cfg register arrival comes closest to the
+median clk_core register arrival. Run 10 has two of them.
 
 The spine must end in a buffer at the corner that is at least as strong as
 the BUFx4_ASAP7_75t_R that the constraints take as the driver of each
@@ -153,35 +163,35 @@ The budgets count from the block's mean clk_core register arrival, so the
 router's and the host's registers that meet the block's ports must clock at
 the spine's arrival at clk_core plus that mean. The block's clock figures
 from the clk_core port are given below, with the constraints' 5% derates on
-the extracted parasitics of run 07 (``make clock-report``). Without the
-derates the means are less than 1 ps lower. The same report puts the
-clk_core skew at 97.9 ps at SS with the derates, over the 80 ps limit, an
-item still open in the block's sign-off.
+the extracted parasitics of run 10, commit e4bb1f1 (``make clock-report``).
+Without the derates the means are less than 1 ps lower. The skew meets the
+80 ps limit at every corner and in both modes. At SS with the derates it is
+63.1 ps for clk_core in func mode and 74.1 ps for scan_clk in shift mode.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure, run 07
+   * - Figure, run 10
      - SS
      - TT
      - FF
    * - Mean clk_core register arrival
-     - 292.3 ps
-     - 221.1 ps
-     - 182.2 ps
+     - 252.4 ps
+     - 196.1 ps
+     - 166.6 ps
    * - Latest clk_core register arrival (insertion)
-     - 346.8 ps
-     - 259.5 ps
-     - 211.1 ps
+     - 284.6 ps
+     - 220.8 ps
+     - 189.7 ps
 
 4 cfg_clk
 =========
 
 cfg_clk is a forwarded copy of clk_cfg, tapped at the clock gate's output
-next to the root of the clk_cfg tree. The gate stands on the clock trunk
-about 50 um from the southwest corner, and the tap's buffer sits under the
-cfg_clk pin at 53.004 um on the south edge. The AXI4-Lite budgets count
+next to the root of the clk_cfg tree. The tap's buffer sits under the
+cfg_clk pin at 53.004 um on the south edge, two rows below the gate
+(section 3). The AXI4-Lite budgets count
 from the mean clk_cfg arrival at the block's registers, so they hold at the
 master only if the master's registers clock at that same time. The delay from the
 cfg_clk pin to the master's registers, the top level's wire included,
@@ -189,29 +199,29 @@ must therefore be
 
    master tree delay = mean clk_cfg register arrival - cfg_clk port arrival
 
-at each corner. The figures of run 07 are given below, from the same clock
-report with the constraints' derates.
+at each corner. The figures of run 10 (commit e4bb1f1) are given below,
+from the same clock report with the constraints' derates.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure, run 07
+   * - Figure, run 10
      - SS
      - TT
      - FF
    * - Mean clk_cfg register arrival
-     - 232.7 ps
-     - 174.0 ps
-     - 141.4 ps
+     - 270.6 ps
+     - 204.0 ps
+     - 168.0 ps
    * - cfg_clk port arrival
-     - 168.2 ps
-     - 119.9 ps
-     - 93.0 ps
+     - 221.2 ps
+     - 156.9 ps
+     - 120.9 ps
    * - Master tree delay
-     - 64.5 ps
-     - 54.0 ps
-     - 48.5 ps
+     - 49.5 ps
+     - 47.1 ps
+     - 47.1 ps
 
 A mismatch *d*, with the master's registers clocking *d* later than the
 block's, moves margin between setup and hold at both ends, as listed below.
@@ -355,7 +365,11 @@ of the last whole sign-off run is given below.
      - S1, on run 06
 
 The unfinished run S2 on run 07 reported the same figures before it
-stopped (Runs 07 and S2: Grid Vias and Ports). The block is flat and holds
+stopped (Runs 07 and S2: Grid Vias and Ports). The whole runs S3 on run 07
+(Run S3: First Recorded Sign-off Run) and S4 on run 08 (Runs 08 and S4:
+Clock Tree Built for Skew) read 2.46% (17.2 mV) on the worse rail. The
+whole run on run 10 is being made, and its figure is not yet given here.
+The block is flat and holds
 the whole 3% limit, counted from its feed points, and it uses most of it.
 The drop in the top level's grid up to the feed points adds to the block's.
 A top level with a drop of its own must therefore share the 3% between the
@@ -394,9 +408,11 @@ estimate on the paths they model through the SRAMs.
 ================
 
 The views below are handed to chip integration. ``make handoff`` builds
-them from the routed database into build/handoff/, and the LEF and Liberty
-views are also committed in views/. The target is still being written, and
-no view had been built by it when these notes were made.
+every one of them from the routed database into build/handoff/. ``make
+views`` copies the LEF and Liberty views into views/, where they are
+committed, and the whole sign-off compares the committed views with those
+just built. The views in views/ are those of run 09 until they are made
+again from run 10.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +422,7 @@ no view had been built by it when these notes were made.
      - File
      - Content
    * - GDS
-     - build/handoff/
+     - build/handoff/rxb.gds
      - Merged layout with the kit's cells and no shape above M7. The kit
        ships no layout of the SRAMs, which stay empty cells at their
        places for the chip's merge to fill.
@@ -416,27 +432,44 @@ no view had been built by it when these notes were made.
        obstructions
    * - Liberty
      - views/rxb_SS.lib, views/rxb_TT.lib, views/rxb_FF.lib
-     - Timing model of the block at each corner
+     - Timing model of the block at SS, TT and FF, each written in a
+       session of its own from the func constraints without the driving
+       cells
    * - Netlist
-     - build/handoff/
+     - build/handoff/rxb_pg.v, build/handoff/rxb.v
      - Routed Verilog netlist with the scan chains stitched, one with
        supply ports and one without
    * - SPEF
-     - build/handoff/
-     - Extracted parasitics at SS, TT and FF
+     - build/handoff/rxb_SS.spef, rxb_TT.spef, rxb_FF.spef
+     - Extracted parasitics at each corner
    * - SDC
-     - build/handoff/
-     - Constraints for func and shift, with the clocks, budgets, drivers
-       and loads of the interface
+     - build/handoff/rxb_func.sdc, build/handoff/rxb_shift.sdc
+     - Constraints for each mode, with the clocks, budgets, drivers and
+       loads of the interface
+   * - Pin table
+     - build/handoff/rxb_pins.txt
+     - Edge, layer and placed position of every pin
+   * - Layer report
+     - build/handoff/layers.rpt
+     - Wire length on each layer and the grid's share of the M6 and M7
+       tracks
    * - Stack
      - build/stack/
      - The reduced stack of section 10
 
-``make report-layers`` adds the wire length on each layer and the grid's
-share of the M6 and M7 tracks (limits 20% and 30%), and ``make
-check-gds-layers`` checks that the GDS holds no shape above M7. The block's
-sign-off status is given in the README, section What is closed and what is
-open.
+The layer report holds the grid's share of the M6 and M7 tracks to its
+limits of 20% and 30%, and the GDS is checked for shapes above M7 before it
+is handed off. The block's sign-off status is given in the README, section
+What is closed and what is open.
+
+The Liberty models have one clock input, clk_core, and relate every port to
+it, the AXI4-Lite ports included, although these are clocked inside the
+block by clk_cfg at half the clk_core rate. A top level timed with the
+models at a clk_core period of 1.0 ns therefore checks the AXI4-Lite ports
+against 1.0 ns in place of 2.0 ns. Chip integration should apply a setup
+multicycle of two cycles, with hold at one cycle back, to paths to and from
+the block's AXI4-Lite pins, or time them against a clock generated at
+cfg_clk.
 
 10 Reduced Stack
 ================
