@@ -50,6 +50,14 @@ report_stage $stage_out.global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair can leave a small inverter driving a wide rebuffered net,
+# such as in the scan_en tree behind its held port buffer, whose slew sign-off
+# read at 370 ps. The func constraints hold scan_en at 0, which hides the
+# tree's slews from repair, so it is set free while slews are repaired again.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

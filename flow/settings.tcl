@@ -102,6 +102,7 @@ set cfg_delay_cell   BUFx2_ASAP7_75t_R
 # Slack in ps kept in hand by repair after the tree
 set setup_margin     10
 set hold_margin      10
+set slew_margin      20
 
 # ------------------------------------------------------------------------------
 # Routing and fill
