@@ -234,8 +234,8 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.py
 
 # The README's picture names the run and commit that made the routed layout:
 # give both on the command line for a new layout.
-LAYOUT_RUN    ?= 07
-LAYOUT_COMMIT ?= 8870599
+LAYOUT_RUN    ?= 11
+LAYOUT_COMMIT ?= 9d82459
 PICTURE_ARGS_final = -rd caption="Routed run $(LAYOUT_RUN), commit $(LAYOUT_COMMIT)"
 
 doc/images/rxb_layout.png: $(FLOW_DIR)/final.png
