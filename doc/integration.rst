@@ -18,16 +18,16 @@ The block is a flat hard macro of 249.318 x 167.400 um on the reduced stack
 (section 10), with signals on M2 to M7 and no shape above M7. Its ports and
 registers are specified in the RXB Receive Buffer Interface.
 
-The routed layout of run 10 is shown below.
+The routed layout of run 11 is shown below.
 
 .. figure:: images/rxb_layout.png
    :width: 100%
-   :alt: Routed layout of rxb from run 10, commit e4bb1f1. Eight pool SRAMs
+   :alt: Routed layout of rxb from run 11, commit 9d82459. Eight pool SRAMs
          stand in a row along the north edge, the logic band below them is
          shaded by unit, and the clock trunk runs east from the southwest
          corner.
 
-   Routed run 10, commit e4bb1f1, drawn by ``make picture``.
+   Routed run 11, commit 9d82459, drawn by ``make picture``.
    Flits enter from the router on the west edge and leave to the host on
    the east edge, and the pool banks stand along the north edge. Cells are
    shaded by unit, and logic without a unit name takes the unit of the
@@ -154,7 +154,7 @@ The clk_cfg clock gate stands two rows above the cfg_clk port buffer, under
 the cfg_clk pin at 53.004 um on the south edge. It is fed from the first
 stretch of the trunk through delay buffers, whose number is chosen when the
 tree is built so that the mean clk_cfg register arrival comes closest to the
-median clk_core register arrival. Run 10 has two of them.
+median clk_core register arrival. Runs 10 and 11 have two of them.
 
 The spine must end in a buffer at the corner that is at least as strong as
 the BUFx4_ASAP7_75t_R that the constraints take as the driver of each
@@ -163,27 +163,27 @@ The budgets count from the block's mean clk_core register arrival, so the
 router's and the host's registers that meet the block's ports must clock at
 the spine's arrival at clk_core plus that mean. The block's clock figures
 from the clk_core port are given below, with the constraints' 5% derates on
-the extracted parasitics of run 10, commit e4bb1f1 (``make clock-report``).
+the extracted parasitics of run 11, commit 9d82459 (``make clock-report``).
 Without the derates the means are less than 1 ps lower. The skew meets the
 80 ps limit at every corner and in both modes. At SS with the derates it is
-63.1 ps for clk_core in func mode and 74.1 ps for scan_clk in shift mode.
+63.6 ps for clk_core in func mode and 74.4 ps for scan_clk in shift mode.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure, run 10
+   * - Figure, run 11
      - SS
      - TT
      - FF
    * - Mean clk_core register arrival
-     - 252.4 ps
-     - 196.1 ps
-     - 166.6 ps
+     - 252.0 ps
+     - 195.7 ps
+     - 166.4 ps
    * - Latest clk_core register arrival (insertion)
-     - 284.6 ps
-     - 220.8 ps
-     - 189.7 ps
+     - 284.7 ps
+     - 220.4 ps
+     - 189.3 ps
 
 4 cfg_clk
 =========
@@ -199,29 +199,29 @@ must therefore be
 
    master tree delay = mean clk_cfg register arrival - cfg_clk port arrival
 
-at each corner. The figures of run 10 (commit e4bb1f1) are given below,
+at each corner. The figures of run 11 (commit 9d82459) are given below,
 from the same clock report with the constraints' derates.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure, run 10
+   * - Figure, run 11
      - SS
      - TT
      - FF
    * - Mean clk_cfg register arrival
      - 270.6 ps
      - 204.0 ps
-     - 168.0 ps
+     - 167.9 ps
    * - cfg_clk port arrival
      - 221.2 ps
      - 156.9 ps
      - 120.9 ps
    * - Master tree delay
-     - 49.5 ps
+     - 49.4 ps
      - 47.1 ps
-     - 47.1 ps
+     - 47.0 ps
 
 A mismatch *d*, with the master's registers clocking *d* later than the
 block's, moves margin between setup and hold at both ends, as listed below.
@@ -411,8 +411,7 @@ The views below are handed to chip integration. ``make handoff`` builds
 every one of them from the routed database into build/handoff/. ``make
 views`` copies the LEF and Liberty views into views/, where they are
 committed, and the whole sign-off compares the committed views with those
-just built. The views in views/ are those of run 09 until they are made
-again from run 10.
+just built. The views in views/ are those of run 11.
 
 .. list-table::
    :header-rows: 1

@@ -962,8 +962,8 @@ is built as follows.
   gate of its own, and placement can spread such a group over 100 um. A
   gate whose registers span more than 30 um (width plus height) is copied
   before the tree is built, each copy with the same clock, enable and test
-  enable and with the registers of one stretch of the span. About 26 copies
-  are made. Left alone, these nets gave edges of over 100 ps at their far
+  enable and with the registers of one stretch of the span. Runs 08 to 11
+  made 18 to 26 copies. Left alone, these nets gave edges of over 100 ps at their far
   registers and the earliest and latest arrivals of the domain.
 - The SRAMs are held off the tree while it is built. Each SRAM clock pin
   (25 fF) then gets a buffer of its own beside it, whose size and input

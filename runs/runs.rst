@@ -189,3 +189,75 @@ recorded whole run.
      - 8,400
      - \-
      - `07 Clock tree <07_clock_tree.rst>`_
+   * - 09
+     - 64ac6b5
+     - Back-off fix in the RTL, clk_cfg gate placed above the cfg_clk port buffer, routed, GDS
+     - +21.5
+     - 0
+     - +2.9
+     - 0
+     - 0 router
+     - 48,293
+     - 8,441
+     - 50.7%
+     - `08 Final layout <08_final_layout.rst>`_
+   * - S5
+     - 296a56f
+     - Whole sign-off run on run 09, stopped after 23 checks: electrical fails on the axi_wvalid port buffer
+     - slack passed
+     - \-
+     - slack passed
+     - \-
+     - 0
+     - \-
+     - 8,441
+     - \-
+     - `08 Final layout <08_final_layout.rst>`_
+   * - 10
+     - e4bb1f1
+     - Port buffers held through repair, routed, GDS
+     - +36.2
+     - 0
+     - +6.3
+     - 0
+     - 0 router
+     - 47,811
+     - 8,422
+     - 50.6%
+     - `08 Final layout <08_final_layout.rst>`_
+   * - P1
+     - e4bb1f1
+     - Partial sign-off run on run 10 (electrical, slack, structure): slew fails on 24 pins of the scan_en tree
+     - slack passed
+     - \-
+     - slack passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `08 Final layout <08_final_layout.rst>`_
+   * - 11
+     - 9d82459
+     - Slews repaired again after setup repair with scan_en free, routed, GDS
+     - +35.7
+     - 0
+     - +6.3
+     - 0
+     - 0 router
+     - 47,818
+     - 8,423
+     - 50.6%
+     - `08 Final layout <08_final_layout.rst>`_
+   * - P2
+     - 9d82459
+     - Partial sign-off run on run 11 (electrical, slack): both pass
+     - +43.4
+     - 0
+     - +4.7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `08 Final layout <08_final_layout.rst>`_
