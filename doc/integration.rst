@@ -368,7 +368,7 @@ The unfinished run S2 on run 07 reported the same figures before it
 stopped (Runs 07 and S2: Grid Vias and Ports). The whole runs S3 on run 07
 (Run S3: First Recorded Sign-off Run) and S4 on run 08 (Runs 08 and S4:
 Clock Tree Built for Skew) read 2.46% (17.2 mV) on the worse rail. The
-whole run on run 10 is being made, and its figure is not yet given here.
+release run R1 on run 11 (commit 83327e9) reads the same 2.46% (17.2 mV).
 The block is flat and holds
 the whole 3% limit, counted from its feed points, and it uses most of it.
 The drop in the top level's grid up to the feed points adds to the block's.

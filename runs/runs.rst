@@ -261,3 +261,27 @@ recorded whole run.
      - \-
      - \-
      - `08 Final layout <08_final_layout.rst>`_
+   * - R1
+     - 83327e9
+     - make signoff from a clean checkout (run 11 rebuilt byte for byte): SIGNOFF PASS, every project check passes
+     - +43.4
+     - 0
+     - +4.7
+     - \-
+     - 0
+     - 41,461 logic
+     - 8,423
+     - \-
+     - `08 Final layout <08_final_layout.rst>`_
+   * - R2
+     - 83327e9
+     - signoff run --release on the R1 build: SIGNOFF PASS
+     - +43.4
+     - 0
+     - +4.7
+     - \-
+     - 0
+     - 41,461 logic
+     - 8,423
+     - \-
+     - `08 Final layout <08_final_layout.rst>`_

@@ -1,0 +1,104 @@
+..
+   ===========================================================================
+   08_final_layout.rst : back-off fix, held port buffers, sign-off run S6
+   ===========================================================================
+
+##################################################
+Runs 09 to 11, R1 and R2: Back-off Fix and Release
+##################################################
+
+The back-off fix (a settings_valid flag that holds the back-off levels and
+hold decisions at 0 until the cfg thresholds have taken their reset after
+power-on) changed the RTL for the first time since its freeze. Synthesis
+gave 41,624 cells and 10,576 registers, against 41,656 and 10,575. Three
+layouts followed before the block closed again.
+
+- The first routing of the new RTL, at commit 9812cc2, was not kept.
+  Placement had put the clk_cfg clock gate at the east end, near its
+  registers and 185 um from the trunk, and the delay buffer at the corner
+  drove that wire. clk_cfg insertion rose to 430 ps at SS, over its 420 ps
+  limit, and hold read -0.2 ps.
+- Run 09 (commit 64ac6b5) places the gate two rows above the cfg_clk port
+  buffer. The project's checks all passed on it, but the whole sign-off run
+  S5 failed electrical's port_buffers on axi_wvalid: setup repair at
+  placement had remapped the AND gate behind the port together with its
+  buffer. S5 was stopped after 23 checks, of which the other 22 passed
+  (drc, ir, gatesim, bench, coverage, rtl and lvs among them).
+- Run 10 (commit e4bb1f1) holds every port buffer as placed. A partial
+  sign-off run on it (electrical, slack, structure) then failed the slew
+  limit on 24 pins, the worst at 370 ps against 320 ps, in func and shift.
+  With its port buffer held, setup repair had left an INVx1 driving eleven
+  inverters of the scan_en tree, and the flow saw no slew there because the
+  func constraints hold scan_en at 0.
+- Run 11 (commit 9d82459) repairs slews once more after setup repair, with
+  scan_en's case analysis lifted and a fifth of each slew limit in hand. 19
+  slew violations are repaired at global route.
+
+The routed runs are compared below, with the flow's figures at SS and FF
+after extraction.
+
+==============================  ========  ========  ========  ========
+Figure                          Run 08    Run 09    Run 10    Run 11
+==============================  ========  ========  ========  ========
+Setup WNS at SS (ps)            +50.7     +21.5     +36.2     +35.7
+Hold WNS (ps)                   +4.1      +2.9      +6.3      +6.3
+Cells                           47,734    48,293    47,811    47,818
+Cell area (um2)                 8,400     8,441     8,422     8,423
+clk_core skew, SS, derates      61.1      66.7      63.1      63.6
+scan_clk skew, shift SS         69.3      66.5      74.1      74.4
+clk_core insertion, SS          283.1     284.2     \-        284.7
+clk_cfg insertion, SS           291.5     273.8     \-        295.7
+==============================  ========  ========  ========  ========
+
+Skew and insertion are the project's clock report, in ps with the
+constraints' derates; run 10's insertion was not read.
+
+Run R1 is ``make signoff`` from a clean checkout of commit 83327e9, whose
+flow inputs equal those of run 11: every stage from synthesis, the hand-off
+views, the whole sign-off run and the project's own checks with their bad
+cases. Its netlist and Liberty views came out byte for byte as in run 11.
+The sign-off command gave SIGNOFF PASS with 30 checks passed (frozen,
+antenna, levels and faults not applicable), the committed views among them
+(rebuilt, 4 of 4). The project's own checks and their bad cases all passed after it, and the target ended with exit 0. Run R2 is ``signoff run signoff/rxb.toml
+--release`` on the same build. The command refuses ``--record`` in a release
+run, so runs/signoff.csv still holds the figures of run S4 on run 08, with
+which both R1 (its record check, 18 of 18 items) and R2 compare run 11's.
+It gave SIGNOFF PASS under the release bars, with 30 checks passed
+(frozen, antenna, levels and faults not applicable), its record check
+passing 18 of 18 items and no pending row open.
+
+=============================  ==========================================
+Figure                         Run R1 on run 11
+=============================  ==========================================
+Setup slack, func SS/TT/FF     +43.4 / +198.9 / +254.8 ps
+Hold slack, func SS/TT/FF      +23.1 / +16.9 / +4.7 ps
+Setup and hold slack, shift    +608.0 ps at SS, +4.9 ps at FF
+Clock latency, skew, slew      274 ps, 28.8 ps, 27.3 ps (sign-off's own)
+Port skew                      18.8 ps
+Power (workload, TT)           131.9 mW, of which 106.5 mW SRAMs (estimate)
+IR drop                        2.46% (17.2 mV), the worse rail
+DRC                            0 (138,011 stock markers)
+Wire length                    518 mm
+Lines and branches covered     99.87% and 99.64%
+Mutants caught                 93.3%, 80% in control logic
+=============================  ==========================================
+
+The layer report of run 11 (``build/handoff/layers.rpt``) is excerpted
+below. No shape lies above M7, and the worst grid track shares are 16.8% of
+M6 over a pool macro and 26.2% of M7, against 20% and 30%.
+
+=====  ===========  =====  ===========
+Layer  Signal (um)  Share  Supply (um)
+=====  ===========  =====  ===========
+M2        64,953.4  12.5%      6,812.5
+M3        88,286.1  17.0%          0.0
+M4       121,849.4  23.5%          0.0
+M5        75,236.5  14.5%      6,161.3
+M6       115,415.3  22.3%     12,698.5
+M7        52,704.4  10.2%     14,842.7
+Total    518,445.3   100%    107,646.3
+=====  ===========  =====  ===========
+
+No ECO stage was written. Run 11 closed with no violation, and each
+violation class above was fixed in the stage that caused it. The hold margin
+at FF (+4.7 ps in func, +4.9 ps in shift) is small but positive.
