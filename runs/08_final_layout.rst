@@ -59,13 +59,54 @@ views, the whole sign-off run and the project's own checks with their bad
 cases. Its netlist and Liberty views came out byte for byte as in run 11.
 The sign-off command gave SIGNOFF PASS with 30 checks passed (frozen,
 antenna, levels and faults not applicable), the committed views among them
-(rebuilt, 4 of 4). The project's own checks and their bad cases all passed after it, and the target ended with exit 0. Run R2 is ``signoff run signoff/rxb.toml
---release`` on the same build. The command refuses ``--record`` in a release
+(rebuilt, 4 of 4). The project's own checks and their bad cases all
+passed after it, and the target ended with exit 0. Run R2 is ``signoff run
+signoff/rxb.toml --release`` on the same build. The command refuses ``--record`` in a release
 run, so runs/signoff.csv still holds the figures of run S4 on run 08, with
 which both R1 (its record check, 18 of 18 items) and R2 compare run 11's.
 It gave SIGNOFF PASS under the release bars, with 30 checks passed
 (frozen, antenna, levels and faults not applicable), its record check
 passing 18 of 18 items and no pending row open.
+
+The report lines of run R2 are given below.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 5 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 110 s
+   PASS  placement    4 of 4 items passed, 111 s
+   PASS  design       14 of 14 items passed, 113 s
+   PASS  structure    7 of 7 items passed, 122 s
+   PASS  grid         7 of 7 items passed, 142 s
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  parasitics   3 of 3 items passed, 399 s
+   PASS  electrical   13 of 13 items passed, 400 s
+   PASS  crossings    3 of 3 items passed, 412 s
+   PASS  slack        36 of 36 items passed, 414 s
+   PASS  corners      14 of 14 items passed, 415 s
+   PASS  macros       11 of 11 items passed, 422 s
+   PASS  bench        13 of 13 items passed, 424 s
+   PASS  lvs          7 of 7 items passed, 472 s
+   PASS  coverage     3 of 3 items passed, 873 s
+   PASS  routing      6 of 6 items passed, 886 s
+   PASS  gatesim      18 of 18 items passed, 1065 s
+   PASS  power        3 of 3 items passed, 1256 s
+   PASS  drc          3 of 3 items passed, 1447 s
+   PASS  rtl          6 of 6 items passed, 1448 s
+   PASS  ir           2 of 2 items passed, 1502 s
+   PASS  mutants      2 of 2 items passed, 1529 s
+   PASS  exceptions   3 of 3 items passed, 1791 s
+   PASS  constrained  19 of 19 items passed, 1793 s
+   PASS  clocks       13 of 13 items passed, 1793 s
+   PASS  sdc          21 of 21 items passed, 1794 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rxb: 30 passed; not applicable: frozen, antenna, levels, faults
 
 =============================  ==========================================
 Figure                         Run R1 on run 11
