@@ -64,8 +64,8 @@ and insertion targets, the outline goals, the hand-off views (the committed
 LEF and Liberty equal those built from the routed database), and the
 project's own checks (clock report, SLVT share, no GDS shape above M7, grid
 track share, scan shift simulation through all ten chains, four-state
-power-on with backoff_level and in_credit checked). `signoff/pending` is
-empty.
+power-on with backoff_level and in_credit checked). `signoff/pending` holds
+only the `lockstep` row below.
 
 Open, and listed in the documents named:
 
@@ -96,7 +96,9 @@ target's default caption).
 | `make signoff` from a clean checkout (run R1): every stage from synthesis, `make handoff`, the whole sign-off run, `make checks checks-cases` | SIGNOFF PASS, 30 checks passed, frozen, antenna, levels and faults not applicable; every project check passed and failed on its bad input as it must; exit 0 |
 | `signoff run signoff/rxb.toml --release` on that build (run R2), which compares the figures with the record of run S4 in runs/signoff.csv | SIGNOFF PASS under the release bars, 30 checks passed, frozen, antenna, levels and faults not applicable; exit 0 |
 
-Pending rows: none (`signoff/pending` is empty). Not run for the release:
+Pending rows: `signoff/pending` was empty for R1 and R2. It now holds one
+row of the project's own, `lockstep`, for the failing testbench run listed
+below, which the sign-off command does not run. Not run for the release:
 the Murphi models (`make model`, outside CI), the planted RTL faults of
 `make bench-cases` and every testbench run in both simulators (`make
 bench-local`). Their last runs were on the same RTL and testbench at commit
