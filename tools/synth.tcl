@@ -57,6 +57,12 @@ set_register_policy keep
 set_keep_registers
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
+# An ECO's copy of the RTL names the registers that must stay ungated, so that
+# the ECO can hang them on existing clock leaves.
+if {[info exists env(RXB_UNGATED)] && $env(RXB_UNGATED) ne ""} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -except $env(RXB_UNGATED)
+}
+
 read_slang -top rxb {*}$rtl_files
 link_design
 
