@@ -254,3 +254,4 @@ include model/murphi/model.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk
