@@ -11,7 +11,7 @@
    localparam logic [1:0]            KIND_ACCEPTED = 2'd0;
    localparam logic [1:0]            KIND_RETURNED = 2'd1;
  
-@@ -48,6 +52,18 @@
+@@ -48,6 +52,22 @@
    logic [START_BITS-1:0]          start_count;
    logic                           release_on;
  
@@ -22,6 +22,10 @@
 +  logic [4:0]                     last_grant;
 +  logic [VCS-1:0]                 loan_request;
 +  logic [VCS-1:0]                 loan_grant;
++  logic [VCS-1:0]                 above_last;
++  logic [VCS-1:0][COUNT_BITS-1:0] spare;
++  logic [VCS-1:0]                 first_above;
++  logic [VCS-1:0]                 grant_pick;
 +  logic                           loan_given;
 +  logic [4:0]                     grant_vc;
 +  logic [VCS-1:0]                 repay;
@@ -30,10 +34,17 @@
    // ------------------------------------------------------------------------
    // Initial return delay
    // ------------------------------------------------------------------------
-@@ -66,8 +82,38 @@
+@@ -66,8 +86,48 @@
    // Per-VC accounting
    // ------------------------------------------------------------------------
  
++  // held + owed - loans, from registered state
++  always_comb begin
++    for (int v = 0; v < VCS; v++) begin
++      spare[v] = count[v] - COUNT_BITS'(loans[v]);
++    end
++  end
++
 +  // Loan requests from registered state only: the router's view of the VC's
 +  // credits (CREDITS + loans - count) is at most 1 and nothing is owed.
 +  always_comb begin
@@ -43,22 +54,25 @@
 +                      & (owed[v] == '0)
 +                      & (loans[v] != LOAN_LIMIT)
 +                      & (reserve != '0)
-+                      & ({1'b0, count[v]} >= 6'(CREDITS) - 6'd1 + 6'(loans[v]));
++                      & (spare[v] >= CREDITS - 1'b1);
 +    end
 +  end
 +
-+  // Round robin from the VC after the last grant
++  // Round robin: the lowest requesting VC above the last grant, else the
++  // lowest requesting VC
 +  always_comb begin
-+    loan_given = 1'b0;
-+    grant_vc   = '0;
-+    for (int step = 1; step <= VCS; step++) begin
-+      if (!loan_given && loan_request[5'(last_grant + 5'(step))]) begin
-+        loan_given = 1'b1;
-+        grant_vc   = 5'(last_grant + 5'(step));
-+      end
-+    end
 +    for (int v = 0; v < VCS; v++) begin
-+      loan_grant[v] = loan_given & (grant_vc == 5'(v));
++      above_last[v] = (5'(v) > last_grant);
++    end
++    first_above = loan_request & above_last;
++    loan_given  = |loan_request;
++    grant_pick  = (first_above != '0) ? first_above : loan_request;
++    loan_grant  = grant_pick & (~grant_pick + 1'b1);
++    grant_vc    = '0;
++    for (int v = 0; v < VCS; v++) begin
++      if (loan_grant[v]) begin
++        grant_vc = 5'(v);
++      end
 +    end
 +  end
 +
@@ -69,7 +83,7 @@
    always_comb begin
      for (int v = 0; v < VCS; v++) begin
        count_up[v]       = arrive_valid
-@@ -76,32 +122,48 @@
+@@ -76,32 +136,48 @@
        owed_up_arrive[v] = arrive_valid
                          & (arrive_vc == 5'(v))
                          & (arrive_kind == KIND_RETURNED);
@@ -122,7 +136,7 @@
 +      end
        for (int v = 0; v < VCS; v++) begin
 -        full_q[v] <= (count_next[v] == CREDITS);
-+        full_q[v] <= ({1'b0, count_next[v]} >= 6'(CREDITS) + 6'(loans_next[v]));
++        full_q[v] <= (6'(spare[v]) + 6'(count_up[v]) >= 6'(CREDITS) + 6'(release_vc[v]) + 6'(loan_grant[v]));
        end
      end
    end

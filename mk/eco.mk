@@ -9,7 +9,7 @@ ECO_SOURCES  := $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv tb/*.sh tb/mac
 ECO_RTL       = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_CONFIG   := signoff/rxb_eco1.toml
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-registers eco
 
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
@@ -40,3 +40,57 @@ $(ECO_DIR)/synth/rxb.v: $(HASH_DIR)/eco_synth.sha256
 	@mkdir -p $(ECO_DIR)/synth
 	RXB_STACK=$(abspath $(STACK_DIR)) RXB_UNGATED='u_credit.*' $(SYNTH) $(ECO_DIR)/synth $(SDC_FUNC) $(ECO_RTL) \
 	    > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -n 40 $(ECO_DIR)/synth/synth.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Registers whose next state changes, and their fan-in cones
+# ------------------------------------------------------------------------------
+
+# Gate models of the kit's cells from their Liberty functions, for the
+# register-by-register comparison of the released and patched netlists
+ECO_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                    $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
+
+$(ECO_DIR)/cells.v: $(ECO_CELL_LIBS)
+	@mkdir -p $(@D)
+	printf 'read_liberty -ignore_miss_func %s\n' $^ > $(ECO_DIR)/cells.ys
+	echo "write_verilog -noattr $@" >> $(ECO_DIR)/cells.ys
+	TMPDIR=/tmp yosys -q $(ECO_DIR)/cells.ys > $(ECO_DIR)/cells.log 2>&1 || { tail -n 20 $(ECO_DIR)/cells.log; exit 1; }
+
+INPUTS_eco_registers := scripts/eco_registers.py scripts/gate_netlist.py $(SYNTH_DIR)/rxb.v $(ECO_DIR)/synth/rxb.v \
+                        $(ECO_DIR)/cells.v
+
+eco-registers: $(ECO_DIR)/registers.txt
+
+$(ECO_DIR)/registers.txt: $(HASH_DIR)/eco_registers.sha256
+	rm -rf $(ECO_DIR)/compare
+	$(PYTHON) scripts/eco_registers.py --released $(SYNTH_DIR)/rxb.v --patched $(ECO_DIR)/synth/rxb.v \
+	    --cells $(ECO_DIR)/cells.v --build $(ECO_DIR)/compare --list $@.new
+	mv -f $@.new $@
+
+$(ECO_DIR)/patch.tcl: scripts/eco_patch.py scripts/gate_netlist.py $(ECO_DIR)/synth/rxb.v $(ECO_DIR)/registers.txt
+	$(PYTHON) scripts/eco_patch.py --patched $(ECO_DIR)/synth/rxb.v --registers $(ECO_DIR)/registers.txt --tcl $@
+
+# ------------------------------------------------------------------------------
+# The ECO on the routed release database, and its GDS
+# ------------------------------------------------------------------------------
+
+INPUTS_eco_final := flow/eco.tcl flow/report.tcl $(FLOW_COMMON) $(STACK_RULES) $(FLOW_DIR)/final.odb \
+                    $(ECO_DIR)/patch.tcl
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.odb: $(HASH_DIR)/eco_final.sha256
+	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(FLOW_DIR)/final.odb RXB_OUT=$(ECO_DIR)/final \
+	    RXB_PATCH=$(ECO_DIR)/patch.tcl $(PNR) flow/eco.tcl > $(ECO_DIR)/final.log 2>&1 \
+	    || { tail -n 40 $(ECO_DIR)/final.log; exit 1; }
+	@grep -h "^eco:" $(ECO_DIR)/final.log
+	@cat $(ECO_DIR)/final.timing.rpt $(ECO_DIR)/final.clocks.rpt
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+
+INPUTS_eco_gds := flow/gds.py $(STACK_FILES) $(KIT_GDS) $(ECO_DIR)/final.def
+
+$(ECO_DIR)/final.gds: $(HASH_DIR)/eco_gds.sha256
+	RXB_STACK=$(abspath $(STACK_DIR)) $(KLAYOUT) -zz -r flow/gds.py -rd def=$(ECO_DIR)/final.def -rd gds=$@ \
+	    > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep "^gds:" $(ECO_DIR)/gds.log
