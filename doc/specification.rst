@@ -63,7 +63,7 @@ connects them. They are listed hardest first.
      - Four-to-one bank mux, egress FIFO with its read credits, host stream
    * - ``rxb_credit``
      - Per-VC held and owed counts, initial credit return, hold-back by
-       class
+       class, and in release 1.1 the loan reserve and per-VC loans
    * - ``rxb_occupancy``
      - Per-class occupancy, moving average, back-off level and hold
        decision
@@ -262,8 +262,9 @@ macro four cycles after its read.
 When the write in I2 has only candidate A, because a single bank had a
 listed slot at its I1, the read of that cycle is held back and the write
 takes A. BANK_HOLDS counts every cycle in which a read that was ready to
-issue is held in this way. With 23 credits per VC the free slots always span
-two banks (section 5.1), so this is not expected in legal traffic.
+issue is held in this way. With 23 credits per VC, and the 28 loan credits
+of release 1.1, the free slots always span two banks (sections 5.1 and 5.4),
+so this is not expected in legal traffic.
 
 4.4 Link Memory and Joins
 -------------------------
@@ -353,7 +354,9 @@ the slot freed in the same cycle. A held read therefore needs at most
 router for it together never exceed its 23 credits, so at least
 1,024 - 736 = 288 slots are free and no read is held, however long the run
 from one bank. Twenty-four credits (768 in all) would leave as few as 256
-free slots, so 23 is the largest count that keeps the bound.
+free slots, so 23 is the largest count that keeps the bound. The 28 slots
+between 736 and the 764 that the bound allows are lent out in release 1.1
+as a shared reserve (section 5.4).
 
 5.2 Credit Loop of One VC
 -------------------------
@@ -414,16 +417,20 @@ credit, and with three VCs one of them waits up to 15 cycles. A router that
 gives a waiting VC's cycles to another VC still sends 1,000 flits per
 kcycle, and the packets then close apart. A router that keeps each VC to
 its own cycles leaves them idle instead, 3 cycles with two VCs and 5 with
-three in the first 800 cycles, before the packets fall apart. More credits
-would break the bound of section 5.1, and a packet must leave contiguously,
-so the block cannot shorten this loop.
+three in the first 800 cycles, before the packets fall apart. Release 1.0
+cannot shorten this loop, because more credits per VC would break the bound
+of section 5.1 and a packet must leave contiguously. Release 1.1 lends the
+waiting VC credits from a shared reserve (section 5.4), and no cycle is
+lost.
 
 5.3 Counting
 ------------
 
 For each VC the credit unit keeps *held*, the VC's flits in the pool, and
 *owed*, the credits the block has still to return. Their sum is the VC's
-count, which never exceeds 23. The events below change them.
+count, which never exceeds 23 in release 1.0, or 23 plus the VC's loans in
+release 1.1. The events below change them in release 1.0, and section 5.4
+gives the changes of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +457,8 @@ count, which never exceeds 23. The events below change them.
 
 A VC's credit is released in a cycle in which its owed count is above zero
 or rises, at most one per VC per cycle, not while the VC's class is held
-back, and not before the initial return starts. Its pulse is on in_credit in
+back, not before the initial return starts, and in release 1.1 not in a
+cycle in which the VC is granted a loan. Its pulse is on in_credit in
 the next cycle. An orphan's credit is owed in its I1, so it pulses two
 cycles after the flit was on the west ports. A freed slot's credit is owed
 in R1 and pulses in R2, so a single-flit packet on the west ports in cycle 0
@@ -459,6 +467,215 @@ and owed to 23 for every VC, and the release starts 16 cycles after the core
 reset ends (section 11.1). While class *c* is held back, the owed credits of
 VCs 8\ *c* to 8\ *c*\ +7 accumulate, and they are released one per VC per
 cycle when the hold ends.
+
+5.4 Credit Loans
+----------------
+
+Release 1.0 has no loans. Release 1.1 keeps the 23 credits of each VC and
+adds a shared reserve of 28 loan credits to the credit unit, and every rule
+of this section and of section 5.5 belongs to release 1.1. When
+the router is about to run out of credits for a VC, the block lends that VC
+one credit at a time from the reserve. A loan reaches the router as an
+ordinary pulse on ``in_credit``, so the router needs no change. Each loan is
+repaid by a later free of the same VC, which then owes no credit.
+
+The reserve comes from the bound of section 5.1. A read is held only when at
+most 259 slots are free, so no read is held while 260 or more are free, and
+held flits plus credits issued to the router may reach 1,024 - 260 = 764.
+The VCs' own credits take 736 of these, which leaves 764 - 736 = 28 for the
+reserve. A reserve of 29 would let the free slots fall to 259, and the
+argument would no longer exclude a hold.
+
+A VC holds at most 8 loans at a time (LOAN_LIMIT). Its count is 5 bits wide
+and reaches at most 23 + 8 = 31.
+
+The credit unit's registers are listed below. A register marked per VC is
+repeated for each of the 32 VCs, and every register takes its reset value
+from the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 10 10 46
+
+   * - Register
+     - Width
+     - Scope
+     - Reset
+     - Release
+     - Content
+   * - count
+     - 5
+     - Per VC
+     - 23
+     - 1.0, 1.1
+     - held + owed
+   * - owed
+     - 5
+     - Per VC
+     - 23
+     - 1.0, 1.1
+     - Credits not yet released
+   * - vc_full
+     - 1
+     - Per VC
+     - 1
+     - 1.0, 1.1
+     - Set when the next count reaches 23, in release 1.1 23 plus the next
+       loans
+   * - credit pulse
+     - 1
+     - Per VC
+     - 0
+     - 1.0, 1.1
+     - Drives in_credit[*v*]
+   * - start counter
+     - 4
+     - Shared
+     - 0
+     - 1.0, 1.1
+     - Counts to 15 after a core reset, then the initial return starts
+   * - loans
+     - 4
+     - Per VC
+     - 0
+     - 1.1
+     - Loans not yet repaid, 0 to 8
+   * - reserve
+     - 5
+     - Shared
+     - 28
+     - 1.1
+     - Loan credits left to lend, 0 to 28
+   * - last_grant
+     - 5
+     - Shared
+     - 0
+     - 1.1
+     - The VC granted the last loan
+
+The block's *view* of the router's credits for VC *v* is 23 + loans(*v*) -
+count(*v*). It counts every credit issued to the router, whether it has
+pulsed yet or not, less the flits that the count shows. A flit on the west
+ports in cycle *c* shows in the count from cycle *c* + 2, so the view in
+cycle *t* is the number of credits that the router could use in cycle
+*t* + 1 had it sent nothing on *v* in cycles *t* - 1 and *t*.
+
+In every cycle the credit unit applies the rules below to each VC *v*.
+Every condition is read from the registers as they stand at the edge that
+begins the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Rule
+     - Condition
+     - Action
+   * - Request
+     - The initial return has ended, *v*'s class is not held back,
+       owed(*v*) is 0, loans(*v*) is below 8, the reserve is not empty,
+       and count(*v*) is at least 22 + loans(*v*), which is a view of 1 or 0
+     - *v* takes part in the grant
+   * - Grant
+     - At most one VC per cycle, the first requesting VC in the order
+       last_grant + 1, last_grant + 2 and so on, modulo 32
+     - loans(*v*) + 1, reserve - 1, last_grant becomes *v*, and
+       in_credit[*v*] pulses in the next cycle
+   * - Repay
+     - A slot of *v* freed in R1 while loans(*v*) is above 0
+     - held(*v*) - 1, loans(*v*) - 1, reserve + 1. No credit is owed and
+       none pulses.
+   * - Free
+     - A slot of *v* freed in R1 while loans(*v*) is 0
+     - held(*v*) - 1, owed(*v*) + 1, as in release 1.0
+   * - Orphan
+     - A flit dropped under rule 3 of section 6
+     - owed(*v*) + 1 at once, as in release 1.0. An orphan never repays a
+       loan.
+   * - Release
+     - As in section 5.3, and *v* is not granted a loan in this cycle
+     - owed(*v*) - 1, and in_credit[*v*] pulses in the next cycle
+   * - Accept
+     - held(*v*) + owed(*v*) is below 23 + loans(*v*), taken from vc_full
+       in the flit's I1
+     - The flit is taken under rules 2 to 4 of section 6
+
+A grant and a release never fall on one VC in one cycle, so in_credit still
+carries at most one pulse per VC per cycle. A VC is granted a loan only when
+it owes nothing at the edge. When a free without a loan out, or an orphan,
+makes it owe a credit in the cycle of its grant, that credit stays owed and
+is released in the next cycle, unless the class is then held back. A free
+and a grant may fall on one VC in one cycle, and the free repays a loan only
+when one was out at the edge. Loans that are not granted do not wait in a
+queue. A VC whose request loses the round robin requests again in the next
+cycle if its conditions still hold.
+
+Requests and the grant use registered state only. A grant that waited to
+learn whether a credit falls due in its cycle would sit behind the link read
+data, which gives the VC of the slot freed in R1, and a 32-way round robin
+after that does not fit the cycle (RXB Receive Buffer Design Review,
+section 4). The rule that keeps a credit owed for one more cycle follows
+from this.
+
+The request comes at a view of 1 because the view lags the router by two
+cycles. A flit shows in the count two cycles after it is sent, and a loan
+granted in cycle *t* is usable from cycle *t* + 2. Lending only at a view
+of 0 is too late for a VC that sends in every second cycle. With two VCs in
+strict turns, VC 1 sends on its last credit in cycle 45, its
+view shows 0 in cycle 47, and a loan granted then pulses in cycle 48 and is
+usable from cycle 49. VC 1's turn in cycle 47 is lost, and so are its turns
+in cycles 51 and 83, which leaves 797 flits in of 800, as in release 1.0.
+At a view of 1 the loan is granted in cycle 45, while the router still holds
+the credit that it spends in that cycle, and it is usable in cycle 47, VC 1's
+next turn. A lone VC that sends in every cycle has two flits that its count
+does not yet show. Its view stays at 2 or more while it streams, it is given
+no loan, and its credit loop is that of section 5.2.
+
+While class *c* is held back, VCs 8\ *c* to 8\ *c*\ +7 neither request nor
+release. Their loans stay out and are repaid by their frees, which go on
+during the hold, and the credits owed by their other frees accumulate as in
+section 5.3. A VC requests only when it owes nothing, so no loan is given
+to it before the 23 credits of its initial return have been released
+(section 11.1).
+
+A core reset clears every loan, refills the reserve to 28 and sets
+last_grant to 0, together with the counts of section 5.3. A cfg reset
+touches none of the credit unit's registers. A hold-back that it ends
+(section 11.4) lifts the hold condition of the request as it lifts that of
+the release.
+
+5.5 Bounds With Loans
+---------------------
+
+The rules of section 5.4 keep the bounds below, which hold at every edge.
+
+1. The reserve and the loans out add up to 28. A grant moves one credit
+   from the reserve to a VC, and a repayment moves it back. At most one
+   grant and one free, so at most one repayment, fall in a cycle. A VC
+   requests only while the reserve is not empty and its own loans are below
+   8, so the reserve stays within 0 to 28 and each VC's loans within 0 to 8.
+2. A VC's held flits cover its loans, held(*v*) >= loans(*v*). A grant
+   needs owed(*v*) = 0 and count(*v*) >= 22 + loans(*v*), so held(*v*) is
+   at least loans(*v*) + 21 after it. A repayment lowers held and loans
+   together, and a free lowers held alone only while no loan is out. Every
+   loan is therefore repaid by a free of the same VC, a VC whose flits have
+   all been read has no loan out, and the reserve is full whenever the pool
+   is empty.
+3. The router's count for a VC never exceeds 23. The view is
+   23 + loans(*v*) - held(*v*) - owed(*v*), which bound 2 keeps at 23 or
+   less, and the credits that the router can use in cycle *t* + 1 never
+   exceed the view in cycle *t*. The count itself never exceeds
+   23 + loans(*v*), at most 31.
+4. Held flits and issued credits together never exceed 764. For each VC the
+   held flits, the flits sent but not yet counted, the owed credits and the
+   credits issued to the router and not yet spent add up to
+   23 + loans(*v*). Over all VCs they make 736 + 28 - reserve, at most 764,
+   so at least 260 slots are free. A held read needs at most 259
+   (section 5.1), and no read is held.
+5. A router that sends only on credits it has received never sends a flit
+   that is dropped for lack of credit. The flit finds held + owed below
+   23 + loans, since the count and the view add up to 23 + loans(*v*) and
+   the router's credit shows in the view.
 
 6 Reassembly and Error Handling
 ===============================
@@ -474,7 +691,8 @@ and bucket. A flit is handled by the first rule below that applies to it.
      - Condition
      - Action
    * - 1
-     - The VC's count is already 23
+     - The VC's count is already 23, or in release 1.1 23 plus the VC's
+       loans
      - Dropped, no credit returned, ERR_NO_CREDIT counted. This applies to
        a head flit too, and an open packet stays open.
    * - 2
@@ -556,7 +774,8 @@ of the weights.
 The occupancy of a class is the number of flits in its VOQs. A packet adds
 its length in the cycle it joins, and each read issue subtracts one flit in
 R0. With 23
-credits a class holds at most 8 x 23 = 184 flits.
+credits a class holds at most 8 x 23 = 184 flits, and in release 1.1, with
+the whole reserve lent to its VCs, at most 184 + 28 = 212.
 
 The moving average is an 18-bit fixed-point value per class, with 10
 integer and 8 fraction bits. At every clk_core edge it is updated from the
@@ -577,8 +796,8 @@ The back-off level of a class is the number of its thresholds T1, T2 and T3
 that the average's integer part is equal to or above, from 0 to 3. The class
 is held back while the integer part is equal to or above THOLD. Levels and
 hold decisions are registered, one edge after the average. The default
-THOLD of 1,023 lies above the 184-flit maximum, so hold-back is off until it
-is programmed.
+THOLD of 1,023 lies above the 184-flit maximum (212 in release 1.1), so
+hold-back is off until it is programmed.
 
 The thresholds are clk_cfg registers, and after power-on they hold
 arbitrary values until clk_cfg resets them, some cycles after the core
@@ -672,8 +891,9 @@ below.
      - Synchronized reset asserted. in_credit and host_valid are forced low
        and in_valid is ignored. A flit captured at edge A+1 is lost.
    * - A+2
-     - The core state takes its reset value (held 0, owed 23 per VC), and
-       again at each edge while the reset lasts. Data registers, host_data
+     - The core state takes its reset value (held 0, owed 23 per VC, and in
+       release 1.1 no loan out and the reserve at 28), and again at each
+       edge while the reset lasts. Data registers, host_data
        among them, keep their contents.
    * - B
      - rst_core_n first sampled high
@@ -775,7 +995,8 @@ under programmed ones unless a threshold is 0.
        cycle A+5 the level under the defaults, for the same average.
      - Pulses as traffic returns credits. A class held back by a programmed
        THOLD is released in cycle A+5, and its owed credits pulse from cycle
-       A+6, one per VC and cycle.
+       A+6, one per VC and cycle. The loans of release 1.1 are not
+       touched.
    * - Both, and power-on
      - 0 from cycle A+2 of the core reset until flits join. After cycle B+1
        it is held at 0 until the cfg registers take their defaults, at most
