@@ -421,7 +421,7 @@ three in the first 800 cycles, before the packets fall apart. Release 1.0
 cannot shorten this loop, because more credits per VC would break the bound
 of section 5.1 and a packet must leave contiguously. Release 1.1 lends the
 waiting VC credits from a shared reserve (section 5.4), and no cycle is
-lost.
+lost (section 5.6).
 
 5.3 Counting
 ------------
@@ -473,7 +473,7 @@ cycle when the hold ends.
 
 Release 1.0 has no loans. Release 1.1 keeps the 23 credits of each VC and
 adds a shared reserve of 28 loan credits to the credit unit, and every rule
-of this section and of section 5.5 belongs to release 1.1. When
+of this section and of sections 5.5 and 5.6 belongs to release 1.1. When
 the router is about to run out of credits for a VC, the block lends that VC
 one credit at a time from the reserve. A loan reaches the router as an
 ordinary pulse on ``in_credit``, so the router needs no change. Each loan is
@@ -487,7 +487,8 @@ reserve. A reserve of 29 would let the free slots fall to 259, and the
 argument would no longer exclude a hold.
 
 A VC holds at most 8 loans at a time (LOAN_LIMIT). Its count is 5 bits wide
-and reaches at most 23 + 8 = 31.
+and reaches at most 23 + 8 = 31. The worked cases of section 5.6 need 3
+loans with two VCs and 5 with three.
 
 The credit unit's registers are listed below. A register marked per VC is
 repeated for each of the 32 VCs, and every register takes its reset value
@@ -621,7 +622,7 @@ The request comes at a view of 1 because the view lags the router by two
 cycles. A flit shows in the count two cycles after it is sent, and a loan
 granted in cycle *t* is usable from cycle *t* + 2. Lending only at a view
 of 0 is too late for a VC that sends in every second cycle. With two VCs in
-strict turns, VC 1 sends on its last credit in cycle 45, its
+strict turns (section 5.6), VC 1 sends on its last credit in cycle 45, its
 view shows 0 in cycle 47, and a loan granted then pulses in cycle 48 and is
 usable from cycle 49. VC 1's turn in cycle 47 is lost, and so are its turns
 in cycles 51 and 83, which leaves 797 flits in of 800, as in release 1.0.
@@ -676,6 +677,379 @@ The rules of section 5.4 keep the bounds below, which hold at every edge.
    that is dropped for lack of credit. The flit finds held + owed below
    23 + loans, since the count and the view add up to 23 + loans(*v*) and
    the router's credit shows in the view.
+
+5.6 Worked Cases, Strict Turns
+------------------------------
+
+The cases below start from an empty block with every credit returned, no
+loan out and host_ready high. VCs 0 to *N* - 1 each send 16-flit packets
+into a VOQ of their own, and the router gives VC *k* the cycles *k*,
+*k* + *N*, *k* + 2\ *N* and so on, leaving a cycle idle when VC *k* has no
+credit. VC 0's first flit is on the west ports in cycle 0, so VC *k* sends
+its flit *j* in cycle *jN* + *k* while it loses no turn, and flit 23 is the
+first that its own 23 credits do not cover. The timing is that of sections
+4.2 and 5.3. A flit shows in its VC's count two cycles after it is sent, a
+slot freed in R1 in cycle *f* gives a pulse in cycle *f* + 1 that the router
+can use from *f* + 2, and a loan granted in cycle *t* pulses in *t* + 1 and
+is usable from *t* + 2.
+
+With up to eight VCs every packet is in class 0. The first packets close in
+consecutive cycles, VC *k*'s in cycle 15\ *N* + *k*, and join two cycles
+later. VC 0's head read is issued in cycle 15\ *N* + 4, and the packets are
+read back to back in the order of their VCs, so VC *k*'s slots are freed in
+cycles 15\ *N* + 5 + 16\ *k* to 15\ *N* + 20 + 16\ *k*. VC *k*'s first
+freed credit is usable from cycle 15\ *N* + 7 + 16\ *k*, and its flit 23 is
+due in cycle 23\ *N* + *k*. VC 0 gets its head's credit back 8\ *N* - 7
+cycles before it needs it, and never borrows in the cases worked here.
+
+In release 1.0 a VC loses every turn from its flit 23 until its first
+freed credit is usable. With two VCs, VC 1's flit 23 is due in cycle 47 and
+its head's credit is usable from cycle 53, so VC 1 loses cycles 47, 49 and
+51. With three VCs, VC 1's credit is usable from cycle 68, before its flit
+23 in cycle 70, while VC 2's is usable only from cycle 84, so VC 2 loses
+cycles 71, 74, 77, 80 and 83. The VC that stalled then closes its packets
+apart from the others, and no further turn is lost.
+
+In release 1.1 the two-VC case runs as below, for VC 1 from its request.
+The count, owed and loans are those at the edge that begins each cycle, and
+the last column gives what in_credit[1] carries in the next cycle. VC 1's
+head read is issued in cycle 50, and its slots are freed in cycles 51 to 66.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 23 13 7 34 14
+
+   * - Cycle
+     - VC 1 sends
+     - count, owed, loans
+     - View
+     - Credit unit
+     - Pulse next
+   * - 45
+     - Flit 22 on its last credit
+     - 22, 0, 0
+     - 1
+     - Request, loan granted
+     - Loan
+   * - 46
+     -
+     - 22, 0, 1
+     - 2
+     -
+     -
+   * - 47
+     - Flit 23 on the loan of 45
+     - 23, 0, 1
+     - 1
+     - Loan granted
+     - Loan
+   * - 49
+     - Flit 24 on the loan of 47
+     - 24, 0, 2
+     - 1
+     - Loan granted
+     - Loan
+   * - 50
+     -
+     - 24, 0, 3
+     - 2
+     - Head read issued
+     -
+   * - 51
+     - Flit 25 on the loan of 49
+     - 25, 0, 3
+     - 1
+     - Head slot freed, repays. Loan granted.
+     - Loan
+   * - 52
+     -
+     - 24, 0, 3
+     - 2
+     - Slot freed, repays
+     -
+   * - 53
+     - Flit 26 on the loan of 51
+     - 24, 0, 2
+     - 1
+     - Slot freed, repays. Loan granted.
+     - Loan
+   * - 54
+     -
+     - 23, 0, 2
+     - 2
+     - Slot freed, repays
+     -
+   * - 55
+     - Flit 27 on the loan of 53
+     - 23, 0, 1
+     - 1
+     - Slot freed, repays. Loan granted.
+     - Loan
+   * - 56
+     -
+     - 22, 0, 1
+     - 2
+     - Slot freed, repays
+     -
+   * - 57
+     - Flit 28 on the loan of 55
+     - 22, 0, 0
+     - 1
+     - Loan granted. Slot freed with no loan out, its credit kept owed.
+     - Loan
+   * - 58
+     -
+     - 22, 1, 1
+     - 2
+     - Owed credit released. Slot freed, repays.
+     - Credit
+   * - 59
+     - Flit 29 on the loan of 57
+     - 21, 0, 0
+     - 2
+     - Slot freed, credit released
+     - Credit
+   * - 60 to 66
+     - Flits 30, 31 (tail) and 32 on credits
+     - 20 and less, 0, 0
+     - 3 and more
+     - A slot freed and its credit released in each cycle
+     - Credit
+
+VC 1 loses no turn. It borrows seven loans, granted in cycles 45 to 57 and
+repaid by the frees of cycles 51 to 56 and 58. At most 3 are out, in
+cycles 50 to 52, and the reserve falls to 25. Since no turn is lost, the
+packets go on closing in consecutive cycles, and the same seven loans recur
+in every round of 32 cycles, from cycle 77, 109 and so on.
+
+With three VCs, VC 2's packet is read third, from cycle 81, and its slots
+are freed in cycles 82 to 97. VC 2 borrows as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 23 13 7 34 14
+
+   * - Cycle
+     - VC 2 sends
+     - count, owed, loans
+     - View
+     - Credit unit
+     - Pulse next
+   * - 67
+     -
+     - 22, 0, 0
+     - 1
+     - Request, loan granted
+     - Loan
+   * - 68
+     - Flit 22 on its last credit
+     - 22, 0, 1
+     - 2
+     -
+     -
+   * - 70
+     -
+     - 23, 0, 1
+     - 1
+     - Loan granted
+     - Loan
+   * - 71
+     - Flit 23 on the loan of 67
+     - 23, 0, 2
+     - 2
+     -
+     -
+   * - 73
+     -
+     - 24, 0, 2
+     - 1
+     - Loan granted
+     - Loan
+   * - 74
+     - Flit 24 on the loan of 70
+     - 24, 0, 3
+     - 2
+     -
+     -
+   * - 76
+     -
+     - 25, 0, 3
+     - 1
+     - Loan granted
+     - Loan
+   * - 77
+     - Flit 25 on the loan of 73
+     - 25, 0, 4
+     - 2
+     -
+     -
+   * - 79
+     -
+     - 26, 0, 4
+     - 1
+     - Loan granted
+     - Loan
+   * - 80
+     - Flit 26 on the loan of 76
+     - 26, 0, 5
+     - 2
+     -
+     -
+   * - 82
+     -
+     - 27, 0, 5
+     - 1
+     - Head slot freed, repays. Loan granted.
+     - Loan
+   * - 83
+     - Flit 27 on the loan of 79
+     - 26, 0, 5
+     - 2
+     - Slot freed, repays
+     -
+   * - 84
+     -
+     - 25, 0, 4
+     - 2
+     - Slot freed, repays
+     -
+   * - 85
+     -
+     - 25, 0, 3
+     - 1
+     - Slot freed, repays. Loan granted.
+     - Loan
+   * - 86
+     - Flit 28 on the loan of 82
+     - 24, 0, 3
+     - 2
+     - Slot freed, repays
+     -
+   * - 87
+     -
+     - 23, 0, 2
+     - 2
+     - Slot freed, repays
+     -
+   * - 88
+     -
+     - 23, 0, 1
+     - 1
+     - Slot freed, repays. Loan granted.
+     - Loan
+   * - 89
+     - Flit 29 on the loan of 85
+     - 22, 0, 1
+     - 2
+     - Slot freed, repays
+     -
+   * - 90 to 97
+     - Flits 30 and 31 (tail) on the loan of 88 and the credit of 90
+     - 21 and less, 0, 0
+     - 2 and more
+     - A slot freed and its credit released in each cycle
+     - Credit
+
+VC 2 loses no turn. It borrows eight loans, granted in cycles 67 to 88 and
+repaid by the frees of cycles 82 to 89. At most 5 are out, in cycles 80 to
+83, and the reserve falls to 23. VC 1 borrows once, which shows the
+kept-owed rule. Its view falls to 1 in cycle 66, the cycle in which its
+head slot is freed, so it is granted a loan and the credit of that free
+stays owed. In cycle 67 that credit is released and the slot freed in 67
+repays the loan. VC 1's pulses therefore come in cycles 67, 68, 69 and on,
+as they would without the loan, and VC 1 loses no turn. The loans recur in
+every round of 48 cycles, VC 1's in cycle 114 and VC 2's from cycle 115.
+
+The results of the cases are given below. Release 1.0's figures for two and
+three VCs are those of the lockstep run (RXB Receive Buffer Test Plan,
+section 6.3), which the timelines above reproduce. Release 1.1's figures
+for two and three VCs are worked above from the rules of section 5.4.
+Values marked (bench) are to be taken from the testbench's runs of strict
+turns over that number of VCs. With more than eight VCs the packets fall in
+more than one class, and the read order follows the scheduler of section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 16 22 22
+
+   * - VCs
+     - Release
+     - Flits in of 800
+     - Cycles lost
+     - Most loans out
+     - Lowest reserve
+   * - 2
+     - 1.0
+     - 797
+     - 3
+     - No loans
+     - No reserve
+   * - 2
+     - 1.1
+     - 800
+     - 0
+     - 3
+     - 25
+   * - 3
+     - 1.0
+     - 795
+     - 5
+     - No loans
+     - No reserve
+   * - 3
+     - 1.1
+     - 800
+     - 0
+     - 5
+     - 23
+   * - 4
+     - 1.0
+     - (bench)
+     - (bench)
+     - No loans
+     - No reserve
+   * - 4
+     - 1.1
+     - (bench)
+     - (bench)
+     - (bench)
+     - (bench)
+   * - 8
+     - 1.0
+     - (bench)
+     - (bench)
+     - No loans
+     - No reserve
+   * - 8
+     - 1.1
+     - (bench)
+     - (bench)
+     - (bench)
+     - (bench)
+   * - 16
+     - 1.0
+     - (bench)
+     - (bench)
+     - No loans
+     - No reserve
+   * - 16
+     - 1.1
+     - (bench)
+     - (bench)
+     - (bench)
+     - (bench)
+   * - 32
+     - 1.0
+     - (bench)
+     - (bench)
+     - No loans
+     - No reserve
+   * - 32
+     - 1.1
+     - (bench)
+     - (bench)
+     - (bench)
+     - (bench)
 
 6 Reassembly and Error Handling
 ===============================
