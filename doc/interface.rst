@@ -156,11 +156,12 @@ block.
 2.2 Credits
 -----------
 
-Each VC has 23 credits. A pulse on in_credit[*v*] in cycle *p* gives the
-router one credit, which it can use for a flit from cycle *p* + 1. The block
-sends at most one pulse per VC per cycle. A flit's slot is freed one cycle
-after its read is issued, and the credit pulses on its own VC in the cycle
-after that. A single-flit packet with in_valid high in cycle 0 on an idle
+Each VC has 23 credits of its own, and release 1.1 can lend it more
+(section 2.3). A pulse on in_credit[*v*] in cycle *p* gives the router one
+credit, which it can use for a flit from cycle *p* + 1. The block sends at
+most one pulse per VC per cycle. A flit's slot is freed one cycle after its
+read is issued, and the credit pulses on its own VC in the cycle after that,
+unless in release 1.1 the free repays a loan. A single-flit packet with in_valid high in cycle 0 on an idle
 block therefore returns its credit in cycle 6. A flit dropped as an orphan in
 cycle 0 returns its credit in cycle 2. For a lone VC sending 16-flit packets
 back to back, the head's credit of the first packet pulses in cycle 21
@@ -191,7 +192,54 @@ Class field not vc[4:3]     As above   By vc[4:3]     ERR_CLASS_MISMATCH too
 A flit on VC *v* in cycle *c* is dropped for lack of credit exactly when the
 flits taken on *v* since the core reset (accepted, or dropped as orphans)
 already equal the pulses on in_credit[*v*] in cycles up to *c* + 1. A router
-that sends only on credits it has sampled never meets this boundary.
+that sends only on credits it has sampled never meets this boundary. The
+boundary is the same in both releases, with loans counted among the pulses.
+
+2.3 Credit Loans
+----------------
+
+Release 1.0 lends no credits, and this section applies to release 1.1
+only. The block holds a shared reserve of 28 loan credits and lends a VC
+one at a time when the router is about to run out of credits for it. A loan
+is a pulse on in_credit[*v*] like any other, and the router counts it as a
+credit. The block takes it back itself, because the next slot of that VC to
+be freed gives no pulse. The rules are those of the RXB Receive Buffer
+Specification, section 5.4, and their effect at the ports is given here.
+
+For VC *v*, let *P*\ (*t*) be the pulses on in_credit[*v*] in cycles up to
+*t* since the core reset, and *F*\ (*t*) the flits taken on *v* in cycles up
+to *t*. The block's view of the router's credits in cycle *t* is
+*P*\ (*t*) - *F*\ (*t* - 2), the credits that the router could use in cycle
+*t* + 1 had it sent nothing on *v* in cycles *t* - 1 and *t*. The loans
+behave at the ports as follows.
+
+* A loan pulses on in_credit[*v*] in cycle *t* + 1 when the view in cycle
+  *t* is 1 or 0, the block owes *v* no credit, *v* has fewer than 8 loans
+  out, the reserve is not empty, *v*'s class is not held back and the
+  initial return has ended. Owed credits, loans and the reserve are those
+  of the specification's rules, which a model of the block follows from
+  the flits in and the reads. At most one VC is lent a credit in a cycle,
+  the first requesting VC after the VC of the last loan, in the order of VC
+  numbers modulo 32.
+* The router's count for a VC never exceeds 23, so *P*\ (*t*) less the
+  flits sent on *v* up to cycle *t* is at most 23 in every cycle. The
+  router needs counters for its 23 credits only.
+* A loan and a returned credit never pulse on one VC in one cycle. A credit
+  that falls due on *v* in the cycle in which *v* is lent one pulses one
+  cycle later.
+* Each loan is repaid by the next slot of *v* that is freed, which gives no
+  pulse. Counted against the host stream, a VC's pulses can therefore run
+  up to 8 credits further ahead of its delivered flits than in release 1.0.
+* A VC whose flits have all left the block, with no credit owed, has no
+  loan out, and the router then holds exactly 23 credits for it. The
+  reserve is full whenever the block is empty.
+* A lone VC sending in every cycle keeps a view of 2 or more and is lent
+  nothing, so its credit loop is the one given in section 2.2.
+
+With two VCs in strict turns from an empty block, each sending 16-flit
+packets from cycle 0, VC 1 is lent credits that pulse in cycles 46, 48,
+50, 52, 54, 56 and 58, and it loses no turn (RXB Receive Buffer
+Specification, section 5.6).
 
 3 Host Stream
 =============
@@ -304,6 +352,13 @@ The fields behave as follows.
   after that, so they lag the average field by one cycle.
 * Counters are 32 bits, count one event per cycle each, and wrap to 0. One
   flit can count in ERR_CLASS_MISMATCH and in another counter.
+* Release 1.1 adds no register and changes no address, field or reset
+  value. ID and CONFIG read the same in both releases, and CONFIG gives each
+  VC's own 23 credits. No register shows the loans or the reserve.
+* A class's occupancy in CLASS_STATUS reaches at most 184 flits in release
+  1.0 and 212 in release 1.1, with the whole reserve lent to its VCs.
+* ERR_NO_CREDIT counts the flits dropped at the boundary of section 2.2,
+  which counts loan pulses among the pulses in release 1.1.
 
 The edge at which each counter and the occupancy count an event is given
 below. A flit on the west ports in cycle 0 is decided in cycle 1, and a read
@@ -352,6 +407,10 @@ cycles B+17       in_credit all ones in each of these 23 cycles, the
 to B+39           initial return
 ================= ===========================================================
 
+In release 1.1 the core reset also clears every loan and refills the
+reserve to 28. The 23 pulses of each VC in cycles B+17 to B+39 are its own
+credits, and no loan is given to a VC before its initial return has ended.
+
 For example, when rst_core_n rises 0.1 ns after a clk_core edge, that edge
 is B-1, the next is B, and in_credit is first high after the 18th edge
 following the rise. The router must be counting credits by edge B+18, so
@@ -380,8 +439,9 @@ edge B+2          Handshake of a read presented in cycle B+1
 edge B+3          Handshake of a write presented in cycle B+1
 ================= ===========================================================
 
-Traffic on the west, east and north edges continues. The AXI4-Lite master
-must reset with rst_cfg_n. When both resets are asserted together,
+Traffic on the west, east and north edges continues, and the loans of
+release 1.1 are not affected. The AXI4-Lite master must reset with
+rst_cfg_n. When both resets are asserted together,
 rst_cfg_n must be released at least 8 clk_core cycles after rst_core_n.
 
 8 Requests That Meet
@@ -432,7 +492,16 @@ address or resource in one cycle.
        apply, and the VC's count is unchanged. The boundary for a flit
        without a credit is given in section 2.2.
    * - A flit accepted and a slot freed on one VC in one cycle
-     - Both apply. held is unchanged and owed rises by 1.
+     - Both apply. held is unchanged and owed rises by 1. In release 1.1,
+       with a loan out, the free repays it instead and owed is unchanged.
+   * - A slot freed on a VC with a loan out (release 1.1)
+     - The loan is repaid, and no pulse follows the free.
+   * - Loan requests of several VCs in one cycle (release 1.1)
+     - One VC is lent a credit, the first requesting VC after the VC of the
+       last loan. The others request again in later cycles while their
+       conditions hold.
+   * - A loan and a credit falling due on one VC in one cycle (release 1.1)
+     - The loan pulses in the next cycle and the credit one cycle later.
    * - A join and a read issue in one class in one cycle
      - The occupancy changes by the packet length minus 1 at that edge.
    * - An AXI4-Lite write and read of one register accepted at one edge
@@ -450,6 +519,8 @@ address or resource in one cycle.
    * - A hold-back that starts while credits are owed
      - Pulses of the class stop while the hold lasts, and owed credits
        accumulate. They are released one per VC per cycle after it ends.
+       In release 1.1 the class's VCs are lent nothing during the hold,
+       and their frees go on repaying the loans already out.
    * - A core reset during a transfer
      - Section 7.1. Flits in the pipeline are lost and the host sink resets
        too.
