@@ -16,8 +16,9 @@ below was shown with a concrete case and fixed in the plan, and the RXB
 Receive Buffer Specification carries the result. A review of the frozen
 RTL and of the credit change against the requirements added the last four
 rows. Their failing cases give the review's figures, and the status table
-in section 2 what the bench showed. The lock-step row has no fix and stays
-a listed miss. High severity means data loss, a hang or a missed target in legal
+in section 2 what the bench showed. The lock-step row has no fix in release
+1.0, where it stays a listed miss, and release 1.1 answers it with the
+credit loans reviewed in section 4. High severity means data loss, a hang or a missed target in legal
 use. Medium means a target at risk or a failure that needs a narrower
 condition. Text means a wrong figure in the specification with no effect
 on the design. The table below gives each finding with the run or check
@@ -322,3 +323,117 @@ The change also lowers a class's largest occupancy to 8 x 23 = 184 flits,
 below the default hold threshold of 1,023, so hold-back stays off until it
 is programmed. The completion FIFO bound does not depend on the credit
 count.
+
+4 ECO 1, Credit Loans
+=====================
+
+ECO 1 adds a shared reserve of loan credits to the credit unit, as a
+functional ECO on the routed database of release 1.0, for release 1.1. Its
+design was reviewed against the lock-step case of section 1 and the RXB
+Receive Buffer Specification, sections 5.1 and 5.4, and found the four
+faults below, each with its fix. Low severity means an argument of the
+specification that no longer holds, with no failing case built. Section 2
+gives no results for these rows yet. The table below gives each finding
+with the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A loan given only when the router holds no credit comes too late.
+       With two VCs in strict turns, VC 1 spends its 23rd credit in cycle
+       45, the block's view of its credits shows 0 in cycle 47, and the
+       loan pulses in cycle 48 and is usable in cycle 49. Cycle 47 is lost,
+       and so are cycles 51 and 83. The lock-step run still takes 797 and
+       795 of 800 flits, with at most 1 and 2 loans ever out.
+     - High
+     - A VC requests a loan when the block's view of the router's credits
+       is at most 1 (held + owed at least 22 + loans, nothing owed). The
+       model then takes 800 of 800 flits in both cases, with at most 3 and
+       5 loans out, and the reserve falls to 25 and 23 (specification,
+       section 5.6).
+     - The lock-step run of the ECO's sign-off bench, two and three VCs in
+       strict turns, held to 1,000 flits per kcycle in and out
+   * - E2
+     - A loan pick that waits to learn that no credit falls due in its
+       cycle sits behind the link macro's read data, which gives the VC of
+       the slot freed in R1, and then a 32-way round robin. The path comes
+       to about 1,060 ps with OCV, against the 970 ps available.
+     - Medium
+     - Requests and the pick use registered state only. A VC granted a
+       loan in a cycle in which it also comes to owe a credit keeps that
+       credit owed one cycle more.
+     - Setup at SS with OCV in the ECO's sign-off run, with the worst path
+       through the loan pick reported
+   * - E3
+     - An ECO that copies only the cones of the new registers misses the
+       changed next-state functions of the existing count, owed, full and
+       credit pulse registers, 32 x 12 = 384 flops. VC 1's flit in cycle 49
+       then finds its VC full and is dropped, and equivalence fails. Loan
+       counts behind clock gates hung on an ungated leaf would load at every
+       edge. The size was also given as under 1,000 cells, where it is
+       about 1,800, 4% of the block.
+     - Medium
+     - Every register whose next state differs is found by equivalence,
+       register by register, and its cone is replaced. The patched unit is
+       synthesized without clock gating, and the size is restated.
+     - Equivalence of the ECO netlist with the patched RTL, and the whole
+       bench on the ECO netlist at gate level
+   * - E4
+     - A reserve of 29 lets held flits and issued credits reach 765, which
+       leaves 259 free slots, exactly the number a held read can need. The
+       argument of specification section 5.1 then no longer excludes a
+       hold. No reachable hold was built.
+     - Low
+     - A reserve of 28 (1,024 - 736 - 260)
+     - The bank-conflict assertion and BANK_HOLDS in every run, and the
+       full-credit workload run
+
+The review also worked the cases below through the loan rules and found
+them sound. Each rests on the section of the specification named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Finding
+   * - Router's count
+     - Never above 23 for any VC, since a VC's held flits cover its loans
+       (section 5.5)
+   * - Router that obeys credits
+     - Never loses a flit (section 5.5)
+   * - Pool bound
+     - Held flits plus issued credits stay at 764 or fewer, so no read is
+       held (section 5.5)
+   * - One-VC loop
+     - Untouched. The block's view of the router's credits stays at 2 or
+       more, and no loan is given (sections 5.2 and 5.4).
+   * - Register widths
+     - count reaches at most 31 in 5 bits, loans 8 in 4 bits and the
+       reserve 28 in 5 bits (section 5.4)
+   * - Protocol errors
+     - An orphan owes its credit at once and never repays a loan, and a
+       creditless flit is judged against 23 plus the VC's loans (sections
+       5.4 and 6)
+   * - A core reset alone, a cfg reset alone
+     - The core reset empties the loans and refills the reserve, and the
+       cfg reset leaves them alone (section 5.4)
+   * - Class hold-back
+     - A held class is lent nothing, and its frees go on repaying the
+       loans already out (section 5.4)
+   * - Long host stall
+     - Loans stay out until reads resume, within the bound of 764
+       (section 5.5)
+   * - Strict turns with 4 to 16 VCs
+     - No flit dropped and the router's count within 23 (sections 5.5 and
+       5.6)
+   * - Scan chains
+     - The chain lengths stay within the limit with the loan registers
+       added
