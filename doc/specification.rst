@@ -63,7 +63,7 @@ connects them. They are listed hardest first.
      - Four-to-one bank mux, egress FIFO with its read credits, host stream
    * - ``rxb_credit``
      - Per-VC held and owed counts, initial credit return, hold-back by
-       class
+       class, and in release 1.1 the loan reserve and per-VC loans
    * - ``rxb_occupancy``
      - Per-class occupancy, moving average, back-off level and hold
        decision
@@ -262,8 +262,9 @@ macro four cycles after its read.
 When the write in I2 has only candidate A, because a single bank had a
 listed slot at its I1, the read of that cycle is held back and the write
 takes A. BANK_HOLDS counts every cycle in which a read that was ready to
-issue is held in this way. With 23 credits per VC the free slots always span
-two banks (section 5.1), so this is not expected in legal traffic.
+issue is held in this way. With 23 credits per VC, and the 28 loan credits
+of release 1.1, the free slots always span two banks (sections 5.1 and 5.4),
+so this is not expected in legal traffic.
 
 4.4 Link Memory and Joins
 -------------------------
@@ -353,7 +354,9 @@ the slot freed in the same cycle. A held read therefore needs at most
 router for it together never exceed its 23 credits, so at least
 1,024 - 736 = 288 slots are free and no read is held, however long the run
 from one bank. Twenty-four credits (768 in all) would leave as few as 256
-free slots, so 23 is the largest count that keeps the bound.
+free slots, so 23 is the largest count that keeps the bound. The 28 slots
+between 736 and the 764 that the bound allows are lent out in release 1.1
+as a shared reserve (section 5.4).
 
 5.2 Credit Loop of One VC
 -------------------------
@@ -414,16 +417,20 @@ credit, and with three VCs one of them waits up to 15 cycles. A router that
 gives a waiting VC's cycles to another VC still sends 1,000 flits per
 kcycle, and the packets then close apart. A router that keeps each VC to
 its own cycles leaves them idle instead, 3 cycles with two VCs and 5 with
-three in the first 800 cycles, before the packets fall apart. More credits
-would break the bound of section 5.1, and a packet must leave contiguously,
-so the block cannot shorten this loop.
+three in the first 800 cycles, before the packets fall apart. Release 1.0
+cannot shorten this loop, because more credits per VC would break the bound
+of section 5.1 and a packet must leave contiguously. Release 1.1 lends the
+waiting VC credits from a shared reserve (section 5.4), and no cycle is
+lost (section 5.6).
 
 5.3 Counting
 ------------
 
 For each VC the credit unit keeps *held*, the VC's flits in the pool, and
 *owed*, the credits the block has still to return. Their sum is the VC's
-count, which never exceeds 23. The events below change them.
+count, which never exceeds 23 in release 1.0, or 23 plus the VC's loans in
+release 1.1. The events below change them in release 1.0, and section 5.4
+gives the changes of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +457,8 @@ count, which never exceeds 23. The events below change them.
 
 A VC's credit is released in a cycle in which its owed count is above zero
 or rises, at most one per VC per cycle, not while the VC's class is held
-back, and not before the initial return starts. Its pulse is on in_credit in
+back, not before the initial return starts, and in release 1.1 not in a
+cycle in which the VC is granted a loan. Its pulse is on in_credit in
 the next cycle. An orphan's credit is owed in its I1, so it pulses two
 cycles after the flit was on the west ports. A freed slot's credit is owed
 in R1 and pulses in R2, so a single-flit packet on the west ports in cycle 0
@@ -459,6 +467,589 @@ and owed to 23 for every VC, and the release starts 16 cycles after the core
 reset ends (section 11.1). While class *c* is held back, the owed credits of
 VCs 8\ *c* to 8\ *c*\ +7 accumulate, and they are released one per VC per
 cycle when the hold ends.
+
+5.4 Credit Loans
+----------------
+
+Release 1.0 has no loans. Release 1.1 keeps the 23 credits of each VC and
+adds a shared reserve of 28 loan credits to the credit unit, and every rule
+of this section and of sections 5.5 and 5.6 belongs to release 1.1. When
+the router is about to run out of credits for a VC, the block lends that VC
+one credit at a time from the reserve. A loan reaches the router as an
+ordinary pulse on ``in_credit``, so the router needs no change. Each loan is
+repaid by a later free of the same VC, which then owes no credit.
+
+The reserve comes from the bound of section 5.1. A read is held only when at
+most 259 slots are free, so no read is held while 260 or more are free, and
+held flits plus credits issued to the router may reach 1,024 - 260 = 764.
+The VCs' own credits take 736 of these, which leaves 764 - 736 = 28 for the
+reserve. A reserve of 29 would let the free slots fall to 259, and the
+argument would no longer exclude a hold.
+
+A VC holds at most 8 loans at a time (LOAN_LIMIT). Its count is 5 bits wide
+and reaches at most 23 + 8 = 31. The worked cases of section 5.6 need 3
+loans with two VCs and 5 with three.
+
+The credit unit's registers are listed below. A register marked per VC is
+repeated for each of the 32 VCs, and every register takes its reset value
+from the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 10 10 46
+
+   * - Register
+     - Width
+     - Scope
+     - Reset
+     - Release
+     - Content
+   * - count
+     - 5
+     - Per VC
+     - 23
+     - 1.0, 1.1
+     - held + owed
+   * - owed
+     - 5
+     - Per VC
+     - 23
+     - 1.0, 1.1
+     - Credits not yet released
+   * - vc_full
+     - 1
+     - Per VC
+     - 1
+     - 1.0, 1.1
+     - Set when the next count reaches 23, in release 1.1 23 plus the next
+       loans
+   * - credit pulse
+     - 1
+     - Per VC
+     - 0
+     - 1.0, 1.1
+     - Drives in_credit[*v*]
+   * - start counter
+     - 4
+     - Shared
+     - 0
+     - 1.0, 1.1
+     - Counts to 15 after a core reset, then the initial return starts
+   * - loans
+     - 4
+     - Per VC
+     - 0
+     - 1.1
+     - Loans not yet repaid, 0 to 8
+   * - reserve
+     - 5
+     - Shared
+     - 28
+     - 1.1
+     - Loan credits left to lend, 0 to 28
+   * - last_grant
+     - 5
+     - Shared
+     - 0
+     - 1.1
+     - The VC granted the last loan
+
+The block's *view* of the router's credits for VC *v* is 23 + loans(*v*) -
+count(*v*). It counts every credit issued to the router, whether it has
+pulsed yet or not, less the flits that the count shows. A flit on the west
+ports in cycle *c* shows in the count from cycle *c* + 2, so the view in
+cycle *t* is the number of credits that the router could use in cycle
+*t* + 1 had it sent nothing on *v* in cycles *t* - 1 and *t*.
+
+In every cycle the credit unit applies the rules below to each VC *v*.
+Every condition is read from the registers as they stand at the edge that
+begins the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Rule
+     - Condition
+     - Action
+   * - Request
+     - The initial return has ended, *v*'s class is not held back,
+       owed(*v*) is 0, loans(*v*) is below 8, the reserve is not empty,
+       and count(*v*) is at least 22 + loans(*v*), which is a view of 1 or 0
+     - *v* takes part in the grant
+   * - Grant
+     - At most one VC per cycle, the first requesting VC in the order
+       last_grant + 1, last_grant + 2 and so on, modulo 32
+     - loans(*v*) + 1, reserve - 1, last_grant becomes *v*, and
+       in_credit[*v*] pulses in the next cycle
+   * - Repay
+     - A slot of *v* freed in R1 while loans(*v*) is above 0
+     - held(*v*) - 1, loans(*v*) - 1, reserve + 1. No credit is owed and
+       none pulses.
+   * - Free
+     - A slot of *v* freed in R1 while loans(*v*) is 0
+     - held(*v*) - 1, owed(*v*) + 1, as in release 1.0
+   * - Orphan
+     - A flit dropped under rule 3 of section 6
+     - owed(*v*) + 1 at once, as in release 1.0. An orphan never repays a
+       loan.
+   * - Release
+     - As in section 5.3, and *v* is not granted a loan in this cycle
+     - owed(*v*) - 1, and in_credit[*v*] pulses in the next cycle
+   * - Accept
+     - held(*v*) + owed(*v*) is below 23 + loans(*v*), taken from vc_full
+       in the flit's I1
+     - The flit is taken under rules 2 to 4 of section 6
+
+A grant and a release never fall on one VC in one cycle, so in_credit still
+carries at most one pulse per VC per cycle. A VC is granted a loan only when
+it owes nothing at the edge. When a free without a loan out, or an orphan,
+makes it owe a credit in the cycle of its grant, that credit stays owed and
+is released in the next cycle, unless the class is then held back. A free
+and a grant may fall on one VC in one cycle, and the free repays a loan only
+when one was out at the edge. Loans that are not granted do not wait in a
+queue. A VC whose request loses the round robin requests again in the next
+cycle if its conditions still hold.
+
+Requests and the grant use registered state only. A grant that waited to
+learn whether a credit falls due in its cycle would sit behind the link read
+data, which gives the VC of the slot freed in R1, and a 32-way round robin
+after that does not fit the cycle (RXB Receive Buffer Design Review,
+section 4). The rule that keeps a credit owed for one more cycle follows
+from this.
+
+The request comes at a view of 1 because the view lags the router by two
+cycles. A flit shows in the count two cycles after it is sent, and a loan
+granted in cycle *t* is usable from cycle *t* + 2. Lending only at a view
+of 0 is too late for a VC that sends in every second cycle. With two VCs in
+strict turns (section 5.6), VC 1 sends on its last credit in cycle 45, its
+view shows 0 in cycle 47, and a loan granted then pulses in cycle 48 and is
+usable from cycle 49. VC 1's turn in cycle 47 is lost, and so are its turns
+in cycles 51 and 83, which leaves 797 flits in of 800, as in release 1.0.
+At a view of 1 the loan is granted in cycle 45, while the router still holds
+the credit that it spends in that cycle, and it is usable in cycle 47, VC 1's
+next turn. A lone VC that sends in every cycle has two flits that its count
+does not yet show. Its view stays at 2 or more while it streams, it is given
+no loan, and its credit loop is that of section 5.2.
+
+While class *c* is held back, VCs 8\ *c* to 8\ *c*\ +7 neither request nor
+release. Their loans stay out and are repaid by their frees, which go on
+during the hold, and the credits owed by their other frees accumulate as in
+section 5.3. A VC requests only when it owes nothing, so no loan is given
+to it before the 23 credits of its initial return have been released
+(section 11.1).
+
+A core reset clears every loan, refills the reserve to 28 and sets
+last_grant to 0, together with the counts of section 5.3. A cfg reset
+touches none of the credit unit's registers. A hold-back that it ends
+(section 11.4) lifts the hold condition of the request as it lifts that of
+the release.
+
+5.5 Bounds With Loans
+---------------------
+
+The rules of section 5.4 keep the bounds below, which hold at every edge.
+
+1. The reserve and the loans out add up to 28. A grant moves one credit
+   from the reserve to a VC, and a repayment moves it back. At most one
+   grant and one free, so at most one repayment, fall in a cycle. A VC
+   requests only while the reserve is not empty and its own loans are below
+   8, so the reserve stays within 0 to 28 and each VC's loans within 0 to 8.
+2. A VC's held flits cover its loans, held(*v*) >= loans(*v*). A grant
+   needs owed(*v*) = 0 and count(*v*) >= 22 + loans(*v*), so held(*v*) is
+   at least loans(*v*) + 21 after it. A repayment lowers held and loans
+   together, and a free lowers held alone only while no loan is out. Every
+   loan is therefore repaid by a free of the same VC, a VC whose flits have
+   all been read has no loan out, and the reserve is full whenever the pool
+   is empty.
+3. The router's count for a VC never exceeds 23. The view is
+   23 + loans(*v*) - held(*v*) - owed(*v*), which bound 2 keeps at 23 or
+   less, and the credits that the router can use in cycle *t* + 1 never
+   exceed the view in cycle *t*. The count itself never exceeds
+   23 + loans(*v*), at most 31.
+4. Held flits and issued credits together never exceed 764. For each VC the
+   held flits, the flits sent but not yet counted, the owed credits and the
+   credits issued to the router and not yet spent add up to
+   23 + loans(*v*). Over all VCs they make 736 + 28 - reserve, at most 764,
+   so at least 260 slots are free. A held read needs at most 259
+   (section 5.1), and no read is held.
+5. A router that sends only on credits it has received never sends a flit
+   that is dropped for lack of credit. The flit finds held + owed below
+   23 + loans, since the count and the view add up to 23 + loans(*v*) and
+   the router's credit shows in the view.
+
+5.6 Worked Cases, Strict Turns
+------------------------------
+
+The cases below start from an empty block with every credit returned, no
+loan out and host_ready high. VCs 0 to *N* - 1 each send 16-flit packets
+into a VOQ of their own, and the router gives VC *k* the cycles *k*,
+*k* + *N*, *k* + 2\ *N* and so on, leaving a cycle idle when VC *k* has no
+credit. VC 0's first flit is on the west ports in cycle 0, so VC *k* sends
+its flit *j* in cycle *jN* + *k* while it loses no turn, and flit 23 is the
+first that its own 23 credits do not cover. The timing is that of sections
+4.2 and 5.3. A flit shows in its VC's count two cycles after it is sent, a
+slot freed in R1 in cycle *f* gives a pulse in cycle *f* + 1 that the router
+can use from *f* + 2, and a loan granted in cycle *t* pulses in *t* + 1 and
+is usable from *t* + 2.
+
+With up to eight VCs every packet is in class 0. The first packets close in
+consecutive cycles, VC *k*'s in cycle 15\ *N* + *k*, and join two cycles
+later. VC 0's head read is issued in cycle 15\ *N* + 4, and the packets are
+read back to back in the order of their VCs, so VC *k*'s slots are freed in
+cycles 15\ *N* + 5 + 16\ *k* to 15\ *N* + 20 + 16\ *k*. VC *k*'s first
+freed credit is usable from cycle 15\ *N* + 7 + 16\ *k*, and its flit 23 is
+due in cycle 23\ *N* + *k*. VC 0 gets its head's credit back 8\ *N* - 7
+cycles before it needs it, and never borrows in the cases worked here.
+
+In release 1.0 a VC loses every turn from its flit 23 until its first
+freed credit is usable. With two VCs, VC 1's flit 23 is due in cycle 47 and
+its head's credit is usable from cycle 53, so VC 1 loses cycles 47, 49 and
+51. With three VCs, VC 1's credit is usable from cycle 68, before its flit
+23 in cycle 70, while VC 2's is usable only from cycle 84, so VC 2 loses
+cycles 71, 74, 77, 80 and 83. The VC that stalled then closes its packets
+apart from the others, and no further turn is lost.
+
+In release 1.1 the two-VC case runs as below, for VC 1 from its request.
+The count, owed and loans are those at the edge that begins each cycle, and
+the last column gives what in_credit[1] carries in the next cycle. VC 1's
+head read is issued in cycle 50, and its slots are freed in cycles 51 to 66.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 23 13 7 34 14
+
+   * - Cycle
+     - VC 1 sends
+     - count, owed, loans
+     - View
+     - Credit unit
+     - Pulse next
+   * - 45
+     - Flit 22 on its last credit
+     - 22, 0, 0
+     - 1
+     - Request, loan granted
+     - Loan
+   * - 46
+     -
+     - 22, 0, 1
+     - 2
+     -
+     -
+   * - 47
+     - Flit 23 on the loan of 45
+     - 23, 0, 1
+     - 1
+     - Loan granted
+     - Loan
+   * - 49
+     - Flit 24 on the loan of 47
+     - 24, 0, 2
+     - 1
+     - Loan granted
+     - Loan
+   * - 50
+     -
+     - 24, 0, 3
+     - 2
+     - Head read issued
+     -
+   * - 51
+     - Flit 25 on the loan of 49
+     - 25, 0, 3
+     - 1
+     - Head slot freed, repays. Loan granted.
+     - Loan
+   * - 52
+     -
+     - 24, 0, 3
+     - 2
+     - Slot freed, repays
+     -
+   * - 53
+     - Flit 26 on the loan of 51
+     - 24, 0, 2
+     - 1
+     - Slot freed, repays. Loan granted.
+     - Loan
+   * - 54
+     -
+     - 23, 0, 2
+     - 2
+     - Slot freed, repays
+     -
+   * - 55
+     - Flit 27 on the loan of 53
+     - 23, 0, 1
+     - 1
+     - Slot freed, repays. Loan granted.
+     - Loan
+   * - 56
+     -
+     - 22, 0, 1
+     - 2
+     - Slot freed, repays
+     -
+   * - 57
+     - Flit 28 on the loan of 55
+     - 22, 0, 0
+     - 1
+     - Loan granted. Slot freed with no loan out, its credit kept owed.
+     - Loan
+   * - 58
+     -
+     - 22, 1, 1
+     - 2
+     - Owed credit released. Slot freed, repays.
+     - Credit
+   * - 59
+     - Flit 29 on the loan of 57
+     - 21, 0, 0
+     - 2
+     - Slot freed, credit released
+     - Credit
+   * - 60 to 66
+     - Flits 30, 31 (tail) and 32 on credits
+     - 20 and less, 0, 0
+     - 3 and more
+     - A slot freed and its credit released in each cycle
+     - Credit
+
+VC 1 loses no turn. It borrows seven loans, granted in cycles 45 to 57 and
+repaid by the frees of cycles 51 to 56 and 58. At most 3 are out, in
+cycles 50 to 52, and the reserve falls to 25. Since no turn is lost, the
+packets go on closing in consecutive cycles, and the same seven loans recur
+in every round of 32 cycles, from cycle 77, 109 and so on.
+
+With three VCs, VC 2's packet is read third, from cycle 81, and its slots
+are freed in cycles 82 to 97. VC 2 borrows as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 23 13 7 34 14
+
+   * - Cycle
+     - VC 2 sends
+     - count, owed, loans
+     - View
+     - Credit unit
+     - Pulse next
+   * - 67
+     -
+     - 22, 0, 0
+     - 1
+     - Request, loan granted
+     - Loan
+   * - 68
+     - Flit 22 on its last credit
+     - 22, 0, 1
+     - 2
+     -
+     -
+   * - 70
+     -
+     - 23, 0, 1
+     - 1
+     - Loan granted
+     - Loan
+   * - 71
+     - Flit 23 on the loan of 67
+     - 23, 0, 2
+     - 2
+     -
+     -
+   * - 73
+     -
+     - 24, 0, 2
+     - 1
+     - Loan granted
+     - Loan
+   * - 74
+     - Flit 24 on the loan of 70
+     - 24, 0, 3
+     - 2
+     -
+     -
+   * - 76
+     -
+     - 25, 0, 3
+     - 1
+     - Loan granted
+     - Loan
+   * - 77
+     - Flit 25 on the loan of 73
+     - 25, 0, 4
+     - 2
+     -
+     -
+   * - 79
+     -
+     - 26, 0, 4
+     - 1
+     - Loan granted
+     - Loan
+   * - 80
+     - Flit 26 on the loan of 76
+     - 26, 0, 5
+     - 2
+     -
+     -
+   * - 82
+     -
+     - 27, 0, 5
+     - 1
+     - Head slot freed, repays. Loan granted.
+     - Loan
+   * - 83
+     - Flit 27 on the loan of 79
+     - 26, 0, 5
+     - 2
+     - Slot freed, repays
+     -
+   * - 84
+     -
+     - 25, 0, 4
+     - 2
+     - Slot freed, repays
+     -
+   * - 85
+     -
+     - 25, 0, 3
+     - 1
+     - Slot freed, repays. Loan granted.
+     - Loan
+   * - 86
+     - Flit 28 on the loan of 82
+     - 24, 0, 3
+     - 2
+     - Slot freed, repays
+     -
+   * - 87
+     -
+     - 23, 0, 2
+     - 2
+     - Slot freed, repays
+     -
+   * - 88
+     -
+     - 23, 0, 1
+     - 1
+     - Slot freed, repays. Loan granted.
+     - Loan
+   * - 89
+     - Flit 29 on the loan of 85
+     - 22, 0, 1
+     - 2
+     - Slot freed, repays
+     -
+   * - 90 to 97
+     - Flits 30 and 31 (tail) on the loan of 88 and the credit of 90
+     - 21 and less, 0, 0
+     - 2 and more
+     - A slot freed and its credit released in each cycle
+     - Credit
+
+VC 2 loses no turn. It borrows eight loans, granted in cycles 67 to 88 and
+repaid by the frees of cycles 82 to 89. At most 5 are out, in cycles 80 to
+83, and the reserve falls to 23. VC 1 borrows once, which shows the
+kept-owed rule. Its view falls to 1 in cycle 66, the cycle in which its
+head slot is freed, so it is granted a loan and the credit of that free
+stays owed. In cycle 67 that credit is released and the slot freed in 67
+repays the loan. VC 1's pulses therefore come in cycles 67, 68, 69 and on,
+as they would without the loan, and VC 1 loses no turn. The loans recur in
+every round of 48 cycles, VC 1's in cycle 114 and VC 2's from cycle 115.
+
+The results of the cases are given below. Release 1.0's figures for two and
+three VCs are those of the lockstep run (RXB Receive Buffer Test Plan,
+section 6.3), which the timelines above reproduce. Release 1.1's figures
+for two and three VCs are worked above from the rules of section 5.4.
+Values marked (bench) are to be taken from the testbench's runs of strict
+turns over that number of VCs. With more than eight VCs the packets fall in
+more than one class, and the read order follows the scheduler of section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 16 22 22
+
+   * - VCs
+     - Release
+     - Flits in of 800
+     - Cycles lost
+     - Most loans out
+     - Lowest reserve
+   * - 2
+     - 1.0
+     - 797
+     - 3
+     - No loans
+     - No reserve
+   * - 2
+     - 1.1
+     - 800
+     - 0
+     - 3
+     - 25
+   * - 3
+     - 1.0
+     - 795
+     - 5
+     - No loans
+     - No reserve
+   * - 3
+     - 1.1
+     - 800
+     - 0
+     - 5
+     - 23
+   * - 4
+     - 1.0
+     - (bench)
+     - (bench)
+     - No loans
+     - No reserve
+   * - 4
+     - 1.1
+     - (bench)
+     - (bench)
+     - (bench)
+     - (bench)
+   * - 8
+     - 1.0
+     - (bench)
+     - (bench)
+     - No loans
+     - No reserve
+   * - 8
+     - 1.1
+     - (bench)
+     - (bench)
+     - (bench)
+     - (bench)
+   * - 16
+     - 1.0
+     - (bench)
+     - (bench)
+     - No loans
+     - No reserve
+   * - 16
+     - 1.1
+     - (bench)
+     - (bench)
+     - (bench)
+     - (bench)
+   * - 32
+     - 1.0
+     - (bench)
+     - (bench)
+     - No loans
+     - No reserve
+   * - 32
+     - 1.1
+     - (bench)
+     - (bench)
+     - (bench)
+     - (bench)
 
 6 Reassembly and Error Handling
 ===============================
@@ -474,7 +1065,8 @@ and bucket. A flit is handled by the first rule below that applies to it.
      - Condition
      - Action
    * - 1
-     - The VC's count is already 23
+     - The VC's count is already 23, or in release 1.1 23 plus the VC's
+       loans
      - Dropped, no credit returned, ERR_NO_CREDIT counted. This applies to
        a head flit too, and an open packet stays open.
    * - 2
@@ -556,7 +1148,8 @@ of the weights.
 The occupancy of a class is the number of flits in its VOQs. A packet adds
 its length in the cycle it joins, and each read issue subtracts one flit in
 R0. With 23
-credits a class holds at most 8 x 23 = 184 flits.
+credits a class holds at most 8 x 23 = 184 flits, and in release 1.1, with
+the whole reserve lent to its VCs, at most 184 + 28 = 212.
 
 The moving average is an 18-bit fixed-point value per class, with 10
 integer and 8 fraction bits. At every clk_core edge it is updated from the
@@ -577,8 +1170,8 @@ The back-off level of a class is the number of its thresholds T1, T2 and T3
 that the average's integer part is equal to or above, from 0 to 3. The class
 is held back while the integer part is equal to or above THOLD. Levels and
 hold decisions are registered, one edge after the average. The default
-THOLD of 1,023 lies above the 184-flit maximum, so hold-back is off until it
-is programmed.
+THOLD of 1,023 lies above the 184-flit maximum (212 in release 1.1), so
+hold-back is off until it is programmed.
 
 The thresholds are clk_cfg registers, and after power-on they hold
 arbitrary values until clk_cfg resets them, some cycles after the core
@@ -672,8 +1265,9 @@ below.
      - Synchronized reset asserted. in_credit and host_valid are forced low
        and in_valid is ignored. A flit captured at edge A+1 is lost.
    * - A+2
-     - The core state takes its reset value (held 0, owed 23 per VC), and
-       again at each edge while the reset lasts. Data registers, host_data
+     - The core state takes its reset value (held 0, owed 23 per VC, and in
+       release 1.1 no loan out and the reserve at 28), and again at each
+       edge while the reset lasts. Data registers, host_data
        among them, keep their contents.
    * - B
      - rst_core_n first sampled high
@@ -775,7 +1369,8 @@ under programmed ones unless a threshold is 0.
        cycle A+5 the level under the defaults, for the same average.
      - Pulses as traffic returns credits. A class held back by a programmed
        THOLD is released in cycle A+5, and its owed credits pulse from cycle
-       A+6, one per VC and cycle.
+       A+6, one per VC and cycle. The loans of release 1.1 are not
+       touched.
    * - Both, and power-on
      - 0 from cycle A+2 of the core reset until flits join. After cycle B+1
        it is held at 0 until the cfg registers take their defaults, at most
