@@ -68,7 +68,8 @@
       "+test=router_late_reset",
       "+test=power_on",
       "+test=registers",
-      "+test=lockstep"
+      "+test=lockstep",
+      "+test=loans"
     ]
   },
   "spec": "doc/specification.rst",
