@@ -255,3 +255,4 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/eco_bench.mk
