@@ -621,3 +621,283 @@ reaches them.
 
 Every run ends by reading BANK_HOLDS as 0, so a held read would fail any of
 them.
+
+8 ECO 1: Credit Loans
+=====================
+
+ECO 1 lends credits from a shared reserve of 28 to a VC that has spent its
+own, so that VCs in strict turns from an empty block no longer wait for the
+first reads. The released RTL, model and bench stay as they are. The bench
+changes are a patch of the model and testbench (``eco/bench.patch``), which
+``make eco-src`` applies with the RTL patch to the copy in
+``build/eco/src``. The sign-off bench of the ECO (``eco/design.json``) adds
+the ``lockstep`` and ``loans`` runs to the nine of release 1.0.
+
+8.1 Bounds and the Credit Model
+-------------------------------
+
+Held flits and the credits issued for them never exceed 736 + 28 = 764, so
+the workload's fill must end with 764 to 772 flits in the block, the egress
+FIFO's flits included. A VC may receive 23 credits, 8 loans, its orphans and
+its delivered flits, and the router still never holds more than 23.
+
+The bench also runs a cycle model of the credit unit (``rxb_credit_model``
+in the reference model), three cycles behind the ports, and compares its
+pulses with in_credit in every cycle that it follows. It is fed from the
+ports alone, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input of the credit unit
+     - Taken from
+   * - Flit's credit event in I1
+     - The flit on the west ports two cycles before the pulse, accepted,
+       orphan or dropped as the reference model decides
+   * - Slot freed in R1
+     - A flit that shows on the host stream in cycle A was read in A - 4,
+       and its credit pulses in A - 2
+   * - Class hold-back
+     - backoff_level of the cycle before, where THOLD equals one of the
+       class's level thresholds. THOLD 0 holds, and a THOLD above 248 flits
+       (8 x 31) never holds. Otherwise, and from a threshold write to 12
+       cycles after it or through a cfg reset and 16 cycles after, both
+       values are tried and the one that gives the pulses seen is kept.
+   * - Core reset
+     - rst_core_n sampled low three cycles before the pulse resets the unit
+
+A pulse cannot be predicted from the ports after a read that is issued
+while the host stream holds a flit with others queued behind it: that read
+shows only when it leaves the egress FIFO, so its free cycle is not
+visible. The same holds for reads cut by a core reset. The model then steps
+aside, and takes the unit up again in a cycle with no pulse, with the
+egress FIFO empty two cycles later, no read hidden since and no class held.
+Nothing is owed then, each VC holds its accepted flits less its delivered
+ones, and its loans follow from its pulses and its flits taken. The last
+grant is unknown until the next grant shows it. Every run prints the share
+it followed, for example ``credit model: 5707 of 5713 cycles predicted`` in
+``loans``. Runs with host_ready high throughout are followed in every cycle.
+
+8.2 Runs and Directed Cases
+---------------------------
+
+The ``loans`` run holds the directed cases below, each of which must occur
+at least once while the model follows, with every pulse as the model gives
+it. Strict turns over 32 and then 16 VCs load the block with host_ready
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - How it is reached
+   * - A loan in the cycle after the reserve refills from empty
+     - 32 VCs in strict turns drain the reserve, and a repayment refills it
+   * - The reserve empty while several VCs ask
+     - As above
+   * - A grant that meets a free of the same VC, the credit kept owed one
+       cycle
+     - 16 VCs in strict turns
+   * - Repayment under class hold-back
+     - THOLD 0 for class 0 with at least 16 loans out, for 200 cycles
+   * - Core reset alone with loans out
+     - rst_core_n asserted with at least 4 loans out. Two flits without
+       credit wait at the router: the one at edge B+1 is ignored, and the
+       one at B+2 is dropped for lack of credit. FLITS_IN is read in the
+       first cycles after the release, and the initial return is checked.
+   * - Cfg reset alone with loans out
+     - rst_cfg_n pulsed with at least 4 loans out. The model must follow
+       the unit through it, and ID is read in the first cycle after it,
+       while flits arrive in every cycle.
+
+A grant that meets an orphan of the same VC is counted but not required:
+the VC must spend its last credit on the orphan while a grant is kept from
+it, which strict turns with an orphan after every packet did not produce
+(0 in the ``loans`` run). The model gives such a case the same rule as a
+free.
+
+The ``strict_turns`` run measures strict turns over 2, 3, 4, 8, 16 and 32
+VCs from an empty block, with 16-flit packets, each VC in a bucket of its
+own. The window is 800 cycles, and 100 cycles per VC beyond 8 VCs, counted
+on each side from its first flit. A cycle is lost when no flit goes in it.
+The table gives both RTLs, with the released one run as
+``tb/run_bench.sh verilator test=strict_turns,reserve=0`` with
+``BENCH_RTL`` naming the released files (``+reserve=0`` makes the model
+lend nothing), and the patched copy as ``make eco-bench-local``.
+
+The table below gives the figures of the two runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 16 14 14 14
+
+   * - VCs
+     - Window (cycles)
+     - Flits in, release 1.0
+     - Flits in, ECO 1
+     - Most loans on a VC
+     - Least reserve
+     - Cycles without a flit, ECO 1
+   * - 2
+     - 800
+     - 797
+     - 800
+     - 3
+     - 25
+     - 0
+   * - 3
+     - 800
+     - 795
+     - 800
+     - 5
+     - 23
+     - 0
+   * - 4
+     - 800
+     - 793
+     - 800
+     - 6
+     - 22
+     - 0
+   * - 8
+     - 800
+     - 785
+     - 800
+     - 8
+     - 16
+     - 0
+   * - 16
+     - 1,600
+     - 1,569
+     - 1,600
+     - 8
+     - 3
+     - 0
+   * - 32
+     - 3,200
+     - 3,138
+     - 3,191
+     - 8
+     - 0
+     - 9
+
+Flits out fill every window on both RTLs. The credit model followed every
+cycle of both runs, and on the released RTL with ``+reserve=0`` it gave
+every pulse with no loan. The run also prints, per case, the VC-cycles in
+which the router sent nothing while a VC waited for credit, counted once
+for each waiting VC (release 1.0: 3, 5, 10, 40, 164 and 653; ECO 1: 0 up to
+16 VCs and 64 with 32). The runs were made at -O0 (``BENCH_OPT=-O0``).
+
+The 32-VC case is a listed miss of the patched copy: the reserve of 28
+cannot lend each of 32 waiting VCs the 8 credits that its first packet's
+wait needs, so the reserve runs empty and the VCs at the end of the read
+order still wait. ``strict_turns`` stays in the script's list and out of
+the sign-off bench, as ``lockstep`` did in release 1.0.
+
+8.3 Planted Faults
+------------------
+
+``make eco-bench-cases`` builds the patched copy with each fault of
+``tests/cases/eco_case.py`` in the credit unit and requires the run named
+to fail with the line given.
+
+The faults and the lines that catch them are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 14 28
+
+   * - Fault
+     - Change in the credit unit
+     - Run
+     - Line
+   * - grant_from_zero
+     - Round robin always from VC 0
+     - loans
+     - the credit model gives
+   * - grant_under_hold
+     - Loan requested while the class is held
+     - loans
+     - credit for VC 6 while class 0 is held back
+   * - grant_while_owed
+     - Loan requested with a credit owed
+     - loans
+     - router VC 1 holds 24 credits, above 23
+   * - request_early
+     - Loan requested at 21 + loans
+     - lockstep
+     - in_credit[1] 1 in cycle 140, the credit model gives 0
+   * - grant_releases
+     - Owed credit of a granted VC released at once
+     - lockstep
+     - credit model: VC 1 holds 0 flits with -2 loans
+   * - repay_keeps_count
+     - Repayment leaves the count
+     - lockstep
+     - in_credit[1] 1 in cycle 149, the credit model gives 0
+   * - reserve_not_refilled
+     - Repayment does not refill the reserve
+     - loans
+     - loan case not met: the reserve empty while several VCs ask
+   * - reserve_short
+     - Reserve of 27
+     - workload
+     - class 0 occupancy 180 outside 181..186
+   * - no_loan_limit
+     - No limit of 8 loans
+     - loans
+     - the credit model gives 0 (count 30, owed 0, loans 8
+   * - full_without_loans
+     - Full flag of release 1.0
+     - registers
+     - no progress for 2000 cycles
+   * - loans_kept
+     - Loans kept through a core reset
+     - loans
+     - the credit model gives
+   * - reset_not_full
+     - VCs not full after a core reset
+     - loans
+     - the flits sent as the core reset ended
+
+The first eleven are the hand-written mutants of the loan request, the
+round robin, the repayment, the kept-owed credit, the full flag, the
+reserve and the reset of the loans. full_without_loans is caught only by
+the stall it causes, since the flits without credit of the registers run
+come while the model has stepped aside.
+
+8.4 Sign-off Function Checks
+----------------------------
+
+``make eco-src`` then ``signoff run signoff/rxb_eco1.toml --only
+lock,design,bench,coverage,mutants -j 4`` fails at design, because the
+configuration has no [[macro]] tables for the SRAM models. With a copy of
+it in the build folder that adds the [[mode]], [[macro]] and [[inserted]]
+tables of the release configuration, the same checks passed. The results
+are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - bench
+     - 15 of 15 items, 11 runs, 3.7 s of simulation together
+   * - coverage
+     - 99.88% of lines, 99.65% of branches
+   * - mutants
+     - 27 of 30 (90.0%), and 16 of 20 in control logic (80%)
+
+Survivors 18, 22, 90, 91, 99 and 103 are those of release 1.0 (section 7).
+Survivor 28 is new: bit 4 of VC 17's count stuck at 0 in its loan request,
+so that the VC never borrows. No sign-off run left VC 17 needing a loan
+while the reserve could give one, and a better test for it is still to be
+written.
+
+The signoff figures above were taken before the ``loans`` run gained a
+packet on every VC after its core reset, which makes loans_kept fail. That
+run passed again on the patched copy (5,707 of 5,713 cycles followed), but
+the sign-off checks were not repeated on it.
