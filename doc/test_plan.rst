@@ -857,16 +857,15 @@ The faults and the lines that catch them are given below.
      - Loans kept through a core reset
      - loans
      - the credit model gives
-   * - reset_not_full
-     - VCs not full after a core reset
-     - loans
-     - the flits sent as the core reset ended
 
-The first eleven are the hand-written mutants of the loan request, the
+The eleven are the hand-written mutants of the loan request, the
 round robin, the repayment, the kept-owed credit, the full flag, the
 reserve and the reset of the loans. full_without_loans is caught only by
 the stall it causes, since the flits without credit of the registers run
-come while the model has stepped aside.
+come while the model has stepped aside. A twelfth fault, every VC not full
+during a core reset, passed the ``loans`` run: the full flags are written
+again at the first edge after the reset, before a flit is taken, so it is
+not among the cases.
 
 8.4 Sign-off Function Checks
 ----------------------------

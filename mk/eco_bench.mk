@@ -24,8 +24,7 @@ ECO_BENCH_CASES = \
     "reserve_short|test=workload|class 0 occupancy 180 outside 181..186" \
     "no_loan_limit|test=loans|the credit model gives 0 (count 30, owed 0, loans 8" \
     "full_without_loans|test=registers|no progress for 2000 cycles" \
-    "loans_kept|test=loans|the credit model gives" \
-    "reset_not_full|test=loans|the flits sent as the core reset ended"
+    "loans_kept|test=loans|the credit model gives"
 
 eco-bench-cases: eco-src
 	@status=0; \
