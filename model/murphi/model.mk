@@ -40,7 +40,7 @@ model_queue_pipeline_EXPECT          := pass
 model_messages_fault1_FILE           := rxb_messages
 model_messages_fault1_DEADLOCK       := stuck
 model_messages_fault1_SET            := FAULT=1
-model_messages_fault1_EXPECT         := held plus owed never exceeds CREDITS
+model_messages_fault1_EXPECT         := held plus owed never exceeds CREDITS plus loans
 
 model_messages_fault2_FILE           := rxb_messages
 model_messages_fault2_DEADLOCK       := stuck

@@ -17,9 +17,20 @@ const
   EGRESS      : 1;
   ERRORS      : 1;
 
+  -- credit loans, both 0 in release 1.0
+  RESERVE     : 0;
+  LOAN_LIMIT  : 0;
+
+  -- free slots that rule out a held read (260 of 1,024 in the block), so
+  -- held flits plus credits issued stay within SLOTS - HOLD_FREE
+  HOLD_FREE   : 2;
+
   -- 0 none, 1 freed slot credited twice, 2 first credit before the router
   -- leaves reset, 3 orphan flit dropped without its credit, 4 credits
-  -- released only while the VC holds no flit
+  -- released only while the VC holds no flit, 5 loan requested while
+  -- credits are owed, 6 acceptance blind to loans, 7 repay lost in the
+  -- cycle of a grant, 8 owed credits held while the VC is at the loan
+  -- threshold, 9 granted VC releases its credit owed in the same cycle
   FAULT       : 0;
 
   -- 0 as decided, 1 a flit sent without a credit must always be dropped,
@@ -33,13 +44,15 @@ const
 type
   vc_t       : scalarset(VCS);
   bucket_t   : scalarset(BUCKETS);
-  count_t    : 0..CREDITS+1;
-  router_t   : 0..CREDITS+ERRORS;
+  count_t    : 0..CREDITS+LOAN_LIMIT+1;
+  router_t   : 0..CREDITS+LOAN_LIMIT+ERRORS;
+  loan_t     : 0..LOAN_LIMIT;
+  reserve_t  : 0..RESERVE;
   excess_t   : 0..ERRORS;
   length_t   : 0..MAX_PKT;
   sent_t     : 1..MAX_PKT;
   slots_t    : 0..SLOTS;
-  rank_t     : 0..CREDITS;
+  rank_t     : 0..CREDITS+LOAN_LIMIT;
   fifo_t     : 0..COMPLETIONS;
   depth_t    : 0..QUEUE_DEPTH;
   egress_t   : 0..EGRESS;
@@ -127,6 +140,10 @@ var
   hold         : boolean;
   free_slots   : slots_t;
 
+  -- credits lent per VC and the shared reserve
+  loans        : array [vc_t] of loan_t;
+  reserve      : reserve_t;
+
   -- checker: credits the router holds beyond CREDITS
   excess       : array [vc_t] of excess_t;
 
@@ -171,6 +188,7 @@ begin
   for v : vc_t do
     held[v] := 0;
     owed[v] := CREDITS;
+    loans[v] := 0;
     excess[v] := 0;
     context[v].open := false;
     undefine context[v].length;
@@ -179,6 +197,7 @@ begin
   end;
   hold := false;
   free_slots := SLOTS;
+  reserve := RESERVE;
   completed := 0;
   undefine completions;
   for b : bucket_t do
@@ -213,7 +232,7 @@ begin
       end;
     end;
   end;
-  assert n <= CREDITS "more packets pending than credits";
+  assert n <= CREDITS + LOAN_LIMIT "more packets pending than credits";
   return n;
 end;
 
@@ -277,13 +296,58 @@ begin
 end;
 
 function held_total() : 0..SLOTS;
-var n : 0..VCS*(CREDITS+1);
+var n : 0..VCS*(CREDITS+LOAN_LIMIT+1);
 begin
   n := 0;
   for v : vc_t do
     n := n + held[v];
   end;
   return n;
+end;
+
+-- credits at the router and credited flits on the wire
+function issued_total() : 0..VCS*(CREDITS+LOAN_LIMIT+ERRORS)+1;
+var n : 0..VCS*(CREDITS+LOAN_LIMIT+ERRORS)+1;
+begin
+  n := 0;
+  for v : vc_t do
+    n := n + router[v].credits;
+  end;
+  if wire_valid then
+    if wire.credited then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function excess_total() : 0..VCS*ERRORS;
+var n : 0..VCS*ERRORS;
+begin
+  n := 0;
+  for v : vc_t do
+    n := n + excess[v];
+  end;
+  return n;
+end;
+
+function loans_out() : 0..VCS*LOAN_LIMIT;
+var n : 0..VCS*LOAN_LIMIT;
+begin
+  n := 0;
+  for v : vc_t do
+    n := n + loans[v];
+  end;
+  return n;
+end;
+
+-- vc_full, registered: a flit is accepted while held + owed < CREDITS + loans
+function vc_full(v : vc_t) : boolean;
+begin
+  if FAULT = 6 then
+    return held[v] + owed[v] >= CREDITS;
+  end;
+  return held[v] + owed[v] >= CREDITS + loans[v];
 end;
 
 -- During the synchronizer edges after rst_core_n falls the block keeps
@@ -296,6 +360,16 @@ end;
 function resetting() : boolean;
 begin
   return rst_pin | sync_pending;
+end;
+
+-- Every term is registered state. The router's view of the VC's credits,
+-- CREDITS + loans - held - owed, is at most 1 and nothing is owed.
+function loan_request(v : vc_t) : boolean;
+begin
+  return !block_rst & !hold & (!router_rst | resetting())
+         & (owed[v] = 0 | FAULT = 5)
+         & loans[v] < LOAN_LIMIT & reserve > 0
+         & held[v] + owed[v] + 1 >= CREDITS + loans[v];
 end;
 
 -- ----------------------------------------------------------------------------
@@ -401,13 +475,13 @@ end;
 -- Buffer ingress: credit check, reassembly, protocol errors
 -- ----------------------------------------------------------------------------
 
-rule "buffer takes flit"
-  wire_valid & (block_rst | (!sync_pending & completed = 0))
-==>
+procedure take_flit();
 var v : vc_t;
 begin
   v := wire.vc;
-  cover !block_rst & !wire.credited & held[v] + owed[v] < CREDITS "uncredited flit found room";
+  cover !block_rst & !wire.credited & !vc_full(v) "uncredited flit found room";
+  cover RESERVE = 0 | (!block_rst & !vc_full(v) & held[v] + owed[v] >= CREDITS)
+    "flit taken on a loan";
 
   if block_rst then
     -- in_valid ignored in reset, only an uncredited flit can get here
@@ -415,7 +489,7 @@ begin
       error "credited flit reached a buffer in reset";
     end;
 
-  elsif held[v] + owed[v] = CREDITS then
+  elsif vc_full(v) then
     -- no credit: dropped, nothing returned
     if wire.legal then
       error "legal flit dropped for want of a credit";
@@ -479,6 +553,13 @@ begin
   undefine wire;
 end;
 
+rule "buffer takes flit"
+  wire_valid & (block_rst | (!sync_pending & completed = 0))
+==>
+begin
+  take_flit();
+end;
+
 -- ----------------------------------------------------------------------------
 -- Buffer queues: join, packet-granular pick, reads into the egress FIFO
 -- ----------------------------------------------------------------------------
@@ -535,9 +616,8 @@ ruleset b : bucket_t do
   end;
 end;
 
-rule "buffer reads flit"
-  running() & reading & egress_count < EGRESS
-==>
+-- granted: the VC read is granted a loan in the same step
+procedure read_flit(granted : boolean; var repaid : boolean);
 var v : vc_t;
     last : boolean;
 begin
@@ -551,14 +631,23 @@ begin
     egress_count := egress_count + 1;
   end;
 
-  -- slot freed at the read issue, its credit owed to the VC
+  -- slot freed at the read issue, repaying a loan or owing its credit
   if held[v] = 0 then
     error "slot freed on a VC that holds none";
   end;
+  cover RESERVE = 0 | loans[v] > 0 "freed slot repays a loan";
+  cover RESERVE = 0 | (granted & loans[v] = 0) "loan granted with a credit owed at once";
   held[v] := held[v] - 1;
-  owed[v] := owed[v] + 1;
-  if FAULT = 1 then
+  if loans[v] > 0 then
+    loans[v] := loans[v] - 1;
+    reserve := reserve + 1;
+    repaid := true;
+  else
     owed[v] := owed[v] + 1;
+    if FAULT = 1 then
+      owed[v] := owed[v] + 1;
+    end;
+    repaid := false;
   end;
   free_slots := free_slots + 1;
 
@@ -578,8 +667,16 @@ begin
   end;
 end;
 
+rule "buffer reads flit"
+  running() & reading & egress_count < EGRESS
+==>
+var repaid : boolean;
+begin
+  read_flit(false, repaid);
+end;
+
 -- ----------------------------------------------------------------------------
--- Buffer credits: release by VC, class hold-back
+-- Buffer credits: release by VC, loans, class hold-back
 -- ----------------------------------------------------------------------------
 
 ruleset v : vc_t do
@@ -587,6 +684,8 @@ ruleset v : vc_t do
     !block_rst & !hold & owed[v] > 0
     & (FAULT = 2 | !router_rst | resetting())
     & (FAULT != 4 | held[v] = 0)
+    & (FAULT != 8 | !(loans[v] < LOAN_LIMIT & reserve > 0
+                      & held[v] + owed[v] + 1 >= CREDITS + loans[v]))
   ==>
   begin
     -- the router counts the pulse at the edge after it is driven
@@ -602,6 +701,49 @@ ruleset v : vc_t do
   end;
 end;
 
+-- Any requesting VC may be granted, which covers the round robin's order.
+-- The request is judged before the step, and an arrival of the same VC or a
+-- free of any VC may come in the same cycle as the grant. A credit that the
+-- granted VC comes to owe then is released by the rule above, in a later
+-- step, so the VC still sees one pulse per cycle.
+ruleset v : vc_t; take : boolean; read : boolean do
+  rule "buffer lends credit"
+    loan_request(v)
+    & (!take | (running() & wire_valid & wire.vc = v & completed = 0))
+    & (!read | (running() & reading & egress_count < EGRESS))
+  ==>
+  var same   : boolean;
+      repaid : boolean;
+  begin
+    if take then
+      take_flit();
+    end;
+    repaid := false;
+    same := false;
+    if read then
+      same := voq[read_bucket].packets[0].vc = v;
+      read_flit(same, repaid);
+    end;
+
+    loans[v] := loans[v] + 1;
+    reserve := reserve - 1;
+    if FAULT = 7 & repaid then
+      reserve := reserve - 1;
+    end;
+    if FAULT = 9 & same & !repaid then
+      -- released with the grant, one pulse lost
+      owed[v] := owed[v] - 1;
+    end;
+
+    -- lost at a router in reset, as a released credit is
+    if !router_rst then
+      router[v].credits := router[v].credits + 1;
+    end;
+  end;
+end;
+
+-- A cfg reset sets THOLD to its default, which releases hold-back, and
+-- touches no credit, loan or reserve state, so this toggle covers it.
 rule "occupancy toggles hold-back"
   !drain & !block_rst
 ==>
@@ -659,6 +801,7 @@ rule "rst_core_n asserted"
 ==>
 begin
   cover exists v : vc_t do held[v] > 0 end "core reset with flits held";
+  cover RESERVE = 0 | loans_out() > 0 "core reset with loans out";
   rst_pin := true;
   sync_pending := true;
   router_rst := true;
@@ -708,8 +851,10 @@ function drained() : boolean;
 begin
   return !rst_pin & !sync_pending & !block_rst & !router_rst & !wire_valid
          & completed = 0 & !reading & egress_count = 0 & !host.active
+         & reserve = RESERVE
          & (forall v : vc_t do
-              held[v] = 0 & owed[v] = 0 & !context[v].open & !router[v].open
+              held[v] = 0 & owed[v] = 0 & loans[v] = 0
+              & !context[v].open & !router[v].open
             end)
          & (forall b : bucket_t do voq[b].count = 0 end);
 end;
@@ -760,8 +905,8 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
-invariant "held plus owed never exceeds CREDITS"
-  forall v : vc_t do held[v] + owed[v] <= CREDITS end;
+invariant "held plus owed never exceeds CREDITS plus loans"
+  forall v : vc_t do held[v] + owed[v] <= CREDITS + loans[v] end;
 
 -- the excess counts uncredited flits that were accepted, less credited
 -- flits dropped at a full count
@@ -770,9 +915,26 @@ invariant "credits conserved per VC"
   forall v : vc_t do
     router[v].credits
     + (wire_valid & wire.vc = v & wire.credited ? 1 : 0)
-    + held[v] + owed[v] = CREDITS + excess[v]
+    + held[v] + owed[v] = CREDITS + loans[v] + excess[v]
   end;
+
+-- an error flit may leave the router its excess above CREDITS
+invariant "router holds at most CREDITS"
+  forall v : vc_t do router[v].credits <= CREDITS + excess[v] end;
+
+invariant "reserve plus loans out equals RESERVE"
+  reserve + loans_out() = RESERVE;
+
+invariant "held plus issued within SLOTS - HOLD_FREE"
+  held_total() + issued_total() <= SLOTS - HOLD_FREE + excess_total();
 
 invariant "no slot leaks"
   free_slots + held_total() = SLOTS
   & forall v : vc_t do held[v] = stored_flits(v) end;
+
+-- loan covers, met at once when loans are off
+cover "loan given" RESERVE = 0 | loans_out() > 0;
+cover "reserve empty" RESERVE = 0 | reserve = 0;
+cover "VC at its loan limit with reserve left"
+  RESERVE = 0 | (reserve > 0 & exists v : vc_t do loans[v] = LOAN_LIMIT end);
+cover "hold-back with loans out" RESERVE = 0 | (hold & loans_out() > 0);
