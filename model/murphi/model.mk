@@ -31,6 +31,12 @@ model_messages_errors_DEADLOCK       := stuck
 model_messages_errors_SET            := CREDITS=2 SLOTS=6 QUEUE_DEPTH=4 ERRORS=3
 model_messages_errors_EXPECT         := pass
 
+# one VOQ keeps the loan run within the time-out, loans change no queue
+model_messages_loans_FILE            := rxb_messages
+model_messages_loans_DEADLOCK        := stuck
+model_messages_loans_SET             := RESERVE=2 LOAN_LIMIT=1 SLOTS=10 QUEUE_DEPTH=8 BUCKETS=1
+model_messages_loans_EXPECT          := pass
+
 model_queue_pipeline_FILE            := rxb_queue_pipeline
 model_queue_pipeline_DEADLOCK        := stuttering
 model_queue_pipeline_SET             :=
@@ -56,6 +62,38 @@ model_messages_fault4_FILE           := rxb_messages
 model_messages_fault4_DEADLOCK       := stuck
 model_messages_fault4_SET            := FAULT=4
 model_messages_fault4_EXPECT         := deadlock
+
+# loan variants at the loan run's sizes, without error flits
+model_messages_fault5_FILE           := rxb_messages
+model_messages_fault5_DEADLOCK       := stuck
+model_messages_fault5_SET            := FAULT=5 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault5_EXPECT         := router holds at most CREDITS
+
+model_messages_fault6_FILE           := rxb_messages
+model_messages_fault6_DEADLOCK       := stuck
+model_messages_fault6_SET            := FAULT=6 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault6_EXPECT         := legal flit dropped for want of a credit
+
+model_messages_fault7_FILE           := rxb_messages
+model_messages_fault7_DEADLOCK       := stuck
+model_messages_fault7_SET            := FAULT=7 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault7_EXPECT         := reserve plus loans out equals RESERVE
+
+model_messages_fault8_FILE           := rxb_messages
+model_messages_fault8_DEADLOCK       := stuck
+model_messages_fault8_SET            := FAULT=8 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault8_EXPECT         := deadlock
+
+model_messages_fault9_FILE           := rxb_messages
+model_messages_fault9_DEADLOCK       := stuck
+model_messages_fault9_SET            := FAULT=9 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault9_EXPECT         := credits conserved per VC
+
+# reserve one credit above the bound of SLOTS - HOLD_FREE
+model_messages_bound_FILE            := rxb_messages
+model_messages_bound_DEADLOCK        := stuck
+model_messages_bound_SET             := RESERVE=2 LOAN_LIMIT=1 SLOTS=9 QUEUE_DEPTH=8 BUCKETS=1 ERRORS=0
+model_messages_bound_EXPECT          := held plus issued within SLOTS - HOLD_FREE
 
 model_queue_pipeline_fault1_FILE     := rxb_queue_pipeline
 model_queue_pipeline_fault1_DEADLOCK := stuttering
@@ -88,6 +126,11 @@ model_messages_plan2_DEADLOCK        := stuck
 model_messages_plan2_SET             := PLAN=2
 model_messages_plan2_EXPECT          := credits conserved per VC
 
+model_messages_credits2_FILE         := rxb_messages
+model_messages_credits2_DEADLOCK     := stuck
+model_messages_credits2_SET          := RESERVE=2 LOAN_LIMIT=1 CREDITS=2 SLOTS=8 QUEUE_DEPTH=6 BUCKETS=1 ERRORS=0
+model_messages_credits2_EXPECT       := router holds at most CREDITS
+
 model_queue_pipeline_plan1_FILE      := rxb_queue_pipeline
 model_queue_pipeline_plan1_DEADLOCK  := stuttering
 model_queue_pipeline_plan1_SET       := PLAN=1
@@ -108,12 +151,14 @@ model_queue_pipeline_fifo1_DEADLOCK  := stuttering
 model_queue_pipeline_fifo1_SET       := COMPLETIONS=1
 model_queue_pipeline_fifo1_EXPECT    := completion FIFO overflow
 
-MODEL_RUNS         := messages messages_errors queue_pipeline
+MODEL_RUNS         := messages messages_errors messages_loans queue_pipeline
 MODEL_FAULT_RUNS   := messages_fault1 messages_fault2 messages_fault3 messages_fault4 \
+                      messages_fault5 messages_fault6 messages_fault7 messages_fault8 \
+                      messages_fault9 messages_bound \
                       queue_pipeline_fault1 queue_pipeline_fault2 queue_pipeline_fault3 \
                       queue_pipeline_fault4
-MODEL_FINDING_RUNS := messages_plan1 messages_plan2 queue_pipeline_plan1 queue_pipeline_plan2 \
-                      queue_pipeline_prefetch1 queue_pipeline_fifo1
+MODEL_FINDING_RUNS := messages_plan1 messages_plan2 messages_credits2 queue_pipeline_plan1 \
+                      queue_pipeline_plan2 queue_pipeline_prefetch1 queue_pipeline_fifo1
 
 # ----------------------------------------------------------------------------
 # Targets
