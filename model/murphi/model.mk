@@ -20,6 +20,8 @@ MODEL_TIMEOUT  ?= 300
 
 # A run passes when the checker finds no error and every cover is hit, or,
 # where an error text is given, when the checker stops on exactly that error.
+# A run without error flits names the covers it cannot reach (UNHIT, split by
+# |). It passes when those, and no others, are the only errors.
 
 model_messages_FILE                  := rxb_messages
 model_messages_DEADLOCK              := stuck
@@ -36,6 +38,13 @@ model_messages_loans_FILE            := rxb_messages
 model_messages_loans_DEADLOCK        := stuck
 model_messages_loans_SET             := RESERVE=2 LOAN_LIMIT=1 SLOTS=10 QUEUE_DEPTH=8 BUCKETS=1
 model_messages_loans_EXPECT          := pass
+
+# two loans per VC, error flits left to messages_loans
+model_messages_loans2_FILE           := rxb_messages
+model_messages_loans2_DEADLOCK       := stuck
+model_messages_loans2_SET            := RESERVE=3 LOAN_LIMIT=2 SLOTS=11 QUEUE_DEPTH=9 BUCKETS=1 ERRORS=0
+model_messages_loans2_EXPECT         := pass
+model_messages_loans2_UNHIT          := uncredited flit found room|uncredited flit dropped|credited flit dropped after an uncredited one got in|two completions from one flit|orphan flit dropped|over-long packet closed
 
 model_queue_pipeline_FILE            := rxb_queue_pipeline
 model_queue_pipeline_DEADLOCK        := stuttering
@@ -151,7 +160,7 @@ model_queue_pipeline_fifo1_DEADLOCK  := stuttering
 model_queue_pipeline_fifo1_SET       := COMPLETIONS=1
 model_queue_pipeline_fifo1_EXPECT    := completion FIFO overflow
 
-MODEL_RUNS         := messages messages_errors messages_loans queue_pipeline
+MODEL_RUNS         := messages messages_errors messages_loans messages_loans2 queue_pipeline
 MODEL_FAULT_RUNS   := messages_fault1 messages_fault2 messages_fault3 messages_fault4 \
                       messages_fault5 messages_fault6 messages_fault7 messages_fault8 \
                       messages_fault9 messages_bound \
@@ -211,8 +220,14 @@ $(MODEL_BUILD)/%.result: $(MODEL_SOURCE)/rxb_messages.m $(MODEL_SOURCE)/rxb_queu
 	elif [ -z "$$figures" ]; then \
 	  verdict="FAIL no summary in $(MODEL_BUILD)/$*.log"; \
 	elif [ "$(model_$*_EXPECT)" = pass ]; then \
-	  if [ "$$status" = 0 ] && grep -q "No error found" $(MODEL_BUILD)/$*.log && ! grep -q "not hit" $(MODEL_BUILD)/$*.log; then \
+	  unhit=$$(sed -n 's/^[[:space:]]*cover "\(.*\)" not hit$$/\1/p' $(MODEL_BUILD)/$*.log | sort); \
+	  expected=$$(printf '%s\n' '$(model_$*_UNHIT)' | tr '|' '\n' | sed '/^$$/d' | sort); \
+	  errors=$$(sed -n 's/^[[:space:]]*\([0-9]*\) error(s) found\.$$/\1/p' $(MODEL_BUILD)/$*.log); \
+	  if [ -z "$$expected" ] && [ "$$status" = 0 ] && grep -q "No error found" $(MODEL_BUILD)/$*.log && [ -z "$$unhit" ]; then \
 	    verdict="PASS"; \
+	  elif [ -n "$$expected" ] && [ "$$status" = 1 ] && [ "$$unhit" = "$$expected" ] \
+	       && [ "$$errors" = "$$(printf '%s\n' "$$expected" | wc -l)" ] && ! grep -q "error trace" $(MODEL_BUILD)/$*.log; then \
+	    verdict="PASS, $$errors covers out of reach as listed"; \
 	  else \
 	    verdict="FAIL see $(MODEL_BUILD)/$*.log"; \
 	  fi; \
