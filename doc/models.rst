@@ -29,7 +29,7 @@ The two models are listed below.
      - Deadlock search
    * - ``rxb_messages.m``
      - Messages between router, buffer and host: flits, credits, hold-back,
-       host stream, error flits, core reset
+       host stream, error flits, core reset, credit loans
      - A drain state with no move left
    * - ``rxb_queue_pipeline.m``
      - Queue manager pipeline cycle by cycle with all its tables
@@ -163,6 +163,136 @@ block's queues are frozen and only its credit pulses are modelled. The
 scheduler's class weights are left out: it may pick any non-empty VOQ. Packets
 have at most two flits. Three credits with two error flits did not finish in
 300 s (more than 45 million states), so errors are checked at 2 credits.
+
+2.5 Credit Loans
+----------------
+
+Release 1.1 lends credits to VCs from a shared reserve (ECO 1). The constants
+``RESERVE`` and ``LOAN_LIMIT`` set the reserve and the loans each VC may hold.
+With both at 0 the model is that of release 1.0, and the runs ``messages`` and
+``messages_errors`` reach the same states and fire the same rules as before
+the loans were added.
+
+A VC requests a loan when the router's view of its credits (``CREDITS`` +
+loans - held - owed) is at most 1, it owes no credit, its loans are below
+``LOAN_LIMIT``, the reserve is not empty, its class is not held back and the
+initial return has ended. Every term is registered state, so the request is
+judged on the state before the step. One VC is granted per step. Any
+requesting VC may be chosen, which includes every order that the round robin
+can give. A grant may share its step with an arrival on the same VC and with a
+free on any VC, as in one clock cycle. A credit that the granted VC comes to
+owe in that step, from a free with no loan out or from an orphan, stays owed
+and is released in a later step, so the VC still sees one pulse per cycle.
+
+A free repays a loan of its own VC before it owes a credit, under hold-back as
+well, and an orphan owes its credit whatever the VC's loans. A flit is
+accepted while held + owed < ``CREDITS`` + loans. A core reset clears the
+loans and refills the reserve. A cfg reset returns THOLD to its default, which
+releases hold-back and leaves the loans and the reserve as they are, so the
+free hold-back toggle covers it.
+
+The sizes of the two loan runs are listed below. Both keep ``SLOTS`` -
+``HOLD_FREE`` equal to ``CREDITS`` x VCs + ``RESERVE``, the bound from which
+the block's reserve was sized (1,024 - 260 = 736 + 28), where ``HOLD_FREE``
+stands for the free slots that rule out a held read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Constant
+     - ``messages_loans``
+     - ``messages_loans2``
+     - Block, ECO 1
+   * - VCs, classes, buckets
+     - 2, 1, 1
+     - 2, 1, 1
+     - 32, 4, 16
+   * - ``CREDITS`` per VC, ``MAX_PKT``
+     - 3, 2
+     - 3, 2
+     - 23, 16
+   * - ``RESERVE``, ``LOAN_LIMIT``
+     - 2, 1
+     - 3, 2
+     - 28, 8
+   * - ``SLOTS``, ``HOLD_FREE``
+     - 10, 2
+     - 11, 2
+     - 1,024, 260
+   * - Error flits per run
+     - 1
+     - 0
+     - any
+
+The loan runs check the properties below, in place of the count and
+conservation forms of section 2.3. Legal packets, packet order and the
+deadlock search are as in section 2.3, and a drain state is empty only with
+no loan out and the reserve full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Property
+     - Form
+   * - Count never above ``CREDITS`` + loans
+     - Flits held plus credits owed, per VC
+   * - Credits conserved
+     - Router credits + credited flit on the wire + held + owed = ``CREDITS``
+       + loans + excess, per VC, outside the reset assertion
+   * - Router's credits
+     - Router credits at most ``CREDITS`` + excess, per VC. A router that
+       sends only on its credits has no excess.
+   * - Reserve
+     - Reserve + loans of all VCs = ``RESERVE``
+   * - Bank bound
+     - Held flits + router credits + credited flit on the wire at most
+       ``SLOTS`` - ``HOLD_FREE`` + excess, over all VCs
+
+Covers report a loan given, a flit taken on a loan credit, a free that repays
+a loan, a grant in the step of a free that owes its credit, the reserve empty,
+a VC at its loan limit with reserve left, hold-back with loans out and a core
+reset with loans out. With the loans off these covers are met at once.
+``messages_loans2`` has no error flits, so it names the six covers of error
+flits as out of reach (section 4).
+
+At 4 threads, two VOQs did not finish in 300 s, with more than 21 million
+states for one loan per VC with one error flit and more than 18 million for
+two loans per VC without error flits. The loan runs therefore have one VOQ,
+which the loans do not affect, and two VOQs are checked with the loans off.
+One VOQ with two loans per VC and one error flit passed 21 million states in
+300 s without converging.
+
+The order and fairness of the round robin and its pointer are left out, so
+the runs show that no VC deadlocks but not that every request is granted.
+``LOAN_LIMIT`` above 2, and error flits with two loans per VC, are not
+checked. A release may wait any number of steps, which covers hold-back and
+the credit kept owed by a grant. A grant in the synchronizer delay at reset
+sends a pulse that the router, in reset, loses, as it loses a release.
+
+The figures below were made by ``make model model-faults model-findings
+MODEL_THREADS=4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 12 12
+
+   * - Run
+     - States
+     - Rules fired
+     - Seconds
+     - Result
+   * - ``messages_loans``
+     - 14,363,798
+     - 61,021,941
+     - 195
+     - Pass
+   * - ``messages_loans2``
+     - 4,292,991
+     - 17,188,205
+     - 61
+     - Pass, 6 covers out of reach
 
 3 Pipeline Model
 ================
@@ -323,8 +453,10 @@ has no summary fails.
    * - Target
      - Runs and pass rule
    * - ``make model``
-     - ``messages``, ``messages_errors``, ``queue_pipeline``. Pass: no error
-       and every cover hit.
+     - ``messages``, ``messages_errors``, ``messages_loans``,
+       ``messages_loans2``, ``queue_pipeline``. Pass: no error and every
+       cover hit, or, for a run that names covers out of reach, exactly those
+       covers not hit and no other error.
    * - ``make model-faults``
      - The broken variants of section 6. Pass: the checker stops on the named
        property.
@@ -336,8 +468,11 @@ has no summary fails.
 
 The broken and first-written variants are selected by the constants ``FAULT``
 and ``PLAN`` in each model. A run sets them, like any other constant, through
-its ``model_<run>_SET`` line in ``model.mk``. Runs go one at a time because each
-checker takes ``MODEL_THREADS`` (8) cores.
+its ``model_<run>_SET`` line in ``model.mk``. A run without error flits names the
+covers it cannot reach on its ``model_<run>_UNHIT`` line. This rule was seen to
+fail with a cover left off the list, with a cover on it that was hit, and with
+a broken variant (``FAULT=5``). Runs go one at a time because each checker
+takes ``MODEL_THREADS`` (8) cores.
 
 The figures of the last runs are listed below. State and rule counts repeat
 exactly. The seconds depend on the machine's load: over five runs they ranged
@@ -369,11 +504,18 @@ stop within 20 s at any thread count from 1 to 8.
      - 146
      - Pass
 
+In ``make model model-faults model-findings MODEL_THREADS=4``, run with other
+work on the machine, ``messages`` and ``messages_errors`` reached the states
+and rules above in 181 s and 82 s. ``queue_pipeline`` reached about 4.9 million
+states in 300 s and failed on the time-out. Its figures above come from 8
+threads.
+Every broken and first-written variant stopped on its property within 3 s.
+
 5 Findings and Decisions
 ========================
 
-Findings 1 to 4, 6 and 7 are reproduced by ``make model-findings``, on the plan
-as first written or below the size stated. The others are decisions and
+Findings 1 to 4, 6, 7 and 11 are reproduced by ``make model-findings``, on the
+plan as first written or below the size stated. The others are decisions and
 observations of the passing runs. Every decision below is in the models'
 passing runs.
 
@@ -424,12 +566,22 @@ passing runs.
     listed. With 2 banks of 4 slots and 3 credits per VC it is needed. This agrees
     with the specification's credit sizing, under which it does not occur in
     legal traffic (case MC6).
+11. A loan is requested while the router's view of the VC's credits is at most
+    1, and this needs at least 3 credits per VC. When the grant meets a free of the
+    same VC with no loan out, the freed slot's credit is kept owed and
+    released in the next cycle, and the VC then holds one flit fewer than
+    before. With 2 credits the VC can be left with no flit and one loan, and
+    the router holds 3 credits (``messages_credits2``, case MC12). With 23
+    credits the VC still holds at least 21 flits beyond its loans, and the
+    router holds at most 3 credits.
 
 6 Broken Variants
 =================
 
 Each check is seen to fail once on a broken variant, run by ``make
-model-faults``. The variants are listed below.
+model-faults``. The loan variants have the sizes of ``messages_loans`` without
+error flits, so that their traces are legal traffic. The variants are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +592,7 @@ model-faults``. The variants are listed below.
      - Stops on
    * - ``messages_fault1``
      - A freed slot owes its credit twice
-     - held plus owed never exceeds CREDITS
+     - held plus owed never exceeds CREDITS plus loans
    * - ``messages_fault2``
      - First credit before the router leaves reset
      - credit pulse at a router that is held in reset
@@ -450,6 +602,26 @@ model-faults``. The variants are listed below.
    * - ``messages_fault4``
      - Credits released only while the VC holds no flit
      - deadlock
+   * - ``messages_fault5``
+     - Loan requested while credits are owed
+     - router holds at most CREDITS
+   * - ``messages_fault6``
+     - Flit accepted only while held + owed < ``CREDITS``, blind to loans
+     - legal flit dropped for want of a credit
+   * - ``messages_fault7``
+     - Repayment lost in the cycle of a grant to another VC
+     - reserve plus loans out equals RESERVE
+   * - ``messages_fault8``
+     - Owed credits held while the VC is at the loan threshold and the
+       reserve has credits, so the initial return never starts
+     - deadlock
+   * - ``messages_fault9``
+     - Granted VC also releases the credit it comes to owe in the grant's
+       cycle, one pulse lost
+     - credits conserved per VC
+   * - ``messages_bound``
+     - ``RESERVE`` one above ``SLOTS`` - ``HOLD_FREE`` - ``CREDITS`` x VCs
+     - held plus issued within SLOTS - HOLD_FREE
    * - ``queue_pipeline_fault1``
      - Read hold off, at 2 banks of 4 slots, 3 credits, one bucket, no errors
      - read and write on one bank at one edge
