@@ -20,6 +20,8 @@ MODEL_TIMEOUT  ?= 300
 
 # A run passes when the checker finds no error and every cover is hit, or,
 # where an error text is given, when the checker stops on exactly that error.
+# A run without error flits names the covers it cannot reach (UNHIT, split by
+# |). It passes when those, and no others, are the only errors.
 
 model_messages_FILE                  := rxb_messages
 model_messages_DEADLOCK              := stuck
@@ -31,6 +33,19 @@ model_messages_errors_DEADLOCK       := stuck
 model_messages_errors_SET            := CREDITS=2 SLOTS=6 QUEUE_DEPTH=4 ERRORS=3
 model_messages_errors_EXPECT         := pass
 
+# one VOQ keeps the loan run within the time-out, loans change no queue
+model_messages_loans_FILE            := rxb_messages
+model_messages_loans_DEADLOCK        := stuck
+model_messages_loans_SET             := RESERVE=2 LOAN_LIMIT=1 SLOTS=10 QUEUE_DEPTH=8 BUCKETS=1
+model_messages_loans_EXPECT          := pass
+
+# two loans per VC, error flits left to messages_loans
+model_messages_loans2_FILE           := rxb_messages
+model_messages_loans2_DEADLOCK       := stuck
+model_messages_loans2_SET            := RESERVE=3 LOAN_LIMIT=2 SLOTS=11 QUEUE_DEPTH=9 BUCKETS=1 ERRORS=0
+model_messages_loans2_EXPECT         := pass
+model_messages_loans2_UNHIT          := uncredited flit found room|uncredited flit dropped|credited flit dropped after an uncredited one got in|two completions from one flit|orphan flit dropped|over-long packet closed
+
 model_queue_pipeline_FILE            := rxb_queue_pipeline
 model_queue_pipeline_DEADLOCK        := stuttering
 model_queue_pipeline_SET             :=
@@ -40,7 +55,7 @@ model_queue_pipeline_EXPECT          := pass
 model_messages_fault1_FILE           := rxb_messages
 model_messages_fault1_DEADLOCK       := stuck
 model_messages_fault1_SET            := FAULT=1
-model_messages_fault1_EXPECT         := held plus owed never exceeds CREDITS
+model_messages_fault1_EXPECT         := held plus owed never exceeds CREDITS plus loans
 
 model_messages_fault2_FILE           := rxb_messages
 model_messages_fault2_DEADLOCK       := stuck
@@ -56,6 +71,38 @@ model_messages_fault4_FILE           := rxb_messages
 model_messages_fault4_DEADLOCK       := stuck
 model_messages_fault4_SET            := FAULT=4
 model_messages_fault4_EXPECT         := deadlock
+
+# loan variants at the loan run's sizes, without error flits
+model_messages_fault5_FILE           := rxb_messages
+model_messages_fault5_DEADLOCK       := stuck
+model_messages_fault5_SET            := FAULT=5 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault5_EXPECT         := router holds at most CREDITS
+
+model_messages_fault6_FILE           := rxb_messages
+model_messages_fault6_DEADLOCK       := stuck
+model_messages_fault6_SET            := FAULT=6 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault6_EXPECT         := legal flit dropped for want of a credit
+
+model_messages_fault7_FILE           := rxb_messages
+model_messages_fault7_DEADLOCK       := stuck
+model_messages_fault7_SET            := FAULT=7 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault7_EXPECT         := reserve plus loans out equals RESERVE
+
+model_messages_fault8_FILE           := rxb_messages
+model_messages_fault8_DEADLOCK       := stuck
+model_messages_fault8_SET            := FAULT=8 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault8_EXPECT         := deadlock
+
+model_messages_fault9_FILE           := rxb_messages
+model_messages_fault9_DEADLOCK       := stuck
+model_messages_fault9_SET            := FAULT=9 $(model_messages_loans_SET) ERRORS=0
+model_messages_fault9_EXPECT         := credits conserved per VC
+
+# reserve one credit above the bound of SLOTS - HOLD_FREE
+model_messages_bound_FILE            := rxb_messages
+model_messages_bound_DEADLOCK        := stuck
+model_messages_bound_SET             := RESERVE=2 LOAN_LIMIT=1 SLOTS=9 QUEUE_DEPTH=8 BUCKETS=1 ERRORS=0
+model_messages_bound_EXPECT          := held plus issued within SLOTS - HOLD_FREE
 
 model_queue_pipeline_fault1_FILE     := rxb_queue_pipeline
 model_queue_pipeline_fault1_DEADLOCK := stuttering
@@ -88,6 +135,11 @@ model_messages_plan2_DEADLOCK        := stuck
 model_messages_plan2_SET             := PLAN=2
 model_messages_plan2_EXPECT          := credits conserved per VC
 
+model_messages_credits2_FILE         := rxb_messages
+model_messages_credits2_DEADLOCK     := stuck
+model_messages_credits2_SET          := RESERVE=2 LOAN_LIMIT=1 CREDITS=2 SLOTS=8 QUEUE_DEPTH=6 BUCKETS=1 ERRORS=0
+model_messages_credits2_EXPECT       := router holds at most CREDITS
+
 model_queue_pipeline_plan1_FILE      := rxb_queue_pipeline
 model_queue_pipeline_plan1_DEADLOCK  := stuttering
 model_queue_pipeline_plan1_SET       := PLAN=1
@@ -108,12 +160,14 @@ model_queue_pipeline_fifo1_DEADLOCK  := stuttering
 model_queue_pipeline_fifo1_SET       := COMPLETIONS=1
 model_queue_pipeline_fifo1_EXPECT    := completion FIFO overflow
 
-MODEL_RUNS         := messages messages_errors queue_pipeline
+MODEL_RUNS         := messages messages_errors messages_loans messages_loans2 queue_pipeline
 MODEL_FAULT_RUNS   := messages_fault1 messages_fault2 messages_fault3 messages_fault4 \
+                      messages_fault5 messages_fault6 messages_fault7 messages_fault8 \
+                      messages_fault9 messages_bound \
                       queue_pipeline_fault1 queue_pipeline_fault2 queue_pipeline_fault3 \
                       queue_pipeline_fault4
-MODEL_FINDING_RUNS := messages_plan1 messages_plan2 queue_pipeline_plan1 queue_pipeline_plan2 \
-                      queue_pipeline_prefetch1 queue_pipeline_fifo1
+MODEL_FINDING_RUNS := messages_plan1 messages_plan2 messages_credits2 queue_pipeline_plan1 \
+                      queue_pipeline_plan2 queue_pipeline_prefetch1 queue_pipeline_fifo1
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -166,8 +220,14 @@ $(MODEL_BUILD)/%.result: $(MODEL_SOURCE)/rxb_messages.m $(MODEL_SOURCE)/rxb_queu
 	elif [ -z "$$figures" ]; then \
 	  verdict="FAIL no summary in $(MODEL_BUILD)/$*.log"; \
 	elif [ "$(model_$*_EXPECT)" = pass ]; then \
-	  if [ "$$status" = 0 ] && grep -q "No error found" $(MODEL_BUILD)/$*.log && ! grep -q "not hit" $(MODEL_BUILD)/$*.log; then \
+	  unhit=$$(sed -n 's/^[[:space:]]*cover "\(.*\)" not hit$$/\1/p' $(MODEL_BUILD)/$*.log | sort); \
+	  expected=$$(printf '%s\n' '$(model_$*_UNHIT)' | tr '|' '\n' | sed '/^$$/d' | sort); \
+	  errors=$$(sed -n 's/^[[:space:]]*\([0-9]*\) error(s) found\.$$/\1/p' $(MODEL_BUILD)/$*.log); \
+	  if [ -z "$$expected" ] && [ "$$status" = 0 ] && grep -q "No error found" $(MODEL_BUILD)/$*.log && [ -z "$$unhit" ]; then \
 	    verdict="PASS"; \
+	  elif [ -n "$$expected" ] && [ "$$status" = 1 ] && [ "$$unhit" = "$$expected" ] \
+	       && [ "$$errors" = "$$(printf '%s\n' "$$expected" | wc -l)" ] && ! grep -q "error trace" $(MODEL_BUILD)/$*.log; then \
+	    verdict="PASS, $$errors covers out of reach as listed"; \
 	  else \
 	    verdict="FAIL see $(MODEL_BUILD)/$*.log"; \
 	  fi; \
