@@ -146,13 +146,14 @@ $(FLOW_DIR)/final.gds: $(HASH_DIR)/gds.sha256
 	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
 	@grep "^gds:" $(FLOW_DIR)/gds.log
 
-# The whole flow to GDS, then every sign-off check; one run at a time
-# The whole sign-off, then the project's own checks and their bad cases; the
-# target fails if either part fails, after both have run
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+# Release 1.0 and ECO 1 to GDS, then each one's whole sign-off and the
+# project's own checks (with their bad cases once); one sign-off run at a
+# time, and the target fails if any part fails, after all have run
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(BUILD)/eco/final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/rxb.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-cases || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff || status=1; \
 	exit $$status
 
 # Unconstrained endpoints, illegal macros and open supplies fail here;

@@ -794,7 +794,12 @@
        fail($sformatf("phase %s below one flit per cycle: %0d in, %0d out in %0d cycles",
                       name, phase_in, phase_out, cycles));
      window_cycles += cycles;
-@@ -1105,6 +1542,182 @@
+@@ -1102,9 +1539,187 @@
+     window_in     = 0;
+     window_out    = 0;
+     lockstep_phases(1, window_cycles, window_in, window_out);
++    $display("FIGURE lockstep_in_flits_per_kcycle %0d", (window_in * 1000) / window_cycles);
++    $display("FIGURE lockstep_out_flits_per_kcycle %0d", (window_out * 1000) / window_cycles);
      final_checks();
    endtask
  
@@ -977,7 +982,7 @@
    // ==========================================================================
    // Run: latency
    // ==========================================================================
-@@ -1275,6 +1888,8 @@
+@@ -1275,6 +1890,8 @@
  
    task automatic run_errors();
      int serial;
@@ -986,7 +991,7 @@
      logic [9:0] group;
      startup();
      host.ready_percent = 0;
-@@ -1308,21 +1923,25 @@
+@@ -1308,21 +1925,25 @@
      push_flit(10, 0, 10'h30A, 1'b0, 1'b0, 1'b0, 0, 9002);
      wait_cycles(60);
  
@@ -1023,7 +1028,7 @@
      if (router.credit[2] != 0)
        fail("VC 2 credits came back with the host stalled");
      push_flit(2, 0, 10'h3FF, 1'b1, 1'b1, 1'b1, 0, 9003);
-@@ -1333,7 +1952,7 @@
+@@ -1333,7 +1954,7 @@
      host.ready_percent = 100;
      wait_drained(2000);
      wait_cycles(30);
@@ -1032,7 +1037,7 @@
      wait_drained(2000);
  
      // full-size packets on every VC that saw an error
-@@ -2024,6 +2643,7 @@
+@@ -2024,6 +2645,7 @@
      int         serial;
      int         one_flit_packets;
      int         two_flit_packets;
@@ -1040,7 +1045,7 @@
      logic [9:0] group;
      host.ready_percent = 0;
      router.random_pick = 1;
-@@ -2052,11 +2672,14 @@
+@@ -2052,11 +2674,14 @@
      for (int i = 0; i < 7; i++)
        push_flit(24, 0, 10'h318, i == 0, i == 6, 1'b0, i, serial);
  
@@ -1057,7 +1062,7 @@
        wait_cycles(1);
      end
      wait_cycles(40);
-@@ -2296,6 +2919,11 @@
+@@ -2296,6 +2921,11 @@
      random           = new(seed);
      generator_random = new(seed + 5);
      data_random      = new(seed + 7);
@@ -1069,7 +1074,7 @@
      router.set_seed(seed + 11);
      host.set_seed(seed + 23);
      axi.set_seed(seed + 37);
-@@ -2304,6 +2932,8 @@
+@@ -2304,6 +2934,8 @@
      case (test_name)
        "workload":     run_workload();
        "lockstep":     run_lockstep();

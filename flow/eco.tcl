@@ -311,6 +311,10 @@ proc hold_old_cells {status} {
         }
     }
 }
+# The new cells sit at their neighbours' means, far denser than their rows
+# can route: global placement spreads them with every old cell fixed.
+hold_old_cells FIRM
+global_placement -incremental -density $place_density -random_seed $place_seed
 hold_old_cells LOCKED
 detailed_placement
 hold_old_cells PLACED
@@ -422,8 +426,9 @@ report_stage $stage_out.global
 # ------------------------------------------------------------------------------
 
 # Global-route estimates read old paths slower than their extraction did, so
-# repair is held to the ECO's cells and nets: every other cell and net is
-# marked do-not-touch for it, except the drivers of nets that the ECO changed.
+# the repair may not resize or remove old cells: every cell that the ECO did
+# not add is marked do-not-touch for it, except the drivers of nets that the
+# ECO changed. Buffers may still go on any net.
 set touched_names [dict create]
 foreach name $touched {
     dict set touched_names $name 1
@@ -444,19 +449,15 @@ foreach inst [$block getInsts] {
         lappend held_insts $inst
     }
 }
-set held_nets {}
-foreach net [$block getNets] {
-    if {[dict exists $touched_names [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    $net setDoNotTouch 1
-    lappend held_nets $net
-}
-puts "eco: repair holds [llength $held_insts] cells and [llength $held_nets] nets"
+puts "eco: repair holds [llength $held_insts] cells"
 
 set shapes_before [net_shapes]
 global_route -start_incremental
 repair_design
+
+# Hold first, so that setup repair starts with every hold check met; it
+# takes back a repair that costs hold slack where hold already misses.
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
@@ -472,9 +473,6 @@ foreach inst [$block getInsts] {
 foreach inst $held_insts {
     $inst setDoNotTouch 0
 }
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
 hold_old_cells LOCKED
 detailed_placement
 hold_old_cells PLACED
@@ -489,8 +487,23 @@ report_stage $stage_out.repaired
 # Detailed routing, fill and final views
 # ------------------------------------------------------------------------------
 
-detailed_route -output_drc $stage_out.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $route_time_limit -verbose 1
+# A second call goes on from the first one's wires where it stopped short
+foreach round {1 2} {
+    detailed_route -output_drc $stage_out.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $route_time_limit -verbose 1
+    set markers 0
+    set report [open $stage_out.drc.rpt]
+    while {[gets $report line] >= 0} {
+        if {[string match violation* $line]} {
+            incr markers
+        }
+    }
+    close $report
+    puts "eco: detailed routing round $round leaves $markers violations"
+    if {$markers == 0} {
+        break
+    }
+}
 
 filler_placement $fill_cells
 global_connect

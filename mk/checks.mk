@@ -102,8 +102,10 @@ scan-shift-case: $(SCAN_NETLIST)
 # Four-state power-on simulation of the RTL
 # ------------------------------------------------------------------------------
 
+RESET_RTL ?= rtl
+
 reset-xsim:
-	XSIM="$(XSIM)" scripts/reset_xsim.sh --build $(CHECKS_DIR)/reset
+	XSIM="$(XSIM)" scripts/reset_xsim.sh --build $(CHECKS_DIR)/reset --rtl $(RESET_RTL)
 
 # The broken variant never asserts rst_cfg_n
 reset-xsim-case:

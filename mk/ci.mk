@@ -52,5 +52,5 @@ bench-cases:
 
 ci-flow: place check-floorplan check-floorplan-case equiv early
 
-ci: function ci-flow
-	@echo "ci: function, flow through placement, equivalence, early sign-off and floorplan checks passed"
+ci: function ci-flow eco-bench
+	@echo "ci: function, flow through placement, equivalence, early sign-off, floorplan checks and the ECO's bench passed"

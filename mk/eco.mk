@@ -9,7 +9,7 @@ ECO_SOURCES  := $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv tb/*.sh tb/mac
 ECO_RTL       = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_CONFIG   := signoff/rxb_eco1.toml
 
-.PHONY: eco-src eco-synth eco-registers eco
+.PHONY: eco-src eco-synth eco-registers eco eco-frozen
 
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
@@ -32,7 +32,9 @@ $(ECO_SRC)/sources.sha256: $(HASH_DIR)/eco_src.sha256
 # Synthesis of the patched copy, with the credit unit's registers ungated
 # ------------------------------------------------------------------------------
 
-INPUTS_eco_synth := tools/synth.tcl $(ECO_SRC)/sources.sha256 $(SDC_FILES) $(STACK_FILES)
+INPUTS_eco_synth := tools/synth.tcl $(ECO_RTL) $(SDC_FILES) $(STACK_FILES)
+
+$(ECO_RTL): $(ECO_SRC)/sources.sha256
 
 eco-synth: $(ECO_DIR)/synth/rxb.v
 
@@ -94,3 +96,71 @@ $(ECO_DIR)/final.gds: $(HASH_DIR)/eco_gds.sha256
 	RXB_STACK=$(abspath $(STACK_DIR)) $(KLAYOUT) -zz -r flow/gds.py -rd def=$(ECO_DIR)/final.def -rd gds=$@ \
 	    > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; rm -f $@; exit 1; }
 	@grep "^gds:" $(ECO_DIR)/gds.log
+
+# ------------------------------------------------------------------------------
+# Equivalence of the ECO's netlist with the patched RTL
+# ------------------------------------------------------------------------------
+
+# As the release's check in the Makefile: the checker runs in the real folder
+# with its inputs one level down, and scan outputs are taken off both sides.
+ECO_EQ_DIR := $(ECO_DIR)/equiv
+INPUTS_eco_equiv := $(EQUIV_JOB) $(ECO_RTL) $(ECO_DIR)/final.v $(ECO_DIR)/synth/rxb.v
+
+eco-equiv: $(ECO_EQ_DIR)/report.json
+
+$(ECO_EQ_DIR)/report.json: $(HASH_DIR)/eco_equiv.sha256
+	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in/libs
+	for lib in $(EQ_LIBS); do zcat -f $$lib > $(ECO_EQ_DIR)/in/libs/$$(basename $$lib .gz); done
+	cp -r $(ECO_DIR)/synth/hints $(ECO_EQ_DIR)/in/hints
+	$(SYNTH_REF) --top rxb $(addprefix --lib ,$(patsubst %.gz,%,$(addprefix $(ECO_EQ_DIR)/in/libs/,$(notdir $(EQ_LIBS))))) \
+	    --remove-port scan_out --findings $(ECO_EQ_DIR)/in/ref.findings -o $(ECO_EQ_DIR)/in/ref.v $(ECO_RTL) \
+	    > $(ECO_EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(ECO_EQ_DIR)/ref.log; exit 1; }
+	$(PYTHON) -c 'import re, sys; head, body = open(sys.argv[1]).read().split(");", 1); \
+	    body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out;", r"wire \1scan_out;", body, count=1); \
+	    open(sys.argv[2], "w").write(re.sub(r",\s*scan_out\b", "", head) + ");" + body)' \
+	    $(ECO_DIR)/final.v $(ECO_EQ_DIR)/in/net.v
+	cd $$(realpath $(ECO_EQ_DIR)) && $(EQUIV) --config $(abspath $(EQUIV_JOB)) > run.log 2>&1 \
+	    || { tail -n 5 run.log; rm -f report.json; exit 1; }
+	@tail -n 1 $(ECO_EQ_DIR)/run.log
+
+# ------------------------------------------------------------------------------
+# The project's own checks on the ECO's layout
+# ------------------------------------------------------------------------------
+
+# The stage's log holds the chains' new lengths in the stitching log's form
+ECO_CHECKS = FINAL_DEF=$(ECO_DIR)/final.def FINAL_GDS=$(ECO_DIR)/final.gds SCAN_NETLIST=$(ECO_DIR)/final.v \
+             STITCH_LOG=$(ECO_DIR)/final.log CLOCK_DEF=$(ECO_DIR)/final.def SLVT_DESIGN=$(ECO_DIR)/final.def \
+             RESET_RTL=$(ECO_SRC)/rtl CHECKS_DIR=$(ECO_DIR)/checks
+
+.PHONY: eco-checks eco-signoff
+
+eco-checks: $(ECO_DIR)/final.gds eco-equiv
+	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS)
+
+# The ECO's whole sign-off, then its own checks; one run at a time
+eco-signoff: $(ECO_DIR)/final.gds eco-src
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# The ECO's bench, judged by the sign-off command (CI)
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-bench eco-function
+
+eco-bench: eco-src stack
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco-bench
+
+eco-function: eco-src stack
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/eco-function
+
+# ------------------------------------------------------------------------------
+# The ECO's frozen table, committed
+# ------------------------------------------------------------------------------
+
+eco-frozen: $(ECO_DIR)/final.def $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/eco_frozen.py --start $(FLOW_DIR)/final.def --final $(ECO_DIR)/final.def \
+	    --toml signoff/rxb_eco1.frozen.toml

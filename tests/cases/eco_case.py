@@ -27,7 +27,7 @@ VARIANTS = {
     ],
     # a loan requested one credit early
     "request_early": [
-        ("6'(CREDITS) - 6'd1 + 6'(loans[v])", "6'(CREDITS) - 6'd2 + 6'(loans[v])"),
+        ("(spare[v] >= CREDITS - 1'b1)", "(spare[v] >= CREDITS - 2'd2)"),
     ],
     # the owed credit of a granted VC released at once, so two pulses merge
     "grant_releases": [
@@ -52,7 +52,8 @@ VARIANTS = {
     ],
     # the full flag of release 1.0, blind to loans
     "full_without_loans": [
-        ("({1'b0, count_next[v]} >= 6'(CREDITS) + 6'(loans_next[v]))", "(count_next[v] == CREDITS)"),
+        ("(6'(spare[v]) + 6'(count_up[v]) >= 6'(CREDITS) + 6'(release_vc[v]) + 6'(loan_grant[v]))",
+         "(count_next[v] == CREDITS)"),
     ],
     # loans kept through a core reset
     "loans_kept": [
