@@ -3,6 +3,7 @@
 # ==============================================================================
 #
 # klayout -zz -r flow/picture.py -rd def=DEF -rd image=PNG [-rd width=1200] [-rd caption=TEXT]
+#     [-rd start=DEF, whose missing cells are drawn as an ECO's]
 
 import collections
 import os
@@ -17,6 +18,7 @@ def_file = globals()["def"]
 image_file = globals()["image"]
 picture_width = int(globals().get("width", 1200))
 caption = globals().get("caption", "")
+start_file = globals().get("start", "")
 
 units = ["ingress", "alloc", "sched", "queue_mgr", "pool", "egress", "credit", "occupancy", "regs",
          "clocking"]
@@ -173,6 +175,21 @@ for name, (master, box) in cells.items():
         shades[name] = unit_of[name]
     else:
         shades[name] = "neutral"
+# With a start layout, the cells that it lacks are an ECO's and stand out
+if start_file:
+    started = set()
+    with open(start_file) as source:
+        inside = False
+        for line in source:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                started.add(line.split()[1].replace("\\", ""))
+    for name, (master, box) in cells.items():
+        if name.replace("\\", "") not in started and not master.startswith("FILLER"):
+            shades[name] = "eco"
 counts = collections.Counter(shades.values())
 print("picture: cells by shade " + ", ".join(f"{shade} {count}" for shade, count in counts.most_common()))
 
@@ -232,6 +249,8 @@ outline.insert(pya.DBox(x0, y0, x1, y1))
 neutral = "#a8a8a8"
 cell_shapes = {shade: layer(f"cell_{shade}", unit_colors[shade]) for shade in units}
 cell_shapes["neutral"] = layer("cell_neutral", neutral)
+eco_color = "#5cff00"
+cell_shapes["eco"] = layer("cell_eco", eco_color)
 macro_color = "#efe4cf"
 macro_shapes = layer("macro", macro_color, 0, "#5a4a32", 2)
 for name, (master, box) in cells.items():
@@ -337,6 +356,8 @@ label(ink, "scan, cfg_clk and AXI4-Lite", (x0 + x1) / 2, y0 - gap - size, size, 
 
 # Legend below the die, in columns as wide as their longest entry
 entries = [(unit.replace("_", " "), unit_colors[unit], 0) for unit in units if counts[unit]]
+if counts["eco"]:
+    entries.append(("cells added by ECO 1", eco_color, 0))
 entries += [("repair, clock and port cells", neutral, 0), ("SRAM macro", macro_color, 0),
             ("M7 strap", strap_color, 3), ("pins", pin_color, 0)]
 if trunk:

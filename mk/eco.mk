@@ -9,7 +9,7 @@ ECO_SOURCES  := $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv tb/*.sh tb/mac
 ECO_RTL       = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_CONFIG   := signoff/rxb_eco1.toml
 
-.PHONY: eco-src eco-synth eco-registers eco eco-frozen
+.PHONY: eco-src eco-synth eco-registers eco eco-frozen eco-picture
 
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
@@ -164,3 +164,19 @@ eco-function: eco-src stack
 eco-frozen: $(ECO_DIR)/final.def $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/eco_frozen.py --start $(FLOW_DIR)/final.def --final $(ECO_DIR)/final.def \
 	    --toml signoff/rxb_eco1.frozen.toml
+
+# ------------------------------------------------------------------------------
+# Picture of the ECO's layout, its new cells in black
+# ------------------------------------------------------------------------------
+
+ECO_LAYOUT_RUN    ?= E1
+ECO_LAYOUT_COMMIT ?= 2146843
+
+eco-picture: doc/images/rxb_eco1_layout.png
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.def $(FLOW_DIR)/final.def flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd def=$(ECO_DIR)/final.def -rd image=$@ -rd start=$(FLOW_DIR)/final.def \
+	    -rd caption="ECO 1 run $(ECO_LAYOUT_RUN) on routed run $(LAYOUT_RUN), commit $(ECO_LAYOUT_COMMIT)"
+
+doc/images/rxb_eco1_layout.png: $(ECO_DIR)/final.png
+	cp $< $@
