@@ -488,7 +488,8 @@ argument would no longer exclude a hold.
 
 A VC holds at most 8 loans at a time (LOAN_LIMIT). Its count is 5 bits wide
 and reaches at most 23 + 8 = 31. The worked cases of section 5.6 need 3
-loans with two VCs and 5 with three.
+loans with two VCs, 5 with three and 6 with four, and eight or more VCs in
+strict turns reach the limit.
 
 The credit unit's registers are listed below. A register marked per VC is
 repeated for each of the 32 VCs, and every register takes its reset value
@@ -960,96 +961,122 @@ repays the loan. VC 1's pulses therefore come in cycles 67, 68, 69 and on,
 as they would without the loan, and VC 1 loses no turn. The loans recur in
 every round of 48 cycles, VC 1's in cycle 114 and VC 2's from cycle 115.
 
-The results of the cases are given below. Release 1.0's figures for two and
-three VCs are those of the lockstep run (RXB Receive Buffer Test Plan,
-section 6.3), which the timelines above reproduce. Release 1.1's figures
-for two and three VCs are worked above from the rules of section 5.4.
-Values marked (bench) are to be taken from the testbench's runs of strict
-turns over that number of VCs. With more than eight VCs the packets fall in
-more than one class, and the read order follows the scheduler of section 8.
+The results of the cases are given below. The two- and three-VC cases of
+both releases are worked above from the rules of section 5.4 and agree with
+the testbench. Every row is the testbench's run of strict turns from an
+empty block with 16-flit packets, each VC on a bucket of its own (RXB
+Receive Buffer Test Plan, section 8), on the released RTL with the bench's
+credit model set to no reserve, and on the patched copy. The window is 800
+cycles, and 100 turns of every VC beyond eight VCs. Idle cycles are the
+window less the flits taken in; waiting counts each VC that had a flit but
+no credit once in each such cycle. With more than eight VCs the packets fall
+in more than one class, and the read order follows the scheduler of
+section 8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 18 16 22 22
+   :widths: 8 10 16 10 12 14 14
 
    * - VCs
      - Release
-     - Flits in of 800
-     - Cycles lost
-     - Most loans out
+     - Flits in, of window
+     - Idle cycles
+     - VC-cycles waiting
+     - Most loans on a VC
      - Lowest reserve
    * - 2
      - 1.0
-     - 797
+     - 797 of 800
+     - 3
      - 3
      - No loans
      - No reserve
    * - 2
      - 1.1
-     - 800
+     - 800 of 800
+     - 0
      - 0
      - 3
      - 25
    * - 3
      - 1.0
-     - 795
+     - 795 of 800
+     - 5
      - 5
      - No loans
      - No reserve
    * - 3
      - 1.1
-     - 800
+     - 800 of 800
+     - 0
      - 0
      - 5
      - 23
    * - 4
      - 1.0
-     - (bench)
-     - (bench)
+     - 793 of 800
+     - 7
+     - 10
      - No loans
      - No reserve
    * - 4
      - 1.1
-     - (bench)
-     - (bench)
-     - (bench)
-     - (bench)
+     - 800 of 800
+     - 0
+     - 0
+     - 6
+     - 22
    * - 8
      - 1.0
-     - (bench)
-     - (bench)
+     - 785 of 800
+     - 15
+     - 40
      - No loans
      - No reserve
    * - 8
      - 1.1
-     - (bench)
-     - (bench)
-     - (bench)
-     - (bench)
+     - 800 of 800
+     - 0
+     - 0
+     - 8
+     - 16
    * - 16
      - 1.0
-     - (bench)
-     - (bench)
+     - 1,569 of 1,600
+     - 31
+     - 164
      - No loans
      - No reserve
    * - 16
      - 1.1
-     - (bench)
-     - (bench)
-     - (bench)
-     - (bench)
+     - 1,600 of 1,600
+     - 0
+     - 0
+     - 8
+     - 3
    * - 32
      - 1.0
-     - (bench)
-     - (bench)
+     - 3,138 of 3,200
+     - 62
+     - 653
      - No loans
      - No reserve
    * - 32
      - 1.1
-     - (bench)
-     - (bench)
-     - (bench)
-     - (bench)
+     - 3,191 of 3,200
+     - 9
+     - 64
+     - 8
+     - 0
+
+Release 1.0 loses input cycles with every number of VCs, not with two and
+three alone, since each VC read after the first gets its head's credit back
+late in the same way. Release 1.1 loses none up to 16 VCs. With all 32 VCs
+in strict turns it still loses 9 cycles of 3,200, because 32 VCs that all
+borrow empty the reserve of 28 (every VC then holds up to 8 loans), and a
+VC without a loan waits as in release 1.0. This case is a listed miss of
+release 1.1 (RXB Receive Buffer Test Plan, section 8); a larger reserve
+would break the bank bound of section 5.1.
 
 6 Reassembly and Error Handling
 ===============================
