@@ -332,9 +332,10 @@ functional ECO on the routed database of release 1.0, for release 1.1. Its
 design was reviewed against the lock-step case of section 1 and the RXB
 Receive Buffer Specification, sections 5.1 and 5.4, and found the four
 faults below, each with its fix. Low severity means an argument of the
-specification that no longer holds, with no failing case built. Section 2
-gives no results for these rows yet. The table below gives each finding
-with the run or check that covers it.
+specification that no longer holds, with no failing case built. The table
+below gives each finding with the run or check that covers it, and the
+runs are recorded in the run table (run E1, the ECO's layout, and S7, its
+whole sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +360,8 @@ with the run or check that covers it.
        5 loans out, and the reserve falls to 25 and 23 (specification,
        section 5.6).
      - The lock-step run of the ECO's sign-off bench, two and three VCs in
-       strict turns, held to 1,000 flits per kcycle in and out
+       strict turns, held to 1,000 flits per kcycle in and out by the
+       ECO's goals: 1,000 and 1,000 in S7
    * - E2
      - A loan pick that waits to learn that no credit falls due in its
        cycle sits behind the link macro's read data, which gives the VC of
@@ -369,8 +371,10 @@ with the run or check that covers it.
      - Requests and the pick use registered state only. A VC granted a
        loan in a cycle in which it also comes to owe a credit keeps that
        credit owed one cycle more.
-     - Setup at SS with OCV in the ECO's sign-off run, with the worst path
-       through the loan pick reported
+     - Setup at SS with OCV in S7: the worst path (+43.3 ps) is release
+       1.0's, from u_queue_mgr.count_q to u_sched.second_q, and the worst
+       through the loan pick, from VC 24's count through the requests and
+       the round robin to VC 25's owed count, is next at +47.7 ps
    * - E3
      - An ECO that copies only the cones of the new registers misses the
        changed next-state functions of the existing count, owed, full and
@@ -383,8 +387,10 @@ with the run or check that covers it.
      - Every register whose next state differs is found by equivalence,
        register by register, and its cone is replaced. The patched unit is
        synthesized without clock gating, and the size is restated.
-     - Equivalence of the ECO netlist with the patched RTL, and the whole
-       bench on the ECO netlist at gate level
+     - The register-by-register comparison of run E1 (384 changed and
+       138 new registers), equivalence of the ECO netlist with the patched
+       RTL (make eco-equiv, and equiv and rtl in S7), and the whole bench
+       on the ECO netlist at gate level (gatesim in S7)
    * - E4
      - A reserve of 29 lets held flits and issued credits reach 765, which
        leaves 259 free slots, exactly the number a held read can need. The
@@ -393,7 +399,7 @@ with the run or check that covers it.
      - Low
      - A reserve of 28 (1,024 - 736 - 260)
      - The bank-conflict assertion and BANK_HOLDS in every run, and the
-       full-credit workload run
+       full-credit workload run, in the ECO's bench in S7
 
 The review also worked the cases below through the loan rules and found
 them sound. Each rests on the section of the specification named.
@@ -437,3 +443,30 @@ them sound. Each rests on the section of the specification named.
    * - Scan chains
      - The chain lengths stay within the limit with the loan registers
        added
+
+The ECO's runs showed the plan wrong in the cases below. None needed a
+change of the design beyond the rules of the specification, and each is
+recorded where named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Plan
+     - Run
+   * - Release 1.0 already loses nothing with 4 to 16 VCs in strict turns
+     - The testbench's strict-turn runs on the released RTL take 793, 785
+       and 1,569 flits of 800, 800 and 1,600 with 4, 8 and 16 VCs.
+       Release 1.1 loses none of them (specification, section 5.6).
+   * - The reserve never falls below 24 with three VCs
+     - It falls to 23, since five loans are out at once (specification,
+       section 5.6).
+   * - Strict turns over 32 VCs, not yet worked
+     - Release 1.1 takes 3,191 of 3,200 flits: 32 VCs that all borrow
+       empty the reserve of 28. A listed miss (test plan, section 8).
+   * - About 140 new flip-flops, about 1,800 cells touched
+     - 138 flip-flops, and 3,549 cells added and 662 removed in run E1
+       (3,114 cells of new cones, 138 flip-flops, 297 repair and hold
+       buffers).
+   * - The new flip-flops join the existing chains
+     - They form one segment of chain 1, which holds 1,196 flip-flops.

@@ -2,6 +2,7 @@
 # handoff.mk : views of the routed block for chip integration
 # ==============================================================================
 
+HANDOFF_FROM   ?= $(FLOW_DIR)
 HANDOFF_DIR     = $(BUILD)/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = SS TT FF
@@ -37,7 +38,7 @@ views: $(HANDOFF_DIR)/rxb.lef $(HANDOFF_LIBS)
 # ------------------------------------------------------------------------------
 
 # The flow's GDS, checked for shapes above M7 before it is handed off
-$(HANDOFF_DIR)/rxb.gds: $(FLOW_DIR)/final.gds $(STACK_DIR)/asap7_m7.map scripts/check_gds_layers.py
+$(HANDOFF_DIR)/rxb.gds: $(HANDOFF_FROM)/final.gds $(STACK_DIR)/asap7_m7.map scripts/check_gds_layers.py
 	@mkdir -p $(HANDOFF_WORK)
 	cp $< $(HANDOFF_WORK)/rxb.gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(HANDOFF_WORK)/rxb.gds $(GDS_LAYER_MAPS)
@@ -48,17 +49,17 @@ $(HANDOFF_DIR)/rxb.gds: $(FLOW_DIR)/final.gds $(STACK_DIR)/asap7_m7.map scripts/
 # ------------------------------------------------------------------------------
 
 $(HANDOFF_WORK)/rxb.lef $(HANDOFF_DIR)/rxb.v $(HANDOFF_DIR)/rxb_pg.v $(HANDOFF_DIR)/rxb_pins.txt &: \
-        $(FLOW_DIR)/final.odb flow/abstract.tcl
+        $(HANDOFF_FROM)/final.odb flow/abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	RXB_IN=$(FLOW_DIR)/final.odb RXB_OUT=$(HANDOFF_WORK)/rxb $(PNR) flow/abstract.tcl \
+	RXB_IN=$(HANDOFF_FROM)/final.odb RXB_OUT=$(HANDOFF_WORK)/rxb $(PNR) flow/abstract.tcl \
 	    > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	mv $(HANDOFF_WORK)/rxb.v $(HANDOFF_DIR)/rxb.v
 	mv $(HANDOFF_WORK)/rxb.pg.v $(HANDOFF_DIR)/rxb_pg.v
 	mv $(HANDOFF_WORK)/rxb.pins $(HANDOFF_DIR)/rxb_pins.txt
 	@grep "^abstract:" $(HANDOFF_WORK)/abstract.log
 
-$(HANDOFF_DIR)/rxb.lef: $(HANDOFF_WORK)/rxb.lef $(FLOW_DIR)/final.def scripts/check_abstract.py
-	$(PYTHON) scripts/check_abstract.py --lef $< --def $(FLOW_DIR)/final.def --out $@
+$(HANDOFF_DIR)/rxb.lef: $(HANDOFF_WORK)/rxb.lef $(HANDOFF_FROM)/final.def scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py --lef $< --def $(HANDOFF_FROM)/final.def --out $@
 
 # ------------------------------------------------------------------------------
 # Constraints by mode, for integration and for the timing models
@@ -69,8 +70,8 @@ $(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc/rxb_func.sdc &: $(SDC_FILES) scripts/handoff
 
 # Each view is read back on the routed block, where a query that finds
 # nothing stops the run
-$(HANDOFF_WORK)/sdc_%.log: $(HANDOFF_DIR)/rxb_%.sdc $(FLOW_DIR)/final.odb flow/check_sdc.tcl flow/setup.tcl
-	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$< RXB_IN=$(FLOW_DIR)/final.odb RXB_OUT=$(HANDOFF_WORK)/sdc_$* \
+$(HANDOFF_WORK)/sdc_%.log: $(HANDOFF_DIR)/rxb_%.sdc $(HANDOFF_FROM)/final.odb flow/check_sdc.tcl flow/setup.tcl
+	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$< RXB_IN=$(HANDOFF_FROM)/final.odb RXB_OUT=$(HANDOFF_WORK)/sdc_$* \
 	    $(PNR) flow/check_sdc.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 	@grep "^check_sdc:" $@
@@ -79,9 +80,9 @@ $(HANDOFF_WORK)/sdc_%.log: $(HANDOFF_DIR)/rxb_%.sdc $(FLOW_DIR)/final.odb flow/c
 # Parasitics and timing models, one session a corner
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_WORK)/rxb_%.lib $(HANDOFF_DIR)/rxb_%.spef: $(FLOW_DIR)/final.odb flow/timing_model.tcl flow/setup.tcl \
+$(HANDOFF_WORK)/rxb_%.lib $(HANDOFF_DIR)/rxb_%.spef: $(HANDOFF_FROM)/final.odb flow/timing_model.tcl flow/setup.tcl \
         $(HANDOFF_WORK)/sdc/rxb_func.sdc $(STACK_RULES)
-	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(HANDOFF_WORK)/sdc/rxb_func.sdc RXB_IN=$(FLOW_DIR)/final.odb \
+	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(HANDOFF_WORK)/sdc/rxb_func.sdc RXB_IN=$(HANDOFF_FROM)/final.odb \
 	    RXB_OUT=$(HANDOFF_WORK)/rxb_$* RXB_CORNER=$* $(PNR) flow/timing_model.tcl \
 	    > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1; }
 	mv $(HANDOFF_WORK)/rxb_$*.spef $(HANDOFF_DIR)/rxb_$*.spef
@@ -101,14 +102,14 @@ $(HANDOFF_WORK)/corners.log: $(HANDOFF_LIBS) $(foreach mode,func shift,$(HANDOFF
 # Layer report and pins against the pin table, on the routed layout
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/layers.rpt: $(FLOW_DIR)/final.def scripts/report_layers.py $(STACK_DIR)/asap7_tech_m7.lef
-	$(PYTHON) scripts/report_layers.py --def $(FLOW_DIR)/final.def $(LAYER_LEFS) --report $@.new > /dev/null \
+$(HANDOFF_DIR)/layers.rpt: $(HANDOFF_FROM)/final.def scripts/report_layers.py $(STACK_DIR)/asap7_tech_m7.lef
+	$(PYTHON) scripts/report_layers.py --def $(HANDOFF_FROM)/final.def $(LAYER_LEFS) --report $@.new > /dev/null \
 	    || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@sed -n '/^Wire length/,$$p' $@
 
-$(HANDOFF_DIR)/floorplan.rpt: $(FLOW_DIR)/final.def scripts/check_floorplan.py flow/pins.tbl flow/settings.tcl
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
+$(HANDOFF_DIR)/floorplan.rpt: $(HANDOFF_FROM)/final.def scripts/check_floorplan.py flow/pins.tbl flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(HANDOFF_FROM)/final.def --settings flow/settings.tcl \
 	    --lef $(STACK_DIR)/asap7_tech_m7.lef > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@grep "pins:" $@
