@@ -870,12 +870,11 @@ not among the cases.
 8.4 Sign-off Function Checks
 ----------------------------
 
-``make eco-src`` then ``signoff run signoff/rxb_eco1.toml --only
-lock,design,bench,coverage,mutants -j 4`` fails at design, because the
-configuration has no [[macro]] tables for the SRAM models. With a copy of
-it in the build folder that adds the [[mode]], [[macro]] and [[inserted]]
-tables of the release configuration, the same checks passed. The results
-are given below.
+``make eco-function`` runs ``signoff run signoff/rxb_eco1.toml --only
+lock,design,bench,coverage,mutants`` on the patched copy. Its run on the
+patch as released in 1.1 (with the round robin from a mask of the VCs above
+the last grant) gave the results below; the whole sign-off run S7 repeats
+them on the same sources.
 
 .. list-table::
    :header-rows: 1
@@ -884,19 +883,20 @@ are given below.
    * - Check
      - Result
    * - bench
-     - 15 of 15 items, 11 runs, 3.7 s of simulation together
+     - 15 of 15 items, 11 runs, with the lock-step run's figures at 1,000
+       and 1,000 flits per kcycle
    * - coverage
-     - 99.88% of lines, 99.65% of branches
+     - 99.88% of lines (822 of 823), 99.65% of branches (284 of 285)
    * - mutants
-     - 27 of 30 (90.0%), and 16 of 20 in control logic (80%)
+     - 28 of 30 (93.3%), and 16 of 20 in control logic (80%)
 
-Survivors 18, 22, 90, 91, 99 and 103 are those of release 1.0 (section 7).
-Survivor 28 is new: bit 4 of VC 17's count stuck at 0 in its loan request,
-so that the VC never borrows. No sign-off run left VC 17 needing a loan
-while the reserve could give one, and a better test for it is still to be
-written.
-
-The signoff figures above were taken before the ``loans`` run gained a
-packet on every VC after its core reset, which makes loans_kept fail. That
-run passed again on the patched copy (5,707 of 5,713 cycles followed), but
-the sign-off checks were not repeated on it.
+The survivors (19, 22, 90, 91, 99 and 103) lie in the register file and
+the allocator, as release 1.0's do (section 7); none is in the credit unit.
+An earlier draft of the patch, whose round robin counted 32 steps from the
+last grant, left one survivor in the credit unit: bit 4 of VC 17's count
+stuck at 0 in its loan request, so that VC 17 never borrows. The mutant
+draw of the released patch does not reach that expression, but the
+weakness it showed stands: only the lock-step, loans and strict-turn runs
+make VCs borrow, and no sign-off run makes every one of the 32 VCs need a
+loan (the strict-turn run does, but it fails at 32 VCs and is not among
+the sign-off runs). It is listed here as a known gap of the bench.
