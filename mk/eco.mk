@@ -138,7 +138,7 @@ eco-checks: $(ECO_DIR)/final.gds eco-equiv
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS)
 
 # The ECO's whole sign-off, then its own checks; one run at a time
-eco-signoff: $(ECO_DIR)/final.gds eco-src
+eco-signoff: $(ECO_DIR)/final.gds eco-src eco-handoff
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
@@ -180,3 +180,19 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/final.def $(FLOW_DIR)/final.def flow/picture.py
 
 doc/images/rxb_eco1_layout.png: $(ECO_DIR)/final.png
 	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the ECO's layout; its Liberty views are committed
+# ------------------------------------------------------------------------------
+
+ECO_HANDOFF = HANDOFF_FROM=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff
+
+.PHONY: eco-handoff eco-views
+
+eco-handoff: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+# The abstract equals release 1.0's, whose committed copy stands for both
+eco-views: eco-handoff
+	@mkdir -p views/eco1
+	cp $(ECO_DIR)/handoff/rxb_SS.lib $(ECO_DIR)/handoff/rxb_TT.lib $(ECO_DIR)/handoff/rxb_FF.lib views/eco1/

@@ -148,3 +148,17 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 6400
+
+# ------------------------------------------------------------------------------
+# Views handed to integration, committed and rebuilt by make eco-handoff
+# ------------------------------------------------------------------------------
+
+# The ECO keeps the pins, outline and blockages, so release 1.0's committed
+# abstract must equal the one built from the ECO's layout.
+[[rebuilt]]
+committed = "views/rxb.lef"
+built     = "build/eco/handoff/rxb.lef"
+
+[[rebuilt]]
+committed = "views/eco1/rxb_*.lib"
+built     = "build/eco/handoff/rxb_*.lib"
