@@ -218,7 +218,7 @@
  
    // cfg_clk pattern
    logic      cfg_clk_sample    = 1'b0;
-@@ -252,6 +253,65 @@
+@@ -252,18 +253,93 @@
    int        cycles_lost[VCS];
    longint    west_cycles[$];
    longint    host_cycles[$];
@@ -270,6 +270,7 @@
 +  longint    mirror_checked      = 0;
 +  longint    mirror_pulse_count  = 0;
 +  longint    mirror_grants       = 0;
++  int        vc_grants[VCS];
 +  int        mirror_resyncs      = 0;
 +  int        loans_most          = 0;
 +  int        reserve_least       = RESERVE;
@@ -284,7 +285,11 @@
  
    initial begin
      for (int v = 0; v < VCS; v++) begin
-@@ -262,8 +322,22 @@
+       mirror_credit[v]   = 0;
++      vc_grants[v]       = 0;
+       vc_flit_cycle[v]   = -1;
+       vc_credit_cycle[v] = -1;
+       sequence_number[v] = 0;
        generator_vc[v]    = 1'b0;
        generator_sg[v]    = -1;
      end
@@ -309,7 +314,7 @@
      for (int i = 0; i < HISTORY; i++) begin
        history_flits_in[i]    = '0;
        history_flits_out[i]   = '0;
-@@ -293,6 +367,9 @@
+@@ -293,6 +369,9 @@
  
    task automatic finish_run();
      int total;
@@ -319,7 +324,7 @@
      total = total_errors();
      $display("run %s: %0d cycles, %0d flits in, %0d flits out, %0d errors",
               test_name, cycle, west_flits, host_flits, total);
-@@ -346,8 +423,9 @@
+@@ -346,8 +425,9 @@
  
      if (monitor_on) begin
  
@@ -331,7 +336,7 @@
        if (flit_now) begin
          vc = int'(in_sideband[4:0]);
          if (mirror_credit[vc] > 0)
-@@ -395,8 +473,13 @@
+@@ -395,8 +475,13 @@
        end
  
        // west port: last cycle's flit, decided now that this cycle's pulses count
@@ -347,7 +352,7 @@
        pending_valid = flit_now;
        if (flit_now) begin
          pending_sideband = in_sideband;
-@@ -464,6 +547,9 @@
+@@ -464,6 +549,9 @@
        // unknown outputs
        if (x_check_on)
          check_known();
@@ -357,7 +362,7 @@
      end
  
      // counters as the model holds them, per cycle
-@@ -498,6 +584,332 @@
+@@ -498,6 +586,333 @@
      end
    endfunction
  
@@ -621,6 +626,7 @@
 +
 +    if (credit_model.grant_vc >= 0) begin
 +      mirror_grants++;
++      vc_grants[credit_model.grant_vc]++;
 +      if (refilled_before)
 +        seen_refill_grant++;
 +      if (arrive && kind == 1 && vc == credit_model.grant_vc)
@@ -690,7 +696,7 @@
    // router and monitor counts, less the flit the router drives now
    always @(negedge clk_core) begin
      int in_flight;
-@@ -528,8 +940,10 @@
+@@ -528,8 +943,10 @@
          wait_run[v] = waiting ? wait_run[v] + 1 : 0;
          if (wait_run[v] > wait_longest[v])
            wait_longest[v] = wait_run[v];
@@ -702,7 +708,7 @@
        end
      end
    end
-@@ -601,6 +1015,8 @@
+@@ -601,6 +1018,8 @@
            if (generator_sg[v] < 0)
              group = 10'(generator_random.range(0, 1023));
            push_packet(v, length, group);
@@ -711,7 +717,7 @@
          end
        end
      end
-@@ -731,7 +1147,15 @@
+@@ -731,7 +1150,15 @@
      logic [1:0] response;
      logic [1:0] expected_response;
      bit         ok;
@@ -727,7 +733,7 @@
      if (!ok) begin
        fail($sformatf("write of %h cut by cfg reset", address));
        return;
-@@ -957,11 +1381,13 @@
+@@ -957,11 +1384,13 @@
        held += model.queued_flits(c);
      for (int v = 0; v < VCS; v++)
        held += model.open_flits(v);
@@ -744,7 +750,7 @@
  
      // phase 1: many VCs, packets of 1 to 16 flits
      host.ready_percent = 100;
-@@ -1034,9 +1460,12 @@
+@@ -1034,9 +1463,12 @@
          generator_sg[v] = v;
        router.slot     = 0;
        router.lockstep = strict ? vcs : 0;
@@ -757,7 +763,7 @@
      end
    endtask
  
-@@ -1046,7 +1475,8 @@
+@@ -1046,7 +1478,8 @@
    // give the credit loop's slack in cycles. A cycle in which the router sends
    // nothing while a flit waits for credit is lost.
    task automatic measure_phase(string name, int cycles, bit from_idle, inout longint window_cycles,
@@ -767,7 +773,7 @@
      longint start;
      longint in_first;
      longint out_first;
-@@ -1061,9 +1491,10 @@
+@@ -1061,9 +1494,10 @@
      end
      west_cycles.delete();
      host_cycles.delete();
@@ -779,7 +785,7 @@
      credit_watch_on = 1'b0;
      in_first  = (from_idle && west_cycles.size() > 0) ? west_cycles[0] : start + 1;
      out_first = (from_idle && host_cycles.size() > 0) ? host_cycles[0] : start + 1;
-@@ -1080,7 +1511,13 @@
+@@ -1080,7 +1514,13 @@
        if (vc_sent[v] > 0 && (vc_sent[v] >= cycles / 4 || cycles_lost[v] > 0))
          $display("  VC %0d: %0d flits, fewest spare credits %0d, longest wait for credit %0d cycles, %0d cycles lost",
                   v, vc_sent[v], spare_least[v], wait_longest[v], cycles_lost[v]);
@@ -794,15 +800,59 @@
        fail($sformatf("phase %s below one flit per cycle: %0d in, %0d out in %0d cycles",
                       name, phase_in, phase_out, cycles));
      window_cycles += cycles;
-@@ -1102,9 +1539,187 @@
+@@ -1102,9 +1542,231 @@
      window_in     = 0;
      window_out    = 0;
      lockstep_phases(1, window_cycles, window_in, window_out);
++    pair_turns(window_cycles, window_in, window_out);
 +    $display("FIGURE lockstep_in_flits_per_kcycle %0d", (window_in * 1000) / window_cycles);
 +    $display("FIGURE lockstep_out_flits_per_kcycle %0d", (window_out * 1000) / window_cycles);
-     final_checks();
-   endtask
- 
++    final_checks();
++  endtask
++
++
++  // Strict turns over each pair of neighbouring VCs (v, v + 1 mod 32) from an
++  // empty block. Only the second VC of a pair borrows, so the 32 pairs make
++  // every VC need a loan, which must show on in_credit while the credit model
++  // follows.
++  task automatic pair_turns(inout longint window_cycles, inout longint window_in, inout longint window_out);
++    int first;
++    int second;
++    int grants_before;
++    int grants_least;
++    bit synced;
++    grants_least = -1;
++    for (first = 0; first < VCS; first++) begin
++      second = (first + 1) % VCS;
++      generator_on = 1'b0;
++      wait_drained(3000);
++      wait_cycles(40);
++      generate_on(first, first, 16, 16);
++      generator_vc[second] = 1'b1;
++      generator_sg[first]  = 0;
++      generator_sg[second] = 1;
++      grants_before        = vc_grants[second];
++      synced               = mirror_synced;
++      router.slot          = 0;
++      router.lockstep_base = first;
++      router.lockstep      = 2;
++      loans_most           = 0;
++      reserve_least        = reserve_size;
++      measure_phase($sformatf("VCs %0d and %0d in strict lock-step", first, second), 800, 1'b1, window_cycles,
++                    window_in, window_out);
++      router.lockstep      = 0;
++      router.lockstep_base = 0;
++      $display("  loans to VC %0d %0d, most loans on a VC %0d, least reserve %0d%s", second,
++               vc_grants[second] - grants_before, loans_most, reserve_least,
++               (synced && mirror_synced) ? "" : " (credit model stepped aside)");
++      if (vc_grants[second] == grants_before)
++        fail($sformatf("strict turns on VCs %0d and %0d: VC %0d got no loan", first, second, second));
++      if (grants_least < 0 || vc_grants[second] - grants_before < grants_least)
++        grants_least = vc_grants[second] - grants_before;
++    end
++    generator_on = 1'b0;
++    $display("pair turns: fewest loans to the second VC of a pair %0d", grants_least);
++  endtask
 +
 +  // ==========================================================================
 +  // Run: strict turns over 2 to 32 VCs
@@ -851,9 +901,9 @@
 +                       vcs, last_phase_in, last_phase_out, window));
 +    end
 +    generator_on = 1'b0;
-+    final_checks();
-+  endtask
-+
+     final_checks();
+   endtask
+ 
 +
 +  // ==========================================================================
 +  // Run: credit loans
@@ -982,7 +1032,7 @@
    // ==========================================================================
    // Run: latency
    // ==========================================================================
-@@ -1275,6 +1890,8 @@
+@@ -1275,6 +1937,8 @@
  
    task automatic run_errors();
      int serial;
@@ -991,7 +1041,7 @@
      logic [9:0] group;
      startup();
      host.ready_percent = 0;
-@@ -1308,21 +1925,25 @@
+@@ -1308,21 +1972,25 @@
      push_flit(10, 0, 10'h30A, 1'b0, 1'b0, 1'b0, 0, 9002);
      wait_cycles(60);
  
@@ -1028,7 +1078,7 @@
      if (router.credit[2] != 0)
        fail("VC 2 credits came back with the host stalled");
      push_flit(2, 0, 10'h3FF, 1'b1, 1'b1, 1'b1, 0, 9003);
-@@ -1333,7 +1954,7 @@
+@@ -1333,7 +2001,7 @@
      host.ready_percent = 100;
      wait_drained(2000);
      wait_cycles(30);
@@ -1037,7 +1087,7 @@
      wait_drained(2000);
  
      // full-size packets on every VC that saw an error
-@@ -2024,6 +2645,7 @@
+@@ -2024,6 +2692,7 @@
      int         serial;
      int         one_flit_packets;
      int         two_flit_packets;
@@ -1045,7 +1095,7 @@
      logic [9:0] group;
      host.ready_percent = 0;
      router.random_pick = 1;
-@@ -2052,11 +2674,14 @@
+@@ -2052,11 +2721,14 @@
      for (int i = 0; i < 7; i++)
        push_flit(24, 0, 10'h318, i == 0, i == 6, 1'b0, i, serial);
  
@@ -1062,7 +1112,7 @@
        wait_cycles(1);
      end
      wait_cycles(40);
-@@ -2296,6 +2921,11 @@
+@@ -2296,6 +2968,11 @@
      random           = new(seed);
      generator_random = new(seed + 5);
      data_random      = new(seed + 7);
@@ -1074,7 +1124,7 @@
      router.set_seed(seed + 11);
      host.set_seed(seed + 23);
      axi.set_seed(seed + 37);
-@@ -2304,6 +2934,8 @@
+@@ -2304,6 +2981,8 @@
      case (test_name)
        "workload":     run_workload();
        "lockstep":     run_lockstep();
@@ -1083,3 +1133,33 @@
        "latency":      run_latency();
        "reassembly":   run_reassembly();
        "backpressure": run_backpressure();
+--- a/tb/rxb_tb_router.sv
++++ b/tb/rxb_tb_router.sv
+@@ -30,6 +30,7 @@
+   int           gap_percent  = 0;
+   bit           random_pick  = 1;
+   int           lockstep     = 0;
++  int           lockstep_base = 0;
+   longint       slot         = 0;
+   bit           idle_noise   = 0;
+   bit           reset_noise  = 0;
+@@ -139,12 +140,15 @@
+         end
+       end
+ 
+-      // pick a VC, or in lock-step only the VC whose turn it is, VCs 0 to
+-      // lockstep - 1 taking one cycle each whether they send or not
++      // pick a VC, or in lock-step only the VC whose turn it is, the
++      // lockstep VCs from lockstep_base on (mod 32) taking one cycle each
++      // whether they send or not
+       candidates.delete();
+       if (lockstep > 0) begin
+-        if (ready_to_send(int'(slot % lockstep), credit_now[slot % lockstep]))
+-          candidates.push_back(int'(slot % lockstep));
++        int turn;
++        turn = (lockstep_base + int'(slot % lockstep)) % VCS;
++        if (ready_to_send(turn, credit_now[turn]))
++          candidates.push_back(turn);
+         slot++;
+       end else begin
+         for (int i = 1; i <= VCS; i++) begin
