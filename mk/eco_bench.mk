@@ -24,7 +24,8 @@ ECO_BENCH_CASES = \
     "reserve_short|test=workload|class 0 occupancy 180 outside 181..186" \
     "no_loan_limit|test=loans|the credit model gives 0 (count 30, owed 0, loans 8" \
     "full_without_loans|test=registers|no progress for 2000 cycles" \
-    "loans_kept|test=loans|the credit model gives"
+    "loans_kept|test=loans|the credit model gives" \
+    "no_request_vc17|test=lockstep|strict turns on VCs 16 and 17: VC 17 got no loan"
 
 eco-bench-cases: eco-src
 	@status=0; \

@@ -59,6 +59,11 @@ VARIANTS = {
     "loans_kept": [
         ("      loans      <= '0;\n", ""),
     ],
+    # VC 17 never asks for a loan
+    "no_request_vc17": [
+        ("      loan_request[v] = release_on\n",
+         "      loan_request[v] = (v != 17)\n                      & release_on\n"),
+    ],
     # every VC left not full by a core reset
     "reset_not_full": [
         ("      full_q     <= '1;\n", "      full_q     <= '0;\n"),
