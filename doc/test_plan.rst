@@ -631,7 +631,8 @@ first reads. The released RTL, model and bench stay as they are. The bench
 changes are a patch of the model and testbench (``eco/bench.patch``), which
 ``make eco-src`` applies with the RTL patch to the copy in
 ``build/eco/src``. The sign-off bench of the ECO (``eco/design.json``) adds
-the ``lockstep`` and ``loans`` runs to the nine of release 1.0.
+the ``lockstep`` and ``loans`` runs to the nine of release 1.0. In the
+patched copy, the ``lockstep`` run also makes each of the 32 VCs borrow.
 
 8.1 Bounds and the Credit Model
 -------------------------------
@@ -717,6 +718,41 @@ the VC must spend its last credit on the orphan while a grant is kept from
 it, which strict turns with an orphan after every packet did not produce
 (0 in the ``loans`` run). The model gives such a case the same rule as a
 free.
+
+The ``lockstep`` run of the patched copy follows its phases of two and
+three VCs with strict turns over each pair of neighbouring VCs, (0, 1),
+(1, 2) and so on to (31, 0), each from an empty block with 16-flit
+packets, the two VCs in buckets of their own. Only the second VC of a pair
+borrows, as a trial over the pairs (0, 1), (2, 3) and so on to (30, 31)
+showed, so the pairs overlap by one VC and every VC is the second of one
+pair. Each pair must take 800 flits in and 800 out in its window of 800
+cycles, as the other phases must. Its second VC must also get at least one
+loan in a cycle whose pulses match the credit model, else the run fails
+with a line such as ``strict turns on VCs 16 and 17: VC 17 got no loan``.
+The flits of the pairs count towards the run's figures.
+
+The results of the pair turns in the ``lockstep`` run of ``make
+eco-function`` are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Flits in and out, each pair
+     - 800 and 800 in 800 cycles
+   * - Loans to the second VC, each pair
+     - 189
+   * - Most loans on a VC, least reserve
+     - 3 and 25
+   * - Cycles followed by the credit model
+     - 35,727 of 35,727
+   * - Run length
+     - 35,732 cycles, 1.6 s
+
+The run's length is the sign-off command's Verilator time. The eleven runs
+take 5.2 s together there, of the 40 s that the sign-off rules allow.
 
 The ``strict_turns`` run measures strict turns over 2, 3, 4, 8, 16 and 32
 VCs from an empty block, with 16-flit packets, each VC in a bucket of its
@@ -857,15 +893,21 @@ The faults and the lines that catch them are given below.
      - Loans kept through a core reset
      - loans
      - the credit model gives
+   * - no_request_vc17
+     - VC 17 never requests a loan
+     - lockstep
+     - strict turns on VCs 16 and 17: VC 17 got no loan
 
-The eleven are the hand-written mutants of the loan request, the
+The twelve are the hand-written mutants of the loan request, the
 round robin, the repayment, the kept-owed credit, the full flag, the
 reserve and the reset of the loans. full_without_loans is caught only by
 the stall it causes, since the flits without credit of the registers run
-come while the model has stepped aside. A twelfth fault, every VC not full
-during a core reset, passed the ``loans`` run: the full flags are written
-again at the first edge after the reset, before a flit is taken, so it is
-not among the cases.
+come while the model has stepped aside. no_request_vc17 is also caught by
+the credit model, which gives VC 17 a pulse that does not come, and by the
+pair's window, which takes 797 flits in. A thirteenth fault, every VC not
+full during a core reset, passed the ``loans`` run: the full flags are
+written again at the first edge after the reset, before a flit is taken,
+so it is not among the cases.
 
 8.4 Sign-off Function Checks
 ----------------------------
