@@ -913,10 +913,11 @@ so it is not among the cases.
 ----------------------------
 
 ``make eco-function`` runs ``signoff run signoff/rxb_eco1.toml --only
-lock,design,bench,coverage,mutants`` on the patched copy. Its run on the
+lock,design,bench,coverage,mutants`` on the patched copy. Its runs on the
 patch as released in 1.1 (with the round robin from a mask of the VCs above
-the last grant) gave the results below; the whole sign-off run S7 repeats
-them on the same sources.
+the last grant), with the bench before and after the pair turns of section
+8.2, gave the same results, which are given below. The whole sign-off run
+S7 repeats them on the sources before the pair turns.
 
 .. list-table::
    :header-rows: 1
@@ -937,8 +938,8 @@ the allocator, as release 1.0's do (section 7); none is in the credit unit.
 An earlier draft of the patch, whose round robin counted 32 steps from the
 last grant, left one survivor in the credit unit: bit 4 of VC 17's count
 stuck at 0 in its loan request, so that VC 17 never borrows. The mutant
-draw of the released patch does not reach that expression, but the
-weakness it showed stands: only the lock-step, loans and strict-turn runs
-make VCs borrow, and no sign-off run makes every one of the 32 VCs need a
-loan (the strict-turn run does, but it fails at 32 VCs and is not among
-the sign-off runs). It is listed here as a known gap of the bench.
+draw of the released patch does not reach that expression. The weakness
+it showed, that no sign-off run made every VC need a loan, is closed by
+the pair turns of the ``lockstep`` run (section 8.2), in which each of the
+32 VCs got 189 loans. The planted fault no_request_vc17 stands for that
+survivor, and the run fails on it (section 8.3).
