@@ -15,3 +15,21 @@ rxb,setup_slack_ns,0.058391
 rxb,synth_cells,41646
 rxb,timed_endpoints,48198
 rxb,wire_length_um,524124
+rxb_eco1,bench_in_flits_per_kcycle,1000
+rxb_eco1,bench_lockstep_in_flits_per_kcycle,1000
+rxb_eco1,bench_lockstep_out_flits_per_kcycle,1000
+rxb_eco1,bench_out_flits_per_kcycle,1000
+rxb_eco1,bench_single_flit_latency_cycles,8
+rxb_eco1,cell_area_um2,8760.73
+rxb_eco1,core_area_um2,18852.6
+rxb_eco1,die_area_um2,41735.8
+rxb_eco1,excepted_endpoints,12
+rxb_eco1,exceptions,10
+rxb_eco1,hold_slack_ns,0.004546
+rxb_eco1,max_delays_ns,5
+rxb_eco1,period_ns,1
+rxb_eco1,power_mw,132.329
+rxb_eco1,setup_slack_ns,0.043287
+rxb_eco1,synth_cells,43500
+rxb_eco1,timed_endpoints,48742
+rxb_eco1,wire_length_um,534427
