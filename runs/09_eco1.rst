@@ -126,4 +126,84 @@ and 5 setup buffers of the old cones.
 4 Sign-off
 ==========
 
-(S7 results follow.)
+The ECO's whole sign-off run S7 (``signoff run signoff/rxb_eco1.toml
+--record``, at commit 2146843 with the configuration of that commit)
+gave SIGNOFF PASS with 29 checks passed; antenna, rebuilt, levels and
+faults were not applicable and the record was written to runs/signoff.csv.
+Its frozen check kept ports, pins, pin order and outline unchanged, and
+every start cell in place but the 662 removed ones that the generated
+frozen table lists. The project's own checks (``make eco-checks``) all
+passed on run E1, as did equivalence of its netlist with the patched RTL
+(``make eco-equiv``, EQUIVALENT).
+
+The main figures of release 1.0 (run R1 on run 11) and of the ECO (S7 and
+the project's checks on run E1) are compared below.
+
+=====================================  ====================  ====================
+Figure                                 Release 1.0, R1       ECO 1, S7
+=====================================  ====================  ====================
+Lock-step run, flits in / out          797 and 795 of 800    1,000 / 1,000
+Setup, func, SS with OCV (ps)          +43.4                 +43.3
+Setup, shift, SS (ps)                  +608.0                +605.4
+Hold, func, SS / FF (ps)               +23.1 / +4.7          +25.2 / +4.5
+Hold, shift, SS / FF (ps)              +13.8 / +4.9          +11.6 / +4.8
+clk_core skew / insertion, SS (ps)     63.6 / 284.7          63.7 / 285.8
+clk_cfg skew / insertion, SS (ps)      50.1 / 295.7          50.4 / 298.6
+scan_clk skew, shift, SS (ps)          74.4                  76.2
+SLVT share                             9.2%                  11.2%
+IR drop, worse rail                    2.46%                 2.46%
+Power, workload at TT (mW)             131.9                 132.3
+M7 / M6 grid track share, worst        26.2% / 16.8%         26.2% / 16.8%
+DRC / router violations                0 / 0                 0 / 0
+Placed cells                           47,818                50,705
+Coverage, lines / branches             99.87% / 99.64%       99.88% / 99.65%
+Mutants, all / control                 93.3% / 80%           93.3% / 80%
+=====================================  ====================  ====================
+
+Hold at FF in func is +4.5 ps, 0.2 ps below release 1.0's. The path is
+untouched by the ECO: scan_in[3] to the first flip-flop of chain 3,
+u_queue_mgr.ring_q[12][36], whose clock now arrives 1.4 ps later at FF
+because the new flip-flops load the clock leaves and their nets were
+routed again. It was left as it is, since a hold buffer there would change
+a port path that the ECO does not otherwise touch.
+
+The worst setup path at SS is release 1.0's and is unchanged, 25 gates from
+u_queue_mgr.count_q[34][0] to u_sched.second_q[44]:
+
+::
+
+    u_queue_mgr.count_q[34][0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)    0.3813
+    _44201_/Y (AND2x2_ASAP7_75t_L)                                 0.4219
+    ...
+    _50463_/Y (OA21x2_ASAP7_75t_SL)                                1.1633
+    u_sched.second_q[44]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)            1.1669
+    slack (MET)                                      R1 0.0434     S7 0.0433
+
+The worst path through the loan pick comes next at SS, 23 gates from VC
+24's count through its request and the round robin to VC 25's owed count
+(review row E2):
+
+::
+
+    u_credit.count[120]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)            0.4118
+    eco1_048620/Y (AND2x2_ASAP7_75t_SL)                            0.4533
+    eco1_048636/Y (AND4x2_ASAP7_75t_SL)                            0.6429
+    eco1_049071/Y (AND5x2_ASAP7_75t_SL)                            0.8226
+    eco1_063076/Y (AO221x1_ASAP7_75t_L)                            1.1507
+    slack (MET)                                                    0.0477
+
+The worst hold path at FF in func is the same in both, from the scan_in[3]
+port to u_queue_mgr.ring_q[12][36] (R1 +0.0047 ns, S7 +0.0045 ns), with the
+clock uncertainty of 8 ps and a library hold time of 5.4 and 5.3 ps.
+
+5 Not Run
+=========
+
+- ``make signoff`` from a clean checkout was not run for release 1.1: the
+  ECO layout, S7 and the project's checks were made in the working build,
+  on release 1.0's routed database that the same build had made (run 11,
+  rebuilt byte for byte in R1).
+- The planted faults of ``make eco-bench-cases`` were each run once when
+  they were written, not together after the last bench change.
+- The bench's strict-turn run over all 32 VCs fails on the patched copy
+  (3,191 of 3,200 flits in) and is a listed miss.

@@ -16,7 +16,8 @@ specification's uncertainty. Before the clock tree, clocks are ideal. A dash
 means the stage did not give the figure. Cells and area are standard cells
 only, without fill, taps or macros. runs/signoff.csv is written by the
 sign-off command's ``--record`` option, and holds the figures of the last
-recorded whole run.
+recorded whole run of each configuration: rxb (release 1.0) and rxb_eco1
+(ECO 1, release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +286,27 @@ recorded whole run.
      - 8,423
      - \-
      - `08 Final layout <08_final_layout.rst>`_
+   * - E1
+     - 2146843
+     - ECO 1 on routed run 11: 384 changed and 138 new registers, 3,549 cells added, 662 removed, 5,785 nets rerouted, routed, GDS
+     - +35.5
+     - 0
+     - +7.1
+     - 0
+     - 0 router
+     - 50,705
+     - 8,761
+     - 51.5%
+     - `09 ECO 1 <09_eco1.rst>`_
+   * - S7
+     - 2146843
+     - Whole sign-off run of ECO 1 on run E1 with --record: SIGNOFF PASS, 29 checks
+     - +43.3
+     - 0
+     - +4.5
+     - \-
+     - 0
+     - 43,347 logic
+     - 8,761
+     - \-
+     - `09 ECO 1 <09_eco1.rst>`_
