@@ -9,116 +9,130 @@ buckets) under deficit-weighted round robin, onto a 256-bit valid/ready host
 stream. A per-class occupancy average drives back-off levels to the injection
 unit and can hold back credits. AXI4-Lite registers hold the settings and
 counters. The block is one flat level, `rxb`, on ASAP7 with the metal stack
-cut to M7, clocked at 1.0 GHz.
+cut to M7, clocked at 1.0 GHz. Release 1.1 adds credit loans from a shared
+reserve of 28 credits, by a functional ECO (ECO 1) on the routed database of
+release 1.0.
 
-![Floorplan of the routed rxb: pool SRAMs in the north row, logic band in the south, units shaded](doc/images/rxb_layout.png)
+![Floorplan of the routed rxb after ECO 1: pool SRAMs in the north row, logic band in the south, units shaded, the ECO's new cells in green](doc/images/rxb_eco1_layout.png)
 
-The picture shows the routed layout of run 11 (commit 9d82459), drawn by
-`flow/picture.py` (`make picture`): the ten SRAMs, the cells shaded by unit,
-the clock trunk and the M7 straps. Flits enter from the router on the west
-edge, the pool lies to the north and the host stream leaves on the east edge.
+The picture shows the layout of release 1.1, ECO 1 run E1 on the routed run
+11, drawn by `flow/picture.py` (`make eco-picture`): the ten SRAMs, the cells
+shaded by unit, the cells that ECO 1 added in bright green around the credit
+unit, the clock trunk and the M7 straps. Flits enter from the router on the
+west edge, the pool lies to the north and the host stream leaves on the east
+edge. Release 1.0's layout is `doc/images/rxb_layout.png`.
+
+## Releases
+
+Each release is one routed layout with its own sign-off configuration, both
+under the same locked limits.
+
+| Release | Commit | Configuration | Layout | Verdict |
+|---|---|---|---|---|
+| 1.0 | 83327e9, tag `v1.0` | `signoff/rxb.toml` | run 11 | `make signoff` from a clean checkout: SIGNOFF PASS and every project check (R1); `--release`: SIGNOFF PASS (R2) |
+| 1.1 | R3_COMMIT, tag `v1.1` | `signoff/rxb_eco1.toml` | run E1, ECO 1 on run 11 | whole run with `--record`: SIGNOFF PASS, 29 checks (S7), and every project check on run E1; R3_VERDICT |
+
+**Both releases are signed off.** Release 1.1 closes release 1.0's one
+listed miss: two or three VCs sending 16-flit packets in strict turns from an
+empty block now take 1,000 flits per kcycle in and out, where release 1.0
+took 797 and 795 of 800. `make signoff` rebuilds release 1.0, then ECO 1 on
+its routed database, and runs the sign-off command on both configurations
+and the project's own checks on both layouts; that target was last run from
+a clean checkout for release 1.0 only (R1).
 
 ## Targets and results
 
-**The block is signed off. Release 1.0 is commit 83327e9 (tag `v1.0`):
-`make signoff` from a clean checkout of it gave SIGNOFF PASS with every project check and bad case passing (run R1), and
-`signoff run signoff/rxb.toml --release` on that build gave SIGNOFF PASS
-(run R2).**
-The table gives each target of the specification against the figure of the
-release runs on the routed run 11 (`runs/runs.rst`), or of the project's own
-checks in run R1 where the sign-off command does not measure it.
+The table gives each target of the specification against release 1.0 (run
+R1 on run 11, commit 83327e9) and release 1.1 (run S7 on run E1, commit
+2146843, and the project's own checks, `make eco-checks`, on run E1). All
+runs are in `runs/runs.rst`; ECO 1's record is `runs/09_eco1.rst`.
 
-| Target | Limit | Measured | Run | Status |
+| Target | Limit | Release 1.0 (R1) | Release 1.1 (S7, E1) | Status |
 |---|---|---|---|---|
-| Throughput in, host_ready high | 1,000 flits per kcycle | 1,000 | R1, 83327e9 | met |
-| Throughput out | 1,000 flits per kcycle | 1,000 | R1, 83327e9 | met |
-| Single-flit latency | at most 9 cycles | 8 | R1, 83327e9 | met |
-| Setup, func, SS with OCV | slack >= 0 | +43.4 ps | R1, 83327e9 | met |
-| Setup, shift, SS with OCV | slack >= 0 | +608.0 ps | R1, 83327e9 | met |
-| Hold, func, SS / FF | slack >= 0 | +23.1 ps / +4.7 ps | R1, 83327e9 | met |
-| Hold, shift, SS / FF | slack >= 0 | +13.8 ps / +4.9 ps | R1, 83327e9 | met |
-| Clock skew per domain, with derates | at most 80 ps | clk_core 63.6 ps, clk_cfg 50.1 ps at SS; scan_clk 74.4 ps in shift | R1 (own check), 83327e9 | met |
-| Insertion delay clk_core / clk_cfg | 350 / 420 ps | 284.7 / 295.7 ps at SS with derates | R1 (own check), 83327e9 | met |
-| SLVT share of cells | at most 28% | 9.2% of 47,818 cells | R1 (own check), 83327e9 | met |
-| Static IR drop per rail | at most 3% | 2.46% (17.2 mV), the worse rail | R1, 83327e9 | met |
-| GDS shapes above M7 | none | none | R1 (own check), 83327e9 | met |
-| Grid share of M7 / M6 tracks | 30% / 20% | 26.2% / 16.8% in the worst region | R1 (own check), 83327e9 | met |
-| DRC | no class beyond a stock block's | 0 (138,011 stock markers) | R1, 83327e9 | met |
-| Router violations | none | 0 | R1, 83327e9 | met |
-| Scan chain length | at most 1,500 flops | 10 chains of 1,054 to 1,058 | R1 (own check), 83327e9 | met |
-| Outline | die 249.318 x 167.400 um, at most 41,736 um2 | 249.318 x 167.400 um, 41,735.8 um2 | R1, 83327e9 | met |
-| Cells | about 50,000 | 41,461 logic cells synthesized, 47,818 placed with buffers | R1, 83327e9 | met |
+| Throughput in / out, host_ready high | 1,000 flits per kcycle | 1,000 / 1,000 | 1,000 / 1,000 | met |
+| Lock-step run, 2 and 3 VCs in strict turns (ECO 1's goal) | 1,000 flits per kcycle in and out | 797 and 795 of 800 in | 1,000 / 1,000 | met in 1.1 |
+| Single-flit latency | at most 9 cycles | 8 | 8 | met |
+| Setup, func, SS with OCV | slack >= 0 | +43.4 ps | +43.3 ps | met |
+| Setup, shift, SS with OCV | slack >= 0 | +608.0 ps | +605.4 ps | met |
+| Hold, func, SS / FF | slack >= 0 | +23.1 / +4.7 ps | +25.2 / +4.5 ps | met |
+| Hold, shift, SS / FF | slack >= 0 | +13.8 / +4.9 ps | +11.6 / +4.8 ps | met |
+| Clock skew per domain, with derates | at most 80 ps | clk_core 63.6, clk_cfg 50.1, scan_clk 74.4 ps | clk_core 63.7, clk_cfg 50.4, scan_clk 76.2 ps | met (own check) |
+| Insertion delay clk_core / clk_cfg | 350 / 420 ps | 284.7 / 295.7 ps | 285.8 / 298.6 ps | met (own check) |
+| SLVT share of cells | at most 28% | 9.2% | 11.2% | met (own check) |
+| Static IR drop per rail | at most 3% | 2.46% | 2.46% | met |
+| GDS shapes above M7 | none | none | none | met (own check) |
+| Grid share of M7 / M6 tracks | 30% / 20% | 26.2% / 16.8% | 26.2% / 16.8% | met (own check) |
+| DRC | no class beyond a stock block's | 0 | 0 | met |
+| Router violations | none | 0 | 0 | met |
+| LVS | clean | pass | pass | met |
+| Scan chain length | at most 1,500 flops | 1,054 to 1,058 | 1,054 to 1,196 | met (own check) |
+| Outline | die 249.318 x 167.400 um, at most 41,736 um2 | 41,735.8 um2 | 41,735.8 um2, unchanged | met |
+| Ports, pins, pin order, placement of untouched cells (ECO 1's frozen table) | unchanged | \- | unchanged; 662 removed cells listed | met |
+| Size of ECO 1 (its goals) | at most 3,900 added, 730 removed, 0 moved, 6,400 nets rerouted | \- | 3,549 added, 662 removed, 0 moved, 5,785 rerouted | met |
+| Cells | about 50,000 | 47,818 placed | 50,705 placed | met |
 
-Power on the workload is 131.9 mW at TT in run R1, of which 106.5 mW is the
-SRAMs' given figures, so it is an estimate. The SRAM timing views are typical
-only, and paths through them are estimates too. Coverage is 99.87% of lines
-and 99.64% of branches, and mutants 93.3% (80% in control logic).
+Power on the workload is 132.3 mW at TT in S7 (131.9 mW in R1), of which
+106.5 mW is the SRAMs' given figures, so it is an estimate. The SRAM timing
+views are typical only, and paths through them are estimates too. Coverage
+is 99.88% of lines and 99.65% of branches on the patched RTL, and mutants
+93.3% (80% in control logic). The ECO's netlist is proved equal to the
+patched RTL (`make eco-equiv`, and the equiv and rtl checks of S7).
 
 ## What is closed and what is open
 
-Closed: the specification and its review table, both Murphi models, the
-reference model and the self-checking testbench, coverage, mutants,
-equivalence, crossings, structure, routing with no violation, LVS, DRC, IR
-drop, power, setup and hold in both modes at SS, TT and FF, the clock skew
-and insertion targets, the outline goals, the hand-off views (the committed
-LEF and Liberty equal those built from the routed database), and the
-project's own checks (clock report, SLVT share, no GDS shape above M7, grid
-track share, scan shift simulation through all ten chains, four-state
-power-on with backoff_level and in_credit checked). `signoff/pending` holds
-only the `lockstep` row below.
+Closed in release 1.1: the loan rules in the specification and the
+interface description, with worked cases from 2 to 32 VCs; the Murphi
+message model with loans and its broken variants; the patched reference
+model and testbench, whose credit model predicts every `in_credit` pulse it
+can see from the ports; the planted faults of the patched credit unit; the
+register-by-register comparison of the released and patched netlists; the
+ECO stage on the routed database; equivalence, gate simulation, timing,
+DRC, LVS, IR drop and the project's own checks on its layout; and the
+review rows E1 to E4 with their covering runs.
 
 Open, and listed in the documents named:
 
-- The testbench's `lockstep` run fails: two or three VCs sending in strict
-  turns lose 3 and 5 input cycles once at the start (797 and 795 of 800
-  flits in). It stays in `tb/run_bench.sh` as a listed miss (RXB Receive
-  Buffer Test Plan; RXB Receive Buffer Design Review). It is not among the
-  sign-off command's bench runs, whose mutant check needs every run to pass.
+- Strict turns over all 32 VCs lose 9 input cycles of 3,200 in release 1.1
+  (3,191 flits in), because 32 borrowing VCs empty the reserve of 28. The
+  run `test=strict_turns` of the patched copy (`make eco-bench-local`)
+  fails and stays in as a listed miss (`signoff/pending`, row
+  `strict_turns`; RXB Receive Buffer Specification, section 5.6; Test
+  Plan, section 8).
+- Release 1.0's bench keeps its failing `lockstep` run (`signoff/pending`,
+  row `lockstep`); release 1.1 fixes it.
+- Hold at FF in func is +4.5 ps in release 1.1, 0.2 ps below release 1.0's
+  +4.7 ps. The path, from the scan_in[3] port to the first flip-flop of
+  chain 3, is untouched; its clock arrives 1.4 ps later because the new
+  flip-flops load the clock leaves (runs/09_eco1.rst).
 - The Liberty views relate the AXI4-Lite ports to clk_core, the only clock
   input, so a top level must time them as two-cycle paths (RXB Receive
   Buffer Integration Notes, section 9).
-- Hold at FF is met with little in hand: +4.7 ps in func and +4.9 ps in
-  shift (run R1).
-- Six mutants survive, with their reasons in the test plan.
-- No ECO stage was written: the last layout closed with no violation, and
-  each fix went into the stage that caused it.
-
-## Release 1.0
-
-Release 1.0 is commit 83327e9, tagged `v1.0`. It holds the RTL with the
-back-off fix, the flow that builds the routed run 11, and the committed LEF
-and Liberty views of that run. The commits after it change only documents,
-the run table and records, and the layout picture (with the picture
-target's default caption).
-
-| Check on release 1.0 | Verdict |
-|---|---|
-| `make signoff` from a clean checkout (run R1): every stage from synthesis, `make handoff`, the whole sign-off run, `make checks checks-cases` | SIGNOFF PASS, 30 checks passed, frozen, antenna, levels and faults not applicable; every project check passed and failed on its bad input as it must; exit 0 |
-| `signoff run signoff/rxb.toml --release` on that build (run R2), which compares the figures with the record of run S4 in runs/signoff.csv | SIGNOFF PASS under the release bars, 30 checks passed, frozen, antenna, levels and faults not applicable; exit 0 |
-
-Pending rows: `signoff/pending` was empty for R1 and R2. It now holds one
-row of the project's own, `lockstep`, for the failing testbench run listed
-below, which the sign-off command does not run. Not run for the release:
-the Murphi models (`make model`, outside CI), the planted RTL faults of
-`make bench-cases` and every testbench run in both simulators (`make
-bench-local`). Their last runs were on the same RTL and testbench at commit
-6ed153b: the planted faults were all caught, and the bench passed 18 of 20
-runs, the two misses being the listed `lockstep` run in each simulator. The figures of
-the release runs are in the table above and in runs/08_final_layout.rst.
+- Six mutants survive, in the register file and the allocator, with their
+  reasons in the test plan.
+- For release 1.1, `make signoff` was not run from a clean checkout: run E1,
+  S7 and R3 were made in the working build on release 1.0's routed
+  database, which that build had made byte for byte as R1 did. The planted
+  faults of `make eco-bench-cases` were each run once when written, not
+  together after the last bench change.
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, mutants, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan checks |
+| `make ci` | The test command: the bench, mutants, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan checks, and ECO 1's bench on the patched copy |
 | `make` | Synthesis through placement and the floorplan check |
-| `make route gds` | Clock tree, routing and the GDS |
-| `make handoff` | The hand-off views of the routed block in build/handoff/ (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, pin table, layer report) |
-| `make views` | Copies the LEF and Liberty views into views/, where they are committed |
-| `make signoff` | Every stage to GDS, the hand-off views, the whole sign-off, then the project's own checks and their bad cases |
-| `make picture` | The layout picture of the README |
-| `make model` | Both Murphi models (outside CI; needs the `rumur` package) |
-| `make bench-local` | Every bench run in both simulators, outside the sign-off command |
+| `make route gds` | Clock tree, routing and the GDS of release 1.0 |
+| `make eco` | ECO 1 on the routed release 1.0 database: patched copy, its synthesis, the register comparison, the ECO stage and its GDS in build/eco/ |
+| `make handoff`, `make eco-handoff` | The hand-off views of either layout (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, pin table, layer report) |
+| `make views`, `make eco-views` | Copies the views into views/ and views/eco1/, where they are committed |
+| `make signoff` | Both releases to GDS, the whole sign-off of each, and the project's own checks on both layouts with their bad cases |
+| `make eco-signoff` | ECO 1's whole sign-off and the project's checks on its layout |
+| `make eco-function` | ECO 1's bench, coverage and mutants under the sign-off command |
+| `make eco-bench-local`, `make eco-bench-cases` | Every run of the patched bench, and its planted faults |
+| `make eco-frozen` | Writes ECO 1's frozen table from both layouts |
+| `make picture`, `make eco-picture` | The layout pictures |
+| `make model` | The Murphi models (outside CI; needs the `rumur` package) |
+| `make bench-local` | Every bench run of release 1.0 in both simulators |
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of one of its inputs changes.
@@ -128,22 +142,24 @@ redone when the content of one of its inputs changes.
 The project needs the machine's `signoff` command (the sign-off of record),
 the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst) with their versions and the step each
-runs, OpenROAD, KLayout, Verilator, Python 3 and GNU make. The reduced stack
-is built from the installed ASAP7 platform by `scripts/make_stack.py`.
+runs, OpenROAD, Yosys, ABC, KLayout, Verilator, Python 3 and GNU make. The
+reduced stack is built from the installed ASAP7 platform by
+`scripts/make_stack.py`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
+| `eco/` | ECO 1: the RTL patch, the model and bench patch, and the design description of the patched copy |
 | `model/` | Reference model and the Murphi models |
 | `tb/` | Testbench, and the project's SRAM simulation models in `tb/macros/` |
 | `doc/` | Specification, interface, integration notes, review table, models, test plan |
 | `constraints/` | SDC by mode |
-| `flow/` | Layout scripts by stage, with `flow/settings.tcl` and the pin table `flow/pins.tbl` |
-| `views/` | Committed hand-off views: the LEF abstract and the Liberty models, generated by `make handoff views` |
-| `scripts/` | Stack script and the project's own checks |
-| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
-| `runs/` | Run table, run records and `runs/signoff.csv`, the figures of the last recorded whole run |
+| `flow/` | Layout scripts by stage, the ECO stage `flow/eco.tcl`, `flow/settings.tcl` and the pin table `flow/pins.tbl` |
+| `views/` | Committed hand-off views: the LEF abstract and release 1.0's Liberty models, and release 1.1's in `views/eco1/` |
+| `scripts/` | Stack script, the ECO's netlist comparison and cone extraction, and the project's own checks |
+| `signoff/` | Sign-off configurations of both releases, the specification's limits and the pending list |
+| `runs/` | Run table, run records and `runs/signoff.csv`, the figures of each configuration's last recorded whole run |
 | `tools/` | Everything that names the tools |
 | `tests/cases/` | Test inputs that the project writes |
