@@ -518,3 +518,50 @@ and rules, and the removed layers are only absent, since the GDS holds no
 shape on them. Every rule on a kept layer applies as written, and a rule of
 a removed layer finds nothing to check. The top level must use the same
 stack.
+
+11 Release 1.1
+==============
+
+Release 1.1 is ECO 1, credit loans, made on the routed database of release
+1.0 (run E1 on run 11). The pins, their order, the outline and every cell
+that the ECO did not replace keep their places, so the abstract
+``views/rxb.lef`` of release 1.0 stands for release 1.1 too; the sign-off
+run of release 1.1 holds it equal to the abstract built from run E1. The
+timing views of release 1.1 are ``views/eco1/rxb_SS.lib``, ``rxb_TT.lib``
+and ``rxb_FF.lib``, built by ``make eco-handoff`` in the same way as those of
+section 9, with the same relation of the AXI4-Lite ports to clk_core.
+
+The router sees no new rule. The block may pulse ``in_credit`` for a VC
+before any of its flits has left, when it lends the VC a credit from its
+reserve, but the router's count for a VC never exceeds 23 (RXB Receive
+Buffer Interface, section 2.3). A router that counts credits as in release
+1.0 therefore works unchanged.
+
+The cfg_clk figures of run E1 are given below, from the project's clock
+report with the constraints' derates. They replace those of section 4 for
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, run E1
+     - SS
+     - TT
+     - FF
+   * - Mean clk_cfg register arrival
+     - 273.3 ps
+     - 206.0 ps
+     - 169.5 ps
+   * - cfg_clk port arrival
+     - 223.4 ps
+     - 158.5 ps
+     - 122.1 ps
+   * - Master tree delay
+     - 49.9 ps
+     - 47.5 ps
+     - 47.4 ps
+
+clk_core's insertion delay at SS with derates is 285.8 ps in run E1, against
+284.7 ps in run 11, since the 138 new flip-flops hang on existing clock
+leaves.
