@@ -361,7 +361,9 @@ whole sign-off run).
        section 5.6).
      - The lock-step run of the ECO's sign-off bench, two and three VCs in
        strict turns, held to 1,000 flits per kcycle in and out by the
-       ECO's goals: 1,000 and 1,000 in S7
+       ECO's goals: 1,000 and 1,000 in S7 and R3. From R3 on, the run also
+       turns each pair of neighbouring VCs and fails unless every VC
+       borrows.
    * - E2
      - A loan pick that waits to learn that no credit falls due in its
        cycle sits behind the link macro's read data, which gives the VC of
