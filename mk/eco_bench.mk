@@ -25,7 +25,15 @@ ECO_BENCH_CASES = \
     "no_loan_limit|test=loans|the credit model gives 0 (count 30, owed 0, loans 8" \
     "full_without_loans|test=registers|no progress for 2000 cycles" \
     "loans_kept|test=loans|the credit model gives" \
-    "no_request_vc17|test=lockstep|strict turns on VCs 16 and 17: VC 17 got no loan"
+    "no_request_vc17|test=lockstep|strict turns on VCs 16 and 17: VC 17 got no loan" \
+    "grant_releases|test=loans|MC12: in_credit[" \
+    "grant_while_owed|test=loans|MC13: in_credit" \
+    "request_early|test=loans|pulses on VC 0 after 22 flits" \
+    "no_loan_limit|test=loans|MC14: VC 0 has" \
+    "full_without_loans|test=loans|MC14: VC 0 has" \
+    "repay_owes|test=loans|MC14: in_credit[0] gives pulse 24 after host_ready rose" \
+    "reserve_short|test=loans|MC15: reserve" \
+    "no_grant_on_free|test=loans|loan case not met: a grant in the cycle of another VC's repayment"
 
 eco-bench-cases: eco-src
 	@status=0; \

@@ -38,6 +38,15 @@ VARIANTS = {
         ("                        - COUNT_BITS'(release_vc[v])\n                        - COUNT_BITS'(repay[v]);\n",
          "                        - COUNT_BITS'(release_vc[v]);\n"),
     ],
+    # no loan in a cycle that frees a slot
+    "no_grant_on_free": [
+        ("                      & (reserve != '0)\n", "                      & (reserve != '0)\n                      & ~free_valid\n"),
+    ],
+    # a free that repays a loan and owes its credit as well
+    "repay_owes": [
+        ("      owed_up_free[v]   = free_valid & (free_vc == 5'(v)) & (loans[v] == '0);\n",
+         "      owed_up_free[v]   = free_valid & (free_vc == 5'(v));\n"),
+    ],
     # a repayment that does not refill the reserve
     "reserve_not_refilled": [
         ("reserve - RESERVE_BITS'(loan_given) + RESERVE_BITS'(repaid)", "reserve - RESERVE_BITS'(loan_given)"),
