@@ -677,8 +677,16 @@ egress FIFO empty two cycles later, no read hidden since and no class held.
 Nothing is owed then, each VC holds its accepted flits less its delivered
 ones, and its loans follow from its pulses and its flits taken. The last
 grant is unknown until the next grant shows it. Every run prints the share
-it followed, for example ``credit model: 5707 of 5713 cycles predicted`` in
+it followed, for example ``credit model: 6106 of 6303 cycles predicted`` in
 ``loans``. Runs with host_ready high throughout are followed in every cycle.
+
+A stalled host stream need not lose the unit. Once the egress FIFO is full
+no slot is read until host_ready rises, so the ``loans`` run fills it with
+16 single-flit packets on VC 31 with host_ready low, after a drain that left
+no loan out. The model then takes the unit up in a cycle with no pulse and no
+class held, with nothing owed, no loan out and each VC's count equal to 23
+plus its flits taken less its pulses, and follows every cycle until
+host_ready rises, when it steps aside as above.
 
 8.2 Runs and Directed Cases
 ---------------------------
@@ -701,6 +709,8 @@ high.
    * - A grant that meets a free of the same VC, the credit kept owed one
        cycle
      - 16 VCs in strict turns
+   * - A grant in the cycle of another VC's repayment
+     - 32 VCs in strict turns, as for the refill
    * - Repayment under class hold-back
      - THOLD 0 for class 0 with at least 16 loans out, for 200 cycles
    * - Core reset alone with loans out
@@ -712,6 +722,58 @@ high.
      - rst_cfg_n pulsed with at least 4 loans out. The model must follow
        the unit through it, and ID is read in the first cycle after it,
        while flits arrive in every cycle.
+
+The run begins with directed phases for the loan cases MC12 to MC15 of the
+RXB Directed Cases from the Murphi Models (section 4), which the bench
+checks through the credit model and the ports alone. Each prints a line
+that starts with the case's name when it is met, and fails the run with
+such a line when it is not.
+
+The phases and checks are given below, in the order of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Case
+     - Phase
+     - Check
+   * - MC13
+     - Initial return after the core reset, no traffic
+     - 23 pulses on every VC and none after them, no loan and a reserve of
+       28 throughout
+   * - MC13
+     - host_ready low, egress FIFO filled by VC 31, then 22 single-flit
+       packets on VC 0
+     - The only pulse of VC 0 is a loan, after its 22nd flit, leaving loans
+       1 and reserve 27
+   * - MC14
+     - VC 0 sends whenever the router holds a credit, until 20 cycles pass
+       without a pulse
+     - 7 more loan pulses, so VC 0 holds 31 flits on 8 loans with nothing
+       owed, and ERR_NO_CREDIT reads 0
+   * - MC15
+     - VCs 1 to 4 send likewise, until 50 cycles pass without a pulse
+     - Reserve 0, loans of VCs 0 to 4 add up to 28 with none above 8, held
+       flits plus router credits exactly 764, BANK_HOLDS 0
+   * - MC14
+     - host_ready high until every packet is delivered
+     - 23 pulses for VC 0's 31 frees, then no loan out and a reserve of 28
+       once the model has taken the unit up
+   * - MC12
+     - Strict turns over 16 VCs (the phase below)
+     - In the cycle after a grant that meets a free of the granted VC, its
+       owed credit pulses
+   * - MC15
+     - Strict turns over 32 VCs (the phase below)
+     - A grant in the cycle of another VC's repayment, at least once
+
+In the ``loans`` run of the patched copy (``tb/run_bench.sh verilator
+test=loans`` at -O0), VC 0's first loan pulse came in cycle 169, three cycles
+after its 22nd flit, the loans of VCs 0 to 4 at the end of the fill were 8,
+5, 5, 5 and 5, a grant met a free of its own VC 8 times and another VC's
+repayment 74 times, and the run took 6,308 cycles (5,718 before the directed
+phases).
 
 A grant that meets an orphan of the same VC is counted but not required:
 the VC must spend its last credit on the orphan while a grant is kept from
@@ -897,6 +959,53 @@ The faults and the lines that catch them are given below.
      - VC 17 never requests a loan
      - lockstep
      - strict turns on VCs 16 and 17: VC 17 got no loan
+
+The directed checks of the loan cases MC12 to MC15 (section 8.2) must each
+fail once as well. Where a fault above already fails one, its entry is
+repeated with the ``loans`` run and the check's line, and two faults are new
+(no_grant_on_free and repay_owes). The entries for the directed checks are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 14 28
+
+   * - Fault
+     - Change in the credit unit
+     - Check
+     - Line
+   * - grant_releases
+     - Owed credit of a granted VC released at once
+     - MC12
+     - MC12: in_credit[
+   * - grant_while_owed
+     - Loan requested with a credit owed
+     - MC13, return
+     - MC13: in_credit
+   * - request_early
+     - Loan requested at 21 + loans
+     - MC13, first loan
+     - pulses on VC 0 after 22 flits
+   * - no_loan_limit
+     - No limit of 8 loans
+     - MC14, fill
+     - MC14: VC 0 has
+   * - full_without_loans
+     - Full flag of release 1.0
+     - MC14, fill
+     - MC14: VC 0 has
+   * - repay_owes
+     - A free that repays a loan also owes its credit
+     - MC14, frees
+     - MC14: in_credit[0] gives pulse 24 after host_ready rose
+   * - reserve_short
+     - Reserve of 27
+     - MC15, fill
+     - MC15: reserve
+   * - no_grant_on_free
+     - No loan in a cycle that frees a slot
+     - MC15, meeting
+     - loan case not met: a grant in the cycle of another VC's repayment
 
 The twelve are the hand-written mutants of the loan request, the
 round robin, the repayment, the kept-owed credit, the full flag, the
