@@ -1042,6 +1042,13 @@ S7 repeats them on the sources before the pair turns.
    * - mutants
      - 28 of 30 (93.3%), and 16 of 20 in control logic (80%)
 
+With the directed phases of MC12 to MC15 in the ``loans`` run (section
+8.2), the same command's bench and coverage checks passed again, 15 of 15
+and 3 of 3 items. The ``loans`` run took 0.34 s of Verilator time there,
+and the eleven runs 5.7 s together. Its mutant check had not ended when this
+section was written, so the mutant figures above are those of the bench
+before those phases.
+
 The survivors (19, 22, 90, 91, 99 and 103) lie in the register file and
 the allocator, as release 1.0's do (section 7); none is in the credit unit.
 An earlier draft of the patch, whose round robin counted 32 steps from the
