@@ -196,6 +196,25 @@ The worst hold path at FF in func is the same in both, from the scan_in[3]
 port to u_queue_mgr.ring_q[12][36] (R1 +0.0047 ns, S7 +0.0045 ns), with the
 clock uncertainty of 8 ps and a library hold time of 5.4 and 5.3 ps.
 
+The release run R3 (``signoff run signoff/rxb_eco1.toml --release``, commit
+1bc08e0, tag ``v1.1``) then gave SIGNOFF PASS under the release bars with
+31 checks passed, antenna, levels and faults not applicable. Its rebuilt
+check held release 1.0's abstract and release 1.1's committed Liberty views
+to those built from run E1 (4 of 4), and its record check found all 20
+figures within 2% of S7's:
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 5 s
+    PASS  frozen       6 of 6 items passed, 370 s
+    PASS  slack        36 of 36 items passed, 427 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rxb_eco1: 31 passed; not applicable: antenna, levels, faults
+
+After R3, the ECO's bench gained the directed loan phases MC12 to MC15 in
+its loans run (test plan, section 8); the release runs did not include
+them.
+
 5 Not Run
 =========
 

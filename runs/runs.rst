@@ -310,3 +310,15 @@ recorded whole run of each configuration: rxb (release 1.0) and rxb_eco1
      - 8,761
      - \-
      - `09 ECO 1 <09_eco1.rst>`_
+   * - R3
+     - 1bc08e0
+     - signoff run --release of ECO 1 on run E1: SIGNOFF PASS, 31 checks, record 20 of 20
+     - +43.3
+     - 0
+     - +4.5
+     - \-
+     - 0
+     - 43,347 logic
+     - 8,761
+     - \-
+     - `09 ECO 1 <09_eco1.rst>`_

@@ -30,7 +30,7 @@ under the same locked limits.
 | Release | Commit | Configuration | Layout | Verdict |
 |---|---|---|---|---|
 | 1.0 | 83327e9, tag `v1.0` | `signoff/rxb.toml` | run 11 | `make signoff` from a clean checkout: SIGNOFF PASS and every project check (R1); `--release`: SIGNOFF PASS (R2) |
-| 1.1 | R3_COMMIT, tag `v1.1` | `signoff/rxb_eco1.toml` | run E1, ECO 1 on run 11 | whole run with `--record`: SIGNOFF PASS, 29 checks (S7), and every project check on run E1; R3_VERDICT |
+| 1.1 | 1bc08e0, tag `v1.1` | `signoff/rxb_eco1.toml` | run E1, ECO 1 on run 11 | whole run with `--record`: SIGNOFF PASS, 29 checks (S7), and every project check on run E1; `--release`: SIGNOFF PASS, 31 checks, the record within its bounds (R3) |
 
 **Both releases are signed off.** Release 1.1 closes release 1.0's one
 listed miss: two or three VCs sending 16-flit packets in strict turns from an
