@@ -140,6 +140,34 @@ M7        52,704.4  10.2%     14,842.7
 Total    518,445.3   100%    107,646.3
 =====  ===========  =====  ===========
 
-No ECO stage was written. Run 11 closed with no violation, and each
-violation class above was fixed in the stage that caused it. The hold margin
+The worst paths of release run R2 are excerpted below, from the sign-off
+command's reports of func mode. The worst setup path at SS runs 25 gates
+from a queue count to a scheduler register, through the bucket choice:
+
+::
+
+    u_queue_mgr.count_q[34][0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)    0.3796
+    _44201_/Y (AND2x2_ASAP7_75t_L)                                 0.4202
+    _44202_/Y (AND3x1_ASAP7_75t_L)                                 0.4746
+    ...
+    _50463_/Y (OA21x2_ASAP7_75t_SL)                                1.1616
+    u_sched.second_q[44]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)            1.1652
+    data required time                                             1.2086
+    slack (MET)                                                    0.0434
+
+The worst hold path at FF runs from the scan_in[3] port, whose budget counts
+from clk_core in func mode, to the first flip-flop of chain 3:
+
+::
+
+    Startpoint: scan_in[3] (input port clocked by clk_core)
+    Endpoint: u_queue_mgr.ring_q[12][36]$_DFFE_PP_
+    clock uncertainty                                    0.0080    0.1994
+    library hold time                                    0.0054    0.2048
+    slack (MET)                                                    0.0047
+
+No ECO stage was written for release 1.0. Run 11 closed with no violation,
+and each violation class above was fixed in the stage that caused it. ECO 1
+(runs/09_eco1.rst) later changed the credit unit on this database for
+release 1.1. The hold margin
 at FF (+4.7 ps in func, +4.9 ps in shift) is small but positive.
