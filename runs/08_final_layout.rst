@@ -166,6 +166,11 @@ from clk_core in func mode, to the first flip-flop of chain 3:
     library hold time                                    0.0054    0.2048
     slack (MET)                                                    0.0047
 
+The whole sign-off run S8 (``signoff run signoff/rxb.toml --record`` on run
+11, at commit 1bc08e0) gave SIGNOFF PASS with 29 checks passed, and its
+figures replace run S4's (run 08) in runs/signoff.csv: setup +43.4 ps, hold
++4.7 ps, 41,614 synthesized cells, 518 mm of wire, 131.9 mW.
+
 No ECO stage was written for release 1.0. Run 11 closed with no violation,
 and each violation class above was fixed in the stage that caused it. ECO 1
 (runs/09_eco1.rst) later changed the credit unit on this database for

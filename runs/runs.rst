@@ -322,3 +322,15 @@ recorded whole run of each configuration: rxb (release 1.0) and rxb_eco1
      - 8,761
      - \-
      - `09 ECO 1 <09_eco1.rst>`_
+   * - S8
+     - 1bc08e0
+     - Whole sign-off run of release 1.0 on run 11 with --record: SIGNOFF PASS, 29 checks; its record replaces S4's
+     - +43.4
+     - 0
+     - +4.7
+     - \-
+     - 0
+     - 41,614 synthesized
+     - 8,423
+     - \-
+     - `08 Final layout <08_final_layout.rst>`_

@@ -29,7 +29,7 @@ under the same locked limits.
 
 | Release | Commit | Configuration | Layout | Verdict |
 |---|---|---|---|---|
-| 1.0 | 83327e9, tag `v1.0` | `signoff/rxb.toml` | run 11 | `make signoff` from a clean checkout: SIGNOFF PASS and every project check (R1); `--release`: SIGNOFF PASS (R2) |
+| 1.0 | 83327e9, tag `v1.0` | `signoff/rxb.toml` | run 11 | `make signoff` from a clean checkout: SIGNOFF PASS and every project check (R1); `--release`: SIGNOFF PASS (R2); whole run with `--record` on run 11: SIGNOFF PASS, 29 checks (S8, commit 1bc08e0) |
 | 1.1 | 1bc08e0, tag `v1.1` | `signoff/rxb_eco1.toml` | run E1, ECO 1 on run 11 | whole run with `--record`: SIGNOFF PASS, 29 checks (S7), and every project check on run E1; `--release`: SIGNOFF PASS, 31 checks, the record within its bounds (R3) |
 
 **Both releases are signed off.** Release 1.1 closes release 1.0's one
@@ -123,7 +123,7 @@ Open, and listed in the documents named:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, mutants, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan checks, and ECO 1's bench on the patched copy |
+| `make ci` | The test command: the bench, mutants, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan checks, and ECO 1's bench on the patched copy (14 minutes from an empty build, rehearsed on commit e7aea24) |
 | `make` | Synthesis through placement and the floorplan check |
 | `make route gds` | Clock tree, routing and the GDS of release 1.0 |
 | `make eco` | ECO 1 on the routed release 1.0 database: patched copy, its synthesis, the register comparison, the ECO stage and its GDS in build/eco/ |
