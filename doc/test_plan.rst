@@ -1045,9 +1045,9 @@ S7 repeats them on the sources before the pair turns.
 With the directed phases of MC12 to MC15 in the ``loans`` run (section
 8.2), the same command's bench and coverage checks passed again, 15 of 15
 and 3 of 3 items. The ``loans`` run took 0.34 s of Verilator time there,
-and the eleven runs 5.7 s together. Its mutant check had not ended when this
-section was written, so the mutant figures above are those of the bench
-before those phases.
+and the eleven runs 5.7 s together. ``make eco-function`` on that bench
+(commit e7aea24 and later) gave the same figures: coverage 99.88% and
+99.65%, mutants 28 of 30 and 16 of 20, with the same survivors.
 
 The survivors (19, 22, 90, 91, 99 and 103) lie in the register file and
 the allocator, as release 1.0's do (section 7); none is in the credit unit.

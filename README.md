@@ -111,8 +111,9 @@ Open, and listed in the documents named:
   reasons in the test plan.
 - After the release runs of 1.1, the patched bench's loans run gained the
   directed phases MC12 to MC15 from the Murphi model's counterexamples (test
-  plan, section 8). Their bench and coverage checks passed under the
-  sign-off command; the release runs S7 and R3 did not include them.
+  plan, section 8). Their bench, coverage and mutant checks passed under the
+  sign-off command (`make eco-function`); the release runs S7 and R3 did not
+  include them.
 - For release 1.1, `make signoff` was not run from a clean checkout: run E1,
   S7 and R3 were made in the working build on release 1.0's routed
   database, which that build had made byte for byte as R1 did. The planted
