@@ -929,8 +929,8 @@ The faults and the lines that catch them are given below.
      - in_credit[1] 1 in cycle 140, the credit model gives 0
    * - grant_releases
      - Owed credit of a granted VC released at once
-     - lockstep
-     - credit model: VC 1 holds 0 flits with -2 loans
+     - loans
+     - credit model: VC 20 holds 14 flits with -1 loans
    * - repay_keeps_count
      - Repayment leaves the count
      - lockstep
@@ -938,7 +938,8 @@ The faults and the lines that catch them are given below.
    * - reserve_not_refilled
      - Repayment does not refill the reserve
      - loans
-     - loan case not met: the reserve empty while several VCs ask
+     - loan case not met: a loan in the cycle after the reserve refilled
+       from empty
    * - reserve_short
      - Reserve of 27
      - workload

@@ -222,7 +222,8 @@ them.
   ECO layout, S7 and the project's checks were made in the working build,
   on release 1.0's routed database that the same build had made (run 11,
   rebuilt byte for byte in R1).
-- The planted faults of ``make eco-bench-cases`` were each run once when
-  they were written, not together after the last bench change.
+- The planted faults of ``make eco-bench-cases`` ran together only on the
+  final bench, after the release runs (commit 06ca601, 13.5 minutes): all
+  22 entries fail their runs, and two expected lines were updated there.
 - The bench's strict-turn run over all 32 VCs fails on the patched copy
   (3,191 of 3,200 flits in) and is a listed miss.

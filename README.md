@@ -109,6 +109,10 @@ Open, and listed in the documents named:
   Buffer Integration Notes, section 9).
 - Six mutants survive, in the register file and the allocator, with their
   reasons in the test plan.
+- `make eco-bench-cases` on the final bench (commit 06ca601): all 22
+  planted-fault entries fail their runs; two of them, written for the bench
+  before the MC12 to MC15 phases, failed with another line than they named,
+  and their expected lines were updated to the checks that now catch them.
 - After the release runs of 1.1, the patched bench's loans run gained the
   directed phases MC12 to MC15 from the Murphi model's counterexamples (test
   plan, section 8). Their bench, coverage and mutant checks passed under the
@@ -116,9 +120,7 @@ Open, and listed in the documents named:
   include them.
 - For release 1.1, `make signoff` was not run from a clean checkout: run E1,
   S7 and R3 were made in the working build on release 1.0's routed
-  database, which that build had made byte for byte as R1 did. The planted
-  faults of `make eco-bench-cases` were each run once when written, not
-  together after the last bench change.
+  database, which that build had made byte for byte as R1 did.
 
 ## Building
 
