@@ -286,6 +286,42 @@ recorded whole run of each configuration: rxb (release 1.0) and rxb_eco1
      - 8,423
      - \-
      - `08 Final layout <08_final_layout.rst>`_
+   * - E0a
+     - a50225a + working changes
+     - ECO round with repair on the whole database: 19,151 cells resized, 364 buffers removed; stopped at detailed routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `09 ECO 1 <09_eco1.rst>`_
+   * - E0b
+     - a50225a + working changes
+     - ECO round with old cells and nets do-not-touch: setup repair taken back, -655.6 ps at global route; stopped
+     - -655.6
+     - -233,217
+     - -1.4
+     - 185
+     - \-
+     - \-
+     - \-
+     - \-
+     - `09 ECO 1 <09_eco1.rst>`_
+   * - E0c
+     - a50225a + working changes
+     - ECO round with hold repaired first: +24.5 ps at global route, detailed routing left 1,075 violations, extraction refused
+     - +24.5
+     - 0
+     - +10.2
+     - 323
+     - 1,075 router
+     - 52,247
+     - 8,910
+     - \-
+     - `09 ECO 1 <09_eco1.rst>`_
    * - E1
      - 2146843
      - ECO 1 on routed run 11: 384 changed and 138 new registers, 3,549 cells added, 662 removed, 5,785 nets rerouted, routed, GDS

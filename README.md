@@ -75,7 +75,8 @@ Power on the workload is 132.3 mW at TT in S7 (131.9 mW in R1), of which
 106.5 mW is the SRAMs' given figures, so it is an estimate. The SRAM timing
 views are typical only, and paths through them are estimates too. Coverage
 is 99.88% of lines and 99.65% of branches on the patched RTL, and mutants
-93.3% (80% in control logic). The ECO's netlist is proved equal to the
+93.3% (80% in control logic), in S7 and R3 (commits 2146843 and 1bc08e0). The
+ECO's netlist of run E1 is proved equal to the
 patched RTL (`make eco-equiv`, and the equiv and rtl checks of S7).
 
 ## What is closed and what is open
