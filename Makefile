@@ -22,8 +22,15 @@ KLAYOUT     ?= klayout
 SIGNOFF     ?= signoff
 
 RTL_FILES   ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SYNTH_RTL   ?= $(RTL_FILES)
 SDC_FUNC    := constraints/rxb_func.sdc
 SDC_FILES   := $(wildcard constraints/*.sdc)
+
+# A release in its own outline adds its settings and pin table to these
+FLOW_SETTINGS ?=
+PIN_TABLE     ?= flow/pins.tbl
+FEEDS_FILE    ?= signoff/rxb.feeds.toml
+FLOORPLAN_SETTINGS = --settings flow/settings.tcl $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS)) --pins $(PIN_TABLE)
 
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
@@ -33,9 +40,9 @@ KIT_FILES   := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_p
 KIT_GDS     := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STACK_FILES := $(addprefix $(STACK_DIR)/,asap7_tech_m7.lef setRC_m7.tcl asap7_m7.lyt asap7_m7.lyp asap7_m7.map)
 STACK_RULES := $(STACK_DIR)/rcx_m7.rules
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(STACK_FILES)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(STACK_FILES)
 
-.PHONY: all stack synth floorplan scan grid place stitch cts route gds signoff check-floorplan check-floorplan-case \
+.PHONY: all stack synth floorplan scan grid place stitch cts route gds signoff-1.0 check-floorplan check-floorplan-case \
         early equiv feeds picture clean FORCE
 
 all: place check-floorplan
@@ -45,8 +52,8 @@ all: place check-floorplan
 # ------------------------------------------------------------------------------
 
 INPUTS_stack     := scripts/make_stack.py $(KIT_FILES)
-INPUTS_synth     := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(STACK_FILES)
-INPUTS_floorplan := flow/floorplan.tcl flow/pins.tbl $(FLOW_COMMON) $(SYNTH_DIR)/rxb.v
+INPUTS_synth     := tools/synth.tcl $(SYNTH_RTL) $(SDC_FILES) $(STACK_FILES)
+INPUTS_floorplan := flow/floorplan.tcl $(PIN_TABLE) $(FLOW_COMMON) $(SYNTH_DIR)/rxb.v
 INPUTS_scan      := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb
 INPUTS_grid      := flow/grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan.odb
 INPUTS_placed    := flow/place.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grid.odb
@@ -55,7 +62,8 @@ INPUTS_stitched  := flow/stitch.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/p
 INPUTS_cts       := flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/stitched.odb
 INPUTS_final     := flow/route.tcl flow/report.tcl $(FLOW_COMMON) $(STACK_RULES) $(FLOW_DIR)/cts.odb
 INPUTS_gds       := flow/gds.py $(STACK_FILES) $(KIT_GDS) $(FLOW_DIR)/final.def
-INPUTS_equiv     := $(EQUIV_JOB) $(RTL_FILES) $(FLOW_DIR)/placed.v $(SYNTH_DIR)/rxb.v
+INPUTS_equiv     := $(EQUIV_JOB) $(SYNTH_RTL) $(FLOW_DIR)/placed.v $(SYNTH_DIR)/rxb.v
+INPUTS_equiv_final := $(EQUIV_JOB) $(SYNTH_RTL) $(FLOW_DIR)/final.v $(SYNTH_DIR)/rxb.v
 
 $(HASH_DIR)/%.sha256: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -78,9 +86,9 @@ $(STACK_FILES) $(STACK_RULES) &: $(HASH_DIR)/stack.sha256
 synth: $(SYNTH_DIR)/rxb.v
 
 $(SYNTH_DIR)/rxb.v: $(HASH_DIR)/synth.sha256
-	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
+	@test -n "$(strip $(SYNTH_RTL))" || { echo "synth: no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
-	RXB_STACK=$(abspath $(STACK_DIR)) $(SYNTH) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) \
+	RXB_STACK=$(abspath $(STACK_DIR)) $(SYNTH) $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_RTL) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
@@ -92,7 +100,7 @@ $(SYNTH_DIR)/rxb.v: $(HASH_DIR)/synth.sha256
 define layout
 	@mkdir -p $(FLOW_DIR)
 	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(2) RXB_OUT=$(FLOW_DIR)/$(3) \
-	    $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(3).log 2>&1 || { tail -n 40 $(FLOW_DIR)/$(3).log; exit 1; }
+	    RXB_SETTINGS=$(FLOW_SETTINGS) RXB_PINS=$(PIN_TABLE) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(3).log 2>&1 || { tail -n 40 $(FLOW_DIR)/$(3).log; exit 1; }
 endef
 
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -116,7 +124,7 @@ $(FLOW_DIR)/placed.odb: $(HASH_DIR)/placed.sha256
 
 # Scan chains by location, from the first placement
 stitch: $(FLOW_DIR)/stitched.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/stitched.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/stitched.def $(FLOORPLAN_SETTINGS) \
 	    --lef $(STACK_DIR)/asap7_tech_m7.lef
 
 $(FLOW_DIR)/stitched.odb: $(HASH_DIR)/stitched.sha256
@@ -146,14 +154,13 @@ $(FLOW_DIR)/final.gds: $(HASH_DIR)/gds.sha256
 	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
 	@grep "^gds:" $(FLOW_DIR)/gds.log
 
-# Release 1.0 and ECO 1 to GDS, then each one's whole sign-off and the
-# project's own checks (with their bad cases once); one sign-off run at a
-# time, and the target fails if any part fails, after all have run
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(BUILD)/eco/final.gds
+# Release 1.0 to GDS, its whole sign-off and the project's own checks with
+# their bad cases; the target fails if any part fails, after all have run.
+# make signoff-1.1 signs off ECO 1 on this layout, make signoff release 2.0.
+signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 	status=0; \
 	$(SIGNOFF) run signoff/rxb.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-cases || status=1; \
-	$(MAKE) --no-print-directory -k eco-signoff || status=1; \
 	exit $$status
 
 # Unconstrained endpoints, illegal macros and open supplies fail here;
@@ -167,7 +174,7 @@ $(FLOW_DIR)/checks.rpt: $(HASH_DIR)/checks.sha256
 # ------------------------------------------------------------------------------
 
 check-floorplan: $(FLOW_DIR)/checks.rpt
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def $(FLOORPLAN_SETTINGS) \
 	    --lef $(STACK_DIR)/asap7_tech_m7.lef
 
 # The check must fail on a layout that breaks the targets, once for each kind
@@ -181,7 +188,7 @@ check-floorplan-case: $(STACK_DIR)/asap7_tech_m7.lef
 	@echo "check_floorplan: fails on tests/cases/floorplan_bad.def as it must"
 
 early: $(FLOW_DIR)/checks.rpt
-	$(SIGNOFF) run signoff/rxb.toml --early $(FLOW_DIR)/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -190,7 +197,10 @@ early: $(FLOW_DIR)/checks.rpt
 # The checker refuses paths through links and inputs in its working folder, so
 # it runs in the real folder with its inputs one level down. Scan outputs are
 # taken off both sides, and the libraries are unpacked.
-EQ_DIR  := $(FLOW_DIR)/equiv
+# EQUIV_STAGE is placed in CI, final for a routed layout.
+EQUIV_STAGE ?= placed
+EQ_NAME  = $(if $(filter placed,$(EQUIV_STAGE)),equiv,equiv_$(EQUIV_STAGE))
+EQ_DIR   = $(FLOW_DIR)/$(EQ_NAME)
 EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
                $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
            $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
@@ -199,17 +209,17 @@ $(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.odb
 
 equiv: $(EQ_DIR)/report.json
 
-$(EQ_DIR)/report.json: $(HASH_DIR)/equiv.sha256
+$(EQ_DIR)/report.json: $(HASH_DIR)/$(EQ_NAME).sha256
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/libs
 	for lib in $(EQ_LIBS); do zcat -f $$lib > $(EQ_DIR)/in/libs/$$(basename $$lib .gz); done
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	$(SYNTH_REF) --top rxb $(addprefix --lib ,$(patsubst %.gz,%,$(addprefix $(EQ_DIR)/in/libs/,$(notdir $(EQ_LIBS))))) \
-	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 	$(PYTHON) -c 'import re, sys; head, body = open(sys.argv[1]).read().split(");", 1); \
 	    body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out;", r"wire \1scan_out;", body, count=1); \
 	    open(sys.argv[2], "w").write(re.sub(r",\s*scan_out\b", "", head) + ");" + body)' \
-	    $(FLOW_DIR)/placed.v $(EQ_DIR)/in/net.v
+	    $(FLOW_DIR)/$(EQUIV_STAGE).v $(EQ_DIR)/in/net.v
 	cd $$(realpath $(EQ_DIR)) && $(EQUIV) --config $(abspath $(EQUIV_JOB)) > run.log 2>&1 \
 	    || { tail -n 5 run.log; rm -f report.json; exit 1; }
 	@tail -n 1 $(EQ_DIR)/run.log
@@ -220,9 +230,37 @@ $(EQ_DIR)/report.json: $(HASH_DIR)/equiv.sha256
 
 feeds: $(FLOW_DIR)/grid.odb flow/feeds.tcl
 	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(FLOW_DIR)/grid.odb RXB_OUT=$(FLOW_DIR)/feeds \
-	    RXB_FEEDS=signoff/rxb.feeds.toml $(PNR) flow/feeds.tcl > $(FLOW_DIR)/feeds.log 2>&1 \
+	    RXB_SETTINGS=$(FLOW_SETTINGS) RXB_FEEDS=$(FEEDS_FILE) $(PNR) flow/feeds.tcl > $(FLOW_DIR)/feeds.log 2>&1 \
 	    || { tail -n 40 $(FLOW_DIR)/feeds.log; exit 1; }
 	@grep "^feeds:" $(FLOW_DIR)/feeds.log
+
+# ------------------------------------------------------------------------------
+# Static drop before routing
+# ------------------------------------------------------------------------------
+
+# An estimate of the sign-off drop check, on the placed layout and after the
+# tree, fed at the sign-off feed points. It fails over the limit, as it must on
+# the case with one feed point a rail.
+.PHONY: ir-estimate ir-estimate-case
+
+ir-estimate: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/cts.odb flow/ir.tcl $(FEEDS_FILE)
+	@mkdir -p $(FLOW_DIR)/ir
+	status=0; \
+	for stage in placed cts; do \
+	    RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(FLOW_DIR)/$$stage.odb \
+	        RXB_OUT=$(FLOW_DIR)/ir/$$stage RXB_SETTINGS=$(FLOW_SETTINGS) RXB_FEEDS=$(FEEDS_FILE) \
+	        $(PNR) flow/ir.tcl > $(FLOW_DIR)/ir/$$stage.log 2>&1 || status=1; \
+	    grep -h "^ir:" $(FLOW_DIR)/ir/$$stage.log | sed "s/^/$$stage /"; \
+	done; \
+	exit $$status
+
+ir-estimate-case: $(FLOW_DIR)/placed.odb flow/ir.tcl
+	@mkdir -p $(FLOW_DIR)/ir
+	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(FLOW_DIR)/placed.odb \
+	    RXB_OUT=$(FLOW_DIR)/ir/sparse RXB_SETTINGS=$(FLOW_SETTINGS) RXB_FEEDS=tests/cases/feeds_sparse.toml \
+	    $(PNR) flow/ir.tcl > $(FLOW_DIR)/ir/sparse.log 2>&1; \
+	    test $$? -ne 0 || { echo "$@: the estimate passed with one feed point a rail"; exit 1; }
+	$(call must_fail,$(FLOW_DIR)/ir/sparse.log,"ir: FAIL VDD" "ir: FAIL VSS")
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -257,3 +295,4 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_bench.mk
+

@@ -82,7 +82,10 @@ set pool_master_db [[lindex $pool 0] getMaster]
 set pool_width [expr {[$pool_master_db getWidth] / double($dbu)}]
 set pool_height [expr {[$pool_master_db getHeight] / double($dbu)}]
 set channel [expr {($core_x1 - $core_x0 - 8 * $pool_width - 4 * $pair_gap) / $pool_channels}]
-set pool_y [expr {$core_y1 - $pool_height}]
+# The row's bottom edge lies 0.024 um past a multiple of 0.048 um, so that the
+# mirrored signal pins sit on M4 tracks. Where the north edge does not allow
+# that, the row stands just below it.
+set pool_y [expr {floor(($core_y1 - $pool_height - 0.024) / 0.048 + 1e-6) * 0.048 + 0.024}]
 puts [format "floorplan: channels %.3f um, pool row from y %.3f um" $channel $pool_y]
 
 set index 0
@@ -203,7 +206,11 @@ proc read_pin_groups {path} {
 
 set middle_channel [lindex $channels [expr {[llength $channels] / 2}]]
 set placed_ports {}
-foreach group [read_pin_groups [file join [file dirname [info script]] pins.tbl]] {
+set pin_table [file join [file dirname [info script]] pins.tbl]
+if {[info exists env(RXB_PINS)] && $env(RXB_PINS) ne ""} {
+    set pin_table $env(RXB_PINS)
+}
+foreach group [read_pin_groups $pin_table] {
     lassign $group interface edge layer reference from to spacing buses
     if {$spacing ne "even"} {
         error "floorplan: pin group $interface has the spacing rule $spacing, not even"

@@ -43,6 +43,24 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
     -starts_with POWER
 
+# A link macro spans one and a half strap pitches, so one of its nets meets a
+# single M7 strap. Where the settings ask for them, straps of both nets stand
+# midway between the regular ones across the link macros, full height.
+if {$link_m7_pairs > 0} {
+    set link_x0 {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $link_master} {
+            lappend link_x0 [microns [[$inst getBBox] xMin]]
+        }
+    }
+    set half_pitch [expr {$m7_pitch / 2.0}]
+    set steps [expr {floor(([tcl::mathfunc::min {*}$link_x0] - $m7_center) / $half_pitch)}]
+    set extra_center [expr {$m7_center + ($steps + 0.5) * $half_pitch}]
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$extra_center - $core_x0}] \
+        -number_of_straps [expr {2 * $link_m7_pairs}] -starts_with GROUND
+    puts [format "grid: %d extra M7 strap pairs from %.3f um over the link macros" $link_m7_pairs $extra_center]
+}
+
 # pdngen puts the stack's V6 cuts 34 nm apart, under the 45 nm that V6 needs
 add_pdn_connect -grid core -layers {M1 M7} -cut_pitch [list $m67_cut_pitch $m67_cut_pitch]
 puts [format "grid: M7 straps from %.3f um at %.3f um" $m7_offset $m7_pitch]

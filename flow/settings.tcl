@@ -61,6 +61,7 @@ set m6_width         0.160
 set m6_pitch         3.84
 set m6_gap           1.92
 set m67_cut_pitch    0.078
+set link_m7_pairs    0
 
 # Feed points of the top level on every M7 strap
 set feed_pitch       40.0

@@ -7,6 +7,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A release in its own outline overrides some settings
+if {[info exists env(RXB_SETTINGS)] && $env(RXB_SETTINGS) ne ""} {
+    source $env(RXB_SETTINGS)
+}
+
 set platform     $env(FLOW_HOME)/platforms/asap7
 set stack        $env(RXB_STACK)
 set stage_in     $env(RXB_IN)

@@ -7,6 +7,11 @@ HANDOFF_DIR     = $(BUILD)/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = SS TT FF
 VIEWS_DIR       = views
+VIEWS_EXTRA    ?=
+HANDOFF_CONFIG ?= signoff/rxb.toml
+
+# Outputs that the reset input itself holds low, whose models have arcs from it
+RESET_GATED    ?=
 
 HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rxb_$(corner).lib)
 HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rxb_$(corner).spef)
@@ -24,12 +29,12 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/corners.log
 	@echo "handoff: views of the routed block in $(HANDOFF_DIR)"
 	@ls -1 $(HANDOFF_VIEWS)
 
-signoff: handoff
+signoff-1.0: handoff
 checks-cases: handoff-cases
 
 # The LEF and Liberty views are committed, and are copied there again after
 # each new layout
-views: $(HANDOFF_DIR)/rxb.lef $(HANDOFF_LIBS)
+views: $(HANDOFF_DIR)/rxb.lef $(HANDOFF_LIBS) $(addprefix $(HANDOFF_DIR)/,$(VIEWS_EXTRA))
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
 
@@ -89,8 +94,9 @@ $(HANDOFF_WORK)/rxb_%.lib $(HANDOFF_DIR)/rxb_%.spef: $(HANDOFF_FROM)/final.odb f
 	@grep "^timing_model:" $(HANDOFF_WORK)/timing_model_$*.log
 
 $(HANDOFF_DIR)/rxb_%.lib: $(HANDOFF_WORK)/rxb_%.lib $(HANDOFF_DIR)/rxb.lef scripts/check_liberty.py \
-        $(SDC_FUNC) signoff/rxb.toml flow/pins.tbl
-	$(PYTHON) scripts/check_liberty.py --lib $< --corner $* --abstract $(HANDOFF_DIR)/rxb.lef --out $@
+        $(SDC_FUNC) $(HANDOFF_CONFIG) $(PIN_TABLE)
+	$(PYTHON) scripts/check_liberty.py --lib $< --corner $* --abstract $(HANDOFF_DIR)/rxb.lef \
+	    --config $(HANDOFF_CONFIG) --pins $(PIN_TABLE) $(if $(RESET_GATED),--reset-gated $(RESET_GATED)) --out $@
 
 # Each corner's model is its own: a corner that lent another its delays
 # would break the order
@@ -108,8 +114,9 @@ $(HANDOFF_DIR)/layers.rpt: $(HANDOFF_FROM)/final.def scripts/report_layers.py $(
 	mv $@.new $@
 	@sed -n '/^Wire length/,$$p' $@
 
-$(HANDOFF_DIR)/floorplan.rpt: $(HANDOFF_FROM)/final.def scripts/check_floorplan.py flow/pins.tbl flow/settings.tcl
-	$(PYTHON) scripts/check_floorplan.py --def $(HANDOFF_FROM)/final.def --settings flow/settings.tcl \
+$(HANDOFF_DIR)/floorplan.rpt: $(HANDOFF_FROM)/final.def scripts/check_floorplan.py $(PIN_TABLE) flow/settings.tcl \
+        $(FLOW_SETTINGS)
+	$(PYTHON) scripts/check_floorplan.py --def $(HANDOFF_FROM)/final.def $(FLOORPLAN_SETTINGS) \
 	    --lef $(STACK_DIR)/asap7_tech_m7.lef > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@grep "pins:" $@
@@ -132,14 +139,15 @@ check-abstract-case:
 	    "FAIL  layers: shapes above M7 on M8")
 
 # The bad model lacks a hold check, a clock-to-output arc, the forwarded
-# clock's arrival and a pin
+# clock's arrival, a pin, and the reset's arc to an output that it holds low
 check-liberty-case:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/check_liberty.py --lib tests/cases/liberty_bad.lib --corner TT \
-	    --abstract tests/cases/abstract_bad.lef > $(CHECKS_DIR)/liberty_bad.log; \
+	    --abstract tests/cases/abstract_bad.lef --reset-gated host_valid > $(CHECKS_DIR)/liberty_bad.log; \
 	    test $$? -eq 1 || { cat $(CHECKS_DIR)/liberty_bad.log; echo "$@: check_liberty did not fail"; exit 1; }
 	$(call must_fail,$(CHECKS_DIR)/liberty_bad.log,"FAIL  pins: 1 ports have no pin" "in_data.0. has no hold check" \
-	    "host_valid has no clock-to-output arc" "cfg_clk has no arrival from a clock pin")
+	    "host_valid has no clock-to-output arc" "cfg_clk has no arrival from a clock pin" \
+	    "host_valid has no arc from rst_cfg_n or rst_core_n")
 	$(PYTHON) scripts/check_liberty.py --order tests/cases/liberty_bad.lib tests/cases/liberty_bad.lib \
 	    > $(CHECKS_DIR)/liberty_order.log; \
 	    test $$? -eq 1 || { cat $(CHECKS_DIR)/liberty_order.log; echo "$@: the corner order did not fail"; exit 1; }

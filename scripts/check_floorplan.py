@@ -19,6 +19,7 @@ ASPECT = (1.45, 1.55)               # core width over height
 TRACK_SHARE = {"M6": 0.20, "M7": 0.30}
 TOP_LAYER = 7                       # M7
 PIN_SPACING_TRACKS = 2              # least step between neighbouring pins
+M4_PITCH = 0.048
 POOL_ORIENTATIONS = ("FS", "S")     # MX (pins west) then R180 (pins east), west to east
 LINK_ORIENTATIONS = ("N", "FN")     # R0 then MY, back to back
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
@@ -46,9 +47,10 @@ def note(text):
 # Readers
 # ------------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the flow, a later file overriding an earlier one"""
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             value = match.group(2).strip("{}")
@@ -216,7 +218,8 @@ def check_outline(design, settings):
     return core
 
 
-def check_utilization(design, sizes, classes, core):
+def check_utilization(design, sizes, classes, core, settings):
+    low, high = (float(value) for value in settings.get("utilization_range", " ".join(map(str, UTILIZATION))).split())
     area = 0.0
     unplaced = 0
     for name, component in design["components"].items():
@@ -234,12 +237,12 @@ def check_utilization(design, sizes, classes, core):
     share = area / core_area
     if unplaced:
         fail(f"placement: {unplaced} instances are not placed")
-    if UTILIZATION[0] <= share <= UTILIZATION[1]:
-        passed(f"utilization: {100 * share:.1f}% of the core in cells and macros (from {100 * UTILIZATION[0]:.0f} "
-               f"to {100 * UTILIZATION[1]:.0f}%)")
+    if low <= share <= high:
+        passed(f"utilization: {100 * share:.1f}% of the core in cells and macros (from {100 * low:.0f} "
+               f"to {100 * high:.0f}%)")
     else:
         fail(f"utilization: {100 * share:.1f}% of the core in cells and macros, outside "
-             f"{100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
+             f"{100 * low:.0f} to {100 * high:.0f}%")
 
 
 def box_of(component, sizes):
@@ -265,10 +268,11 @@ def check_macros(design, sizes, settings, core):
         if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
             fail(f"macros: {name} lies outside the core")
 
-    # Pool: one row flush with the core's north edge, in pairs MX then R180
+    # Pool: one row at the core's north edge, or less than an M4 pitch below it
+    # where the pins' tracks need that, in pairs MX then R180
     pool.sort(key=lambda item: item[1]["x"])
     tops = {round(box_of(c, sizes)[3], 3) for _, c in pool}
-    if tops != {round(core[3], 3)}:
+    if len(tops) != 1 or not 0.0 <= core[3] - next(iter(tops)) < M4_PITCH - 1e-3:
         fail(f"macros: the pool row is not flush with the core's north edge (tops {sorted(tops)})")
     wrong = [f"{name} {c['orient']}" for index, (name, c) in enumerate(pool)
              if c["orient"] != POOL_ORIENTATIONS[index % 2]]
@@ -286,8 +290,9 @@ def check_macros(design, sizes, settings, core):
                          for value in (box_of(pool[index][1], sizes)[0], box_of(pool[index + 1][1], sizes)[2])] + [core[2]]
     channels = [edges[index + 1] - edges[index] for index in range(0, len(edges), 2)]
     print(f"      channels: {', '.join(f'{width:.2f}' for width in channels)} um")
-    if min(channels) < 20.0:
-        fail(f"macros: a channel is {min(channels):.2f} um wide, under 20 um")
+    channel_min = float(settings.get("channel_min", 20.0))
+    if min(channels) < channel_min:
+        fail(f"macros: a channel is {min(channels):.2f} um wide, under {channel_min:g} um")
 
     # Link macros: back to back, pins outward, in the logic band
     link.sort(key=lambda item: item[1]["x"])
@@ -500,7 +505,7 @@ def check_scan(design, settings):
 
     # Nets seen through buffers and inverters: the scan inputs that a net
     # reaches, and the ports that it drives
-    buffers = {name for name, c in components.items() if re.match(r"^(BUF|HB|INV)", c["master"])}
+    buffers = {name for name, c in components.items() if re.match(r"^(BUF|HB|INV|CKINV)", c["master"])}
     sinks = defaultdict(list)
     qn_net = {}
     buffer_output = {}
@@ -578,7 +583,7 @@ def check_scan(design, settings):
 def main():
     parser = argparse.ArgumentParser(description="placed design against floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings files, later ones overriding")
     parser.add_argument("--pins", default="flow/pins.tbl", help="pin table of the floorplan")
     parser.add_argument("--lef", action="append", required=True,
                         help="technology LEF first; the kit's cell and SRAM LEFs are added")
@@ -588,7 +593,8 @@ def main():
     lefs = args.lef + [os.path.join(platform, name) for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeregfile_128x64.lef")]
-    for path in lefs + [args.def_file, args.settings, args.pins]:
+    args.settings = args.settings or ["flow/settings.tcl"]
+    for path in lefs + [args.def_file, args.pins] + args.settings:
         if not os.path.isfile(path):
             fail(f"missing file {path}")
             return 1
@@ -604,7 +610,7 @@ def main():
     print(f"check_floorplan: {args.def_file}, {len(design['components'])} instances, {len(design['pins'])} pins")
 
     core = check_outline(design, settings)
-    check_utilization(design, sizes, classes, core)
+    check_utilization(design, sizes, classes, core, settings)
     boxes = check_macros(design, sizes, settings, core)
     if boxes:
         check_keepouts(design, sizes, settings, boxes)

@@ -225,8 +225,10 @@ def check(library, corner, design, ports, expected, interfaces):
             continue
         if listed(pin, expected["held"]) or listed(pin, expected["untimed"]):
             continue
-        if related - clocks:
-            wrong.append(f"{pin} has arcs from {', '.join(sorted(related - clocks))}")
+        gated = listed(pin, expected["reset_gated"])
+        stray = related - clocks - (expected["resets"] if gated else set())
+        if stray:
+            wrong.append(f"{pin} has arcs from {', '.join(sorted(stray))}")
         if data["direction"] == "input":
             setup = any(r in clocks and k == "setup_rising" for r, k in kinds)
             hold = any(r in clocks and k == "hold_rising" for r, k in kinds)
@@ -241,6 +243,8 @@ def check(library, corner, design, ports, expected, interfaces):
             tally["output"] += launch
             if not launch:
                 wrong.append(f"{pin} has no clock-to-output arc")
+            if gated and not related & expected["resets"]:
+                wrong.append(f"{pin} has no arc from {' or '.join(sorted(expected['resets']))}")
     if wrong:
         fail(f"arcs: {len(wrong)} ports lack theirs, such as {'; '.join(wrong[:4])}")
     else:
@@ -276,6 +280,8 @@ def main():
     parser.add_argument("--config", default="signoff/rxb.toml", help="sign-off configuration, for its exceptions")
     parser.add_argument("--pins", default="flow/pins.tbl", help="pin table, for the interfaces")
     parser.add_argument("--out", help="model with the project's header, written only if every check passes")
+    parser.add_argument("--reset-gated", nargs="*", default=[], metavar="PORT",
+                        help="outputs that the reset inputs hold low, whose model must have arcs from them")
     parser.add_argument("--order", nargs="+", metavar="LIB",
                         help="models from the slowest corner to the fastest, whose delays must fall in that order")
     args = parser.parse_args()
@@ -302,6 +308,7 @@ def main():
     try:
         library = parse_liberty(args.lib)
         expected = expectations(args.sdc, args.config)
+        expected["reset_gated"] = set(args.reset_gated)
         interfaces = read_groups(args.pins)
         abstract = open(args.abstract).read()
         design = re.search(r"^MACRO\s+(\S+)", abstract, re.M).group(1)
