@@ -57,7 +57,7 @@ if {$link_m7_pairs > 0} {
     set steps [expr {floor(([tcl::mathfunc::min {*}$link_x0] - $m7_center) / $half_pitch)}]
     set extra_center [expr {$m7_center + ($steps + 0.5) * $half_pitch}]
     add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$extra_center - $core_x0}] \
-        -number_of_straps [expr {2 * $link_m7_pairs}] -starts_with GROUND
+        -number_of_straps $link_m7_pairs -starts_with GROUND
     puts [format "grid: %d extra M7 strap pairs from %.3f um over the link macros" $link_m7_pairs $extra_center]
 }
 
