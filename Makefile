@@ -295,4 +295,4 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_bench.mk
-
+include mk/rxb2.mk
