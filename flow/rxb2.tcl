@@ -38,3 +38,8 @@ set link_m7_pairs    4
 # ------------------------------------------------------------------------------
 
 set place_density    0.65
+
+# In run 21 the scan_in[6] port path to chain 6's first flip-flop held at
+# +2.8 ps at FF in shift, the block's only hold path under 10 ps. A delay
+# buffer at each chain's head adds about 10 ps there.
+set scan_in_delay    BUFx2_ASAP7_75t_R

@@ -76,6 +76,7 @@ set port_buffer      BUFx4_ASAP7_75t_R
 set scan_chains      10
 set scan_chain_limit 1500
 set sync_first_stage *sync*stage1*
+set scan_in_delay    ""
 
 # ------------------------------------------------------------------------------
 # Clock tree

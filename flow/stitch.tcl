@@ -122,9 +122,20 @@ foreach inst [$block getInsts] {
 # Placement of the new wiring
 # ------------------------------------------------------------------------------
 
+# A scan input's hold is timed from a minimum input delay of 0 at the clock's
+# mean arrival to a chain's first flip-flop, whose clock can come later than
+# the mean. Where the settings name a delay cell, each chain's head gets one
+# after the port buffer, and repair keeps both as they are.
 for {set index 0} {$index < $scan_chains} {incr index} {
-    insert_buffer -net [[[$block findBTerm "scan_in\[$index\]"] getNet] getName] -buffer_cell $port_buffer \
-        -buffer_name scan_in_${index}_buffer -net_name scan_in_${index}_buffered
+    set buffer [insert_buffer -net [[[$block findBTerm "scan_in\[$index\]"] getNet] getName] \
+        -buffer_cell $port_buffer -buffer_name scan_in_${index}_buffer -net_name scan_in_${index}_buffered]
+    if {$scan_in_delay ne ""} {
+        set buffer [$block findInst [get_full_name $buffer]]
+        set delay [insert_buffer -net [[[$buffer findITerm Y] getNet] getName] -buffer_cell $scan_in_delay \
+            -buffer_name scan_in_${index}_delay -net_name scan_in_${index}_delayed]
+        $buffer setDoNotTouch 1
+        [$block findInst [get_full_name $delay]] setDoNotTouch 1
+    }
 }
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
