@@ -45,7 +45,8 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(
 .PHONY: all stack synth floorplan scan grid place stitch cts route gds signoff-1.0 check-floorplan check-floorplan-case \
         early equiv feeds picture clean FORCE
 
-all: place check-floorplan
+# Release 2.0, the current one, through placement
+all: rxb2-place rxb2-check-floorplan
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -266,7 +267,9 @@ ir-estimate-case: $(FLOW_DIR)/placed.odb flow/ir.tcl
 # Pictures
 # ------------------------------------------------------------------------------
 
-picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png doc/images/rxb_layout.png
+LAYOUT_IMAGE ?= doc/images/rxb_layout.png
+
+picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png $(LAYOUT_IMAGE)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.py
 	$(KLAYOUT) -zz -r flow/picture.py -rd def=$(FLOW_DIR)/$*.def -rd image=$@ $(PICTURE_ARGS_$*)
@@ -277,7 +280,7 @@ LAYOUT_RUN    ?= 11
 LAYOUT_COMMIT ?= 9d82459
 PICTURE_ARGS_final = -rd caption="Routed run $(LAYOUT_RUN), commit $(LAYOUT_COMMIT)"
 
-doc/images/rxb_layout.png: $(FLOW_DIR)/final.png
+$(LAYOUT_IMAGE): $(FLOW_DIR)/final.png
 	cp $< $@
 
 clean:

@@ -52,5 +52,7 @@ bench-cases:
 
 ci-flow: place check-floorplan check-floorplan-case equiv early
 
-ci: function ci-flow eco-bench
-	@echo "ci: function, flow through placement, equivalence, early sign-off, floorplan checks and the ECO's bench passed"
+ci: function ci-flow eco-bench rxb2-ci
+	@echo "ci: release 1.0's function, flow through placement, equivalence, early sign-off and floorplan checks," \
+	    "ECO 1's bench, and release 2.0's bench, coverage, mutants, flow through placement, equivalence," \
+	    "early sign-off and floorplan check passed"

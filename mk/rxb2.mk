@@ -8,6 +8,10 @@ RXB2_PATCHES  := $(ECO_PATCHES) $(sort $(wildcard rxb2/*.patch))
 RXB2_RTL       = $(patsubst rtl/%,$(RXB2_SRC)/rtl/%,$(RTL_FILES))
 RXB2_CONFIG   := signoff/rxb2.toml
 
+# The README's picture names the run and commit of the routed layout
+RXB2_LAYOUT_RUN    ?= 22
+RXB2_LAYOUT_COMMIT ?= 1c4d005
+
 .PHONY: rxb2-src
 
 # ------------------------------------------------------------------------------
@@ -38,7 +42,8 @@ RXB2_MAKE = $(MAKE) --no-print-directory \
     HANDOFF_DIR=$(RXB2_DIR)/handoff VIEWS_DIR=views/rxb2 CHECKS_DIR=$(RXB2_DIR)/checks \
     VIEWS_EXTRA="rxb_func.sdc rxb_shift.sdc rxb_pins.txt layers.rpt" HANDOFF_CONFIG=$(RXB2_CONFIG) \
     RESET_GATED="host_valid in_credit" \
-    RESET_RTL=$(RXB2_SRC)/rtl LAYOUT_RUN=$(RXB2_LAYOUT_RUN) LAYOUT_COMMIT=$(RXB2_LAYOUT_COMMIT)
+    RESET_RTL=$(RXB2_SRC)/rtl LAYOUT_RUN=$(RXB2_LAYOUT_RUN) LAYOUT_COMMIT=$(RXB2_LAYOUT_COMMIT) \
+    LAYOUT_IMAGE=doc/images/rxb2_layout.png
 
 RXB2_TARGETS := synth floorplan scan grid place stitch cts route gds check-floorplan early equiv feeds \
                 handoff views checks checks-cases picture ir-estimate ir-estimate-case
@@ -67,7 +72,7 @@ signoff: rxb2-src stack
 	$(RXB2_MAKE) gds handoff
 	status=0; \
 	$(SIGNOFF) run $(RXB2_CONFIG) -j 8 || status=1; \
-	$(RXB2_MAKE) -k checks checks-cases || status=1; \
+	$(RXB2_MAKE) -k checks checks-cases check-floorplan ir-estimate ir-estimate-case || status=1; \
 	$(RXB2_MAKE) EQUIV_STAGE=final equiv || status=1; \
 	exit $$status
 
