@@ -60,6 +60,28 @@ rxb2-equiv-final: rxb2-src stack
 	$(RXB2_MAKE) EQUIV_STAGE=final equiv
 
 # ------------------------------------------------------------------------------
+# The reset gate's bench on the sources without release 2.0's patch
+# ------------------------------------------------------------------------------
+
+# ECO 1's copy lacks the gate, so both phases of the bench must fail there
+RG_CASE_DIR := $(RXB2_DIR)/reset_gate_case
+RG_CELLS     = $(foreach name,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020 SIMPLE_RVT_TT_201020 \
+                   OA_RVT_TT_201020,-v $(KIT)/verilog/stdcell/asap7sc7p5t_$(name).v)
+
+.PHONY: rxb2-reset-gate-case
+
+rxb2-reset-gate-case: eco-src
+	rm -rf $(RG_CASE_DIR) && mkdir -p $(RG_CASE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
+	    --top-module rxb_reset_gate_tb -Mdir $(RG_CASE_DIR)/obj rxb2/rxb_reset_gate_tb.sv $(ECO_RTL) \
+	    tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v $(RG_CELLS) > $(RG_CASE_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(RG_CASE_DIR)/build.log; exit 2; }
+	$(RG_CASE_DIR)/obj/Vrxb_reset_gate_tb +test=reset_gate +period_ns=1 > $(RG_CASE_DIR)/run.log 2>&1; \
+	    ! grep -q "^BENCH PASS" $(RG_CASE_DIR)/run.log || { echo "$@: the bench passed without the gate"; exit 1; }
+	$(call must_fail,$(RG_CASE_DIR)/run.log,"BENCH FAIL phase credits: in_credit ffffffff" \
+	    "BENCH FAIL phase host: host_valid 1")
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -74,6 +96,7 @@ signoff: rxb2-src stack
 	$(SIGNOFF) run $(RXB2_CONFIG) -j 8 || status=1; \
 	$(RXB2_MAKE) -k checks checks-cases check-floorplan ir-estimate ir-estimate-case || status=1; \
 	$(RXB2_MAKE) EQUIV_STAGE=final equiv || status=1; \
+	$(MAKE) --no-print-directory rxb2-reset-gate-case || status=1; \
 	exit $$status
 
 signoff-1.1: eco-signoff

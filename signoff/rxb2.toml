@@ -119,6 +119,18 @@ names  = ["in_sideband[17]", "in_sideband[18]", "in_sideband[19]", "in_sideband[
 reason = "the sequence number is a routing copy of the transport header, which the host restores order from"
 
 # ------------------------------------------------------------------------------
+# Release 2.0's own bench
+# ------------------------------------------------------------------------------
+
+# The locked bench starts the RTL from zeros and cannot see the reset gate of
+# release 2.0's patch; this bench drops rst_core_n between two edges and
+# reads host_valid and in_credit before the next one.
+[[extra_bench]]
+top      = "rxb_reset_gate_tb"
+files    = ["rxb2/rxb_reset_gate_tb.sv"]
+plusargs = ["+test=reset_gate"]
+
+# ------------------------------------------------------------------------------
 # Views handed to integration, committed and rebuilt by make rxb2-handoff
 # ------------------------------------------------------------------------------
 
