@@ -15,6 +15,25 @@ rxb,setup_slack_ns,0.043379
 rxb,synth_cells,41614
 rxb,timed_endpoints,48190
 rxb,wire_length_um,518445
+rxb2,bench_in_flits_per_kcycle,1000
+rxb2,bench_lockstep_in_flits_per_kcycle,1000
+rxb2,bench_lockstep_out_flits_per_kcycle,1000
+rxb2,bench_out_flits_per_kcycle,1000
+rxb2,bench_single_flit_latency_cycles,8
+rxb2,cell_area_um2,8657.4
+rxb2,core_area_um2,14750.8
+rxb2,die_area_um2,35927
+rxb2,die_aspect,1.48542
+rxb2,excepted_endpoints,80
+rxb2,exceptions,10
+rxb2,hold_slack_ns,0.008125
+rxb2,max_delays_ns,5
+rxb2,period_ns,1
+rxb2,power_mw,132.151
+rxb2,setup_slack_ns,0.029996
+rxb2,synth_cells,43439
+rxb2,timed_endpoints,48741
+rxb2,wire_length_um,506904
 rxb_eco1,bench_in_flits_per_kcycle,1000
 rxb_eco1,bench_lockstep_in_flits_per_kcycle,1000
 rxb_eco1,bench_lockstep_out_flits_per_kcycle,1000
