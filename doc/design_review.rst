@@ -472,3 +472,96 @@ recorded where named.
        buffers).
    * - The new flip-flops join the existing chains
      - They form one segment of chain 1, which holds 1,196 flip-flops.
+
+5 Release 2.0, Smaller Outline
+==============================
+
+Release 2.0 implements release 1.1's function in an outline 14% smaller
+(RXB Receive Buffer Specification, sections 13.8 to 13.11). Its plan was
+reviewed against the requirements, with the outline, band, pin channels,
+tracks, pins per edge, clock distance, static drop and scan recomputed, and
+the four findings below were fixed in it. The table below gives each
+finding with the run or check that covers it. Runs 20 to 22 and the whole
+sign-off runs S20 to S22 are recorded in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The new release was to keep every limit of release 1.0, which
+       include release 1.0's outline (249.3 x 167.4 um, 41,736
+       um\ :sup:`2`), so a die of 231.0 x 155.4 um fails at once. The
+       outline could also shrink after placement, with the RTL frozen.
+     - High
+     - Release 2.0 has its own limits: every limit of release 1.0 but the
+       outline, the lock-step goals of release 1.1, and a die of at most
+       36,000 um\ :sup:`2` at 1.47:1 to 1.53:1. The outline was fixed
+       before the first layout.
+     - Sign-off of release 2.0 by its own limits: die 35,927.0
+       um\ :sup:`2` at 1.485:1 in S20 to S22
+   * - O2
+     - The drop was put at about 2.8%, but the band's current density rises
+       about 1.3 times, so a drop of 2.46% there becomes about 3.2%. With
+       the 40 um feed pattern started at one end, a 147 um strap leaves a
+       27 um stub past its last feed point.
+     - Medium
+     - Feed points centred on each strap, static drop run on the first
+       placement, and the strap pitch free to use the track shares'
+       headroom
+     - Static drop estimate on the placed layout (make rxb2-ir-estimate)
+       and the sign-off drop check, 2.05% (VSS) in S22. The table below
+       gives what the runs found.
+   * - O3
+     - Spare cells with tied inputs serve no function, and their flip-flops
+       would stand outside the chains.
+     - Medium
+     - No spare cells. A later change is placed in free band area, as
+       ECO 1 was.
+     - None needed. The flow inserts no spare cell.
+   * - O4
+     - The farthest macro clock pin lies about 275 um from the corner, not
+       270.
+     - Low
+     - Figure corrected
+     - The project's clock report on run 22, insertion 281.9 ps at SS
+
+The review also found sound the outline and band arithmetic, the pin
+channels and their tracks, the west-edge pins at the new pitch, chains of
+about 1,070 flip-flops and the shorter port paths. The runs showed the
+plan wrong in the cases below. Each is recorded where named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Plan
+     - Run
+   * - Pin channels of about 18 um (18.6 um in the review)
+     - 18.24 um, from 4198 sites less the macros and the gaps within the
+       pairs (specification, section 13.9)
+   * - The pool row flush with the north core edge
+     - 0.024 um below it, so that the mirrored macros' pins stay on M4
+       tracks (specification, section 13.9)
+   * - Band of about 63 x 227 um, 13,700 um\ :sup:`2`, 64% full
+     - 241 rows, 65.07 um tall, 13,955 um\ :sup:`2` less the link macros,
+       62% full after routing in run 22
+   * - The worst drop in the logic band, about 3.2%
+     - The worst drop was at the link macros, each of whose nets meets a
+       single M7 strap on one of them: 3.83% on both rails by the
+       placement estimate and 4.18% on VSS in sign-off S20. Four pairs of
+       M7 straps over the link macros (28.6% of M7's tracks) brought the
+       estimate to 2.12% and 1.53% (specification, section 13.10).
+   * - The RTL of release 1.1 unchanged
+     - A patch holds host_valid and in_credit low by rst_core_n itself,
+       since the synchronized reset leaves them free for the first edges of
+       the power-on reset (specification, section 11.5).
+   * - Farthest macro clock pin about 275 um from the corner
+     - 277 um, the high half of bank 3
+   * - Chains of about 1,070 flip-flops
+     - Nine of 1,072 and one of 1,066

@@ -15,7 +15,8 @@ abuts the west edge, the host interface meets the east edge, and the
 injection unit lies across the die from the north edge. The AXI4-Lite
 master connects on the south edge and is clocked by the block's cfg_clk.
 The block is a flat hard macro of 249.318 x 167.400 um on the reduced stack
-(section 10), with signals on M2 to M7 and no shape above M7. Its ports and
+(section 10), and of 231.012 x 155.520 um in release 2.0 (section 12),
+with signals on M2 to M7 and no shape above M7. Its ports and
 registers are specified in the RXB Receive Buffer Interface.
 
 The routed layout of run 11 is shown below.
@@ -565,3 +566,147 @@ release 1.1.
 clk_core's insertion delay at SS with derates is 285.8 ps in run E1, against
 284.7 ps in run 11, since the 138 new flip-flops hang on existing clock
 leaves.
+
+12 Release 2.0
+==============
+
+Release 2.0 implements release 1.1's function in a smaller outline, as a
+new layout (run 22). Its views are in ``views/rxb2/``: the abstract
+``rxb.lef``, the timing models ``rxb_SS.lib``, ``rxb_TT.lib`` and
+``rxb_FF.lib``, the constraints ``rxb_func.sdc`` and ``rxb_shift.sdc``, the
+pin table ``rxb_pins.txt`` and the layer report ``layers.rpt``. ``make
+rxb2-handoff`` builds these and the GDS, netlists and SPEF, which are not
+committed, from the routed database. The sign-off run holds the committed
+views equal to the built ones. The changes that a top level sees are listed
+below.
+
+- The block is 231.012 x 155.520 um, against 249.318 x 167.400 um. The
+  layers, the reduced stack and the keep-out rules of section 2.2 are
+  unchanged.
+- Every edge keeps its interfaces and pin order. The router and host pins
+  span the lower 65 um of the west and east edges, the south pins end at
+  222.2 um, and the back-off pins stand over the middle channel. The
+  positions of run 22 are given in the table below, in um along the edge
+  from the die's southwest corner.
+- The supply pins are the M7 straps, 46 of each net, from 3.984 um (VDD)
+  and 6.672 um (VSS) to 227.1 um. Four pairs of them stand between the
+  regular 5.376 um pitch over the link macros, from 107.472 to 126.288 um.
+  Each strap runs from 2.16 to 153.36 um and is fed at four points 40 um
+  apart, at 17.76, 57.76, 97.76 and 137.76 um (VSS 9 nm lower), 184 points
+  a net, listed in the sign-off feed file ``signoff/rxb2.feeds.toml``.
+- host_valid and in_credit are also held low by rst_core_n itself outside
+  test mode (RXB Receive Buffer Interface, section 7.1). The timing models
+  therefore have combinational arcs from rst_core_n to these outputs, and
+  a top level times rst_core_n to them as a data path.
+
+The pin groups of release 2.0 are given below. Budgets and layers are those
+of section 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 10 30
+
+   * - Edge
+     - Ports in order
+     - Pins
+     - Position (um)
+   * - West
+     - in_credit[31:0]
+     - 32
+     - 4.140 to 9.948
+   * - West
+     - in_valid, in_sideband[39:0], in_data[255:0]
+     - 297
+     - 10.092 to 65.148
+   * - East
+     - host_ready
+     - 1
+     - 4.140
+   * - East
+     - host_valid, host_last, host_class[1:0], host_bucket[4:0],
+       host_data[255:0]
+     - 265
+     - 4.380 to 65.148
+   * - North
+     - backoff_level[7:0]
+     - 8
+     - 109.404 to 121.644
+   * - South corner
+     - clk_core, scan_clk, rst_core_n
+     - 3
+     - 3.180, 5.676, 8.172
+   * - South
+     - test_mode, scan_en, scan_in[9:0], scan_out[9:0]
+     - 22
+     - 14.172 to 46.524
+   * - South
+     - rst_cfg_n, cfg_clk
+     - 2
+     - 48.060, 49.596
+   * - South
+     - AXI4-Lite ports in name order, axi_araddr to axi_wvalid
+     - 112
+     - 51.132 to 222.156
+
+The clock figures of run 22 are given below, from the project's clock report
+with the constraints' derates on the extracted parasitics (``make
+rxb2-checks``). Skew is within 80 ps at every corner in both modes, and
+61.3 ps for scan_clk in shift at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, run 22
+     - SS
+     - TT
+     - FF
+   * - Mean clk_core register arrival
+     - 250.7 ps
+     - 195.2 ps
+     - 166.3 ps
+   * - Latest clk_core arrival (insertion)
+     - 281.9 ps
+     - 219.6 ps
+     - 189.4 ps
+   * - clk_core skew
+     - 60.8 ps
+     - 48.4 ps
+     - 44.6 ps
+   * - Mean clk_cfg register arrival
+     - 258.4 ps
+     - 193.8 ps
+     - 158.6 ps
+   * - cfg_clk port arrival
+     - 218.4 ps
+     - 155.5 ps
+     - 120.6 ps
+   * - Master tree delay
+     - 40.0 ps
+     - 38.3 ps
+     - 38.0 ps
+
+The static drop of release 2.0 at its feed points, with the SRAM figures of
+section 6, is given below from the whole sign-off run S22 on run 22. The
+block holds the whole 3% limit, as in section 6, and a top level with a
+drop of its own must share it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 28 22
+
+   * - Rail
+     - Drop
+     - Limit
+     - Left of the limit
+     - Run
+   * - VSS
+     - 2.05% (14.3 mV)
+     - 3% (21 mV)
+     - 0.95% (6.7 mV)
+     - S22, on run 22
+   * - VDD
+     - 1.80% (12.6 mV)
+     - 3% (21 mV)
+     - 1.20% (8.4 mV)
+     - S22, on run 22

@@ -411,6 +411,13 @@ In release 1.1 the core reset also clears every loan and refills the
 reserve to 28. The 23 pulses of each VC in cycles B+17 to B+39 are its own
 credits, and no loan is given to a VC before its initial return has ended.
 
+In release 2.0, in_credit and host_valid are also held low by rst_core_n
+itself outside test mode, so both are low from the fall of rst_core_n, after
+its delay to the ports, rather than after edge A+1, and no host transfer
+completes between the fall and edge A+1. This holds at power-on too, when
+the registers behind both outputs start in any state (RXB Receive Buffer
+Specification, section 11.5).
+
 For example, when rst_core_n rises 0.1 ns after a clk_core edge, that edge
 is B-1, the next is B, and in_credit is first high after the 18th edge
 following the rise. The router must be counting credits by edge B+18, so

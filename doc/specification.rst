@@ -1406,6 +1406,21 @@ under programmed ones unless a threshold is 0.
      - 0 from cycle A+1 of the core reset. All ones in cycles B+17 to B+39
        of the core reset.
 
+11.5 Handshake Outputs in Release 2.0
+-------------------------------------
+
+In release 2.0, host_valid and in_credit are also held low by rst_core_n
+itself, outside test mode. Both fall within the port-to-port delay after
+rst_core_n falls, before edge A, and stay low while it is low. The
+synchronized reset then keeps them low up to cycle B+1 as in the table of
+section 11.4. At power-on the synchronizer and the registers behind both
+outputs start in any state, and without this gate either output could be
+high in the first edges of the reset. A flit that the egress FIFO gives up
+between the fall of rst_core_n and edge A+1 is lost, as the core reset
+empties the FIFO anyway, and a credit due in those cycles is not given, as
+the router resets with rst_core_n. In test mode the gate is open, so the
+scan shift paths are unchanged.
+
 12 Modes
 ========
 
@@ -1663,6 +1678,137 @@ About 12,000 flops are expected (estimate before synthesis), led by the VOQ
 state, the completion FIFO, the contexts, the free bitmap and the read-data
 registers. Ten chains of about 1,200 flops stay under the 1,500 limit, and
 ten chains could hold 15,000.
+
+13.8 Release 2.0 Outline
+------------------------
+
+Release 2.0 implements release 1.1's function in a smaller outline. Release
+1.1 holds 8,761 um\ :sup:`2` of cells and 11,798 um\ :sup:`2` of macros. At
+60% of the core they need 34,265 um\ :sup:`2`, 226.7 x 151.1 um at 1.5:1.
+Snapped to the site (0.054 um) and row (0.27 um) grid, the core is 4198
+sites by 560 rows, 226.692 x 151.200 um (34,276.8 um\ :sup:`2`, 1.499:1).
+With the margin of 2.16 um of release 1.0, the die is 231.012 x 155.520 um,
+35,927.0 um\ :sup:`2` at 1.485:1, against release 1.0's 41,736
+um\ :sup:`2`. The outline was fixed before the first layout of release 2.0
+and is held by its own limits: a die of at most 36,000 um\ :sup:`2` at
+1.47:1 to 1.53:1.
+
+The pool row keeps its 84 um height, so the logic band shrinks faster than
+the die. The table below compares the two outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 2.0
+   * - Core
+     - 244.998 x 163.080 um
+     - 226.692 x 151.200 um
+   * - Pin channel width
+     - 22.25 um
+     - 18.24 um
+   * - Rows below the pool halo
+     - 285 rows, 76.95 um
+     - 241 rows, 65.07 um
+   * - Row area less the link macros and their halo
+     - 18,060 um\ :sup:`2`
+     - 13,955 um\ :sup:`2`
+   * - Cells and macros over the core, routed
+     - 50.6% (run 06)
+     - 59.7% (run 22)
+   * - Cells over the band's row area, routed
+     - 47% (run 06)
+     - 62% (run 22)
+
+13.9 Release 2.0 Floorplan
+--------------------------
+
+The edges keep their interfaces and pin order, and every budget of the RXB
+Receive Buffer Interface stands. The floorplan is that of sections 13.2 to
+13.4 in the smaller core, with the changes below.
+
+- The five channels are 18.24 um wide. An inner channel offers 506 M3 and
+  380 M5 vertical tracks for the 534 signal pins of its two macros, 60% of
+  them against 49% in release 1.0.
+- The pool row's bottom edge must lie 0.024 um past a multiple of 0.048 um,
+  so that the mirrored macros' signal pins sit on M4 tracks. With 560 rows
+  the north core edge gives a multiple, so the row stands 0.024 um below it,
+  at 69.336 um.
+- The link macros stand back to back in the middle of the band, their bottom
+  edge at 17.904 um, so that their centre (34.70 um) lies at the band's
+  centre. The queue manager and the scheduler surround them.
+- Across the band's 65 um, M4 offers about 1,355 horizontal tracks and M6,
+  which carries no strap over the rows, about 1,017. The 1,024 read bits and
+  the 256-bit write bus use about 54% of them, against about half in release
+  1.0.
+- The router and host pins spread over 2 to 63 um of the core's height:
+  the 329 west pins 0.186 um apart and the 266 east pins 0.230 um apart, at
+  least three M4 tracks. The 136 south pins spread over 12 to 220 um, 1.54
+  um apart. The pin table of release 2.0 holds these stretches.
+
+13.10 Release 2.0 Power Grid
+----------------------------
+
+The M1 rails, the M6 straps over the SRAMs and the M7 straps keep the
+widths and pitches of section 13.6. The M7 straps run the core's height,
+151.2 um, so each has three 40 um spans between feed points and two stubs of
+15.6 um, with the pattern centred on the strap.
+
+A link macro is 8.36 um wide, one and a half M7 pitches, so one of its nets
+meets a single M7 strap, which carries the macro's 4 mW (5.7 mA) alone. In
+run 20, with the grid of release 1.0, the static drop reached 4.18% on VSS
+at link macro 1 in sign-off, over the 3% limit. Four pairs of M7 straps of
+the same width therefore stand midway between the regular ones across both
+link macros, from 107.472 um, so that each net of each link macro meets
+two or three straps. They take 88 more M7 tracks. The shares are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layer
+     - Release 1.0
+     - Release 2.0
+     - Limit
+   * - M6, across a pool macro
+     - 16.8%
+     - 16.8%
+     - 20%
+   * - M7, across the core
+     - 26.2%
+     - 28.6%
+     - 30%
+
+The static drop is first estimated on the placed layout and again after the
+clock tree, at the sign-off feed points, with the SRAM figures of section 3
+and the cells' Liberty power at one toggle in ten cycles (make
+rxb2-ir-estimate). Before the tree, the clock net's power, which would all
+be drawn at the clock mux, is left out. The estimate read 3.83% on both
+rails with release 1.0's grid and 2.12% (VDD) and 1.53% (VSS) with the added
+straps. Sign-off figures are in the run records.
+
+13.11 Release 2.0 Clock Tree and Scan
+-------------------------------------
+
+The clock tree is built as in section 13.5. Its trunk runs from the corner
+to the mean place of the clock pins, which lies at about (114, 15) um in
+the shorter band. The farthest macro clock pin, on the high half of bank 3,
+lies at about (211, 69) um, 277 um from the corner against 300 um in
+release 1.0. The built tree's figures are in the run records and the RXB
+Receive Buffer Integration Notes, section 12.
+
+Release 2.0 is synthesized afresh, with clock gating in every unit. The
+credit unit of release 1.1 was synthesized without gating so that ECO 1
+could hang its new registers on existing clock leaves, a reason that a new
+implementation does not have. The ten scan chains are stitched by location
+after the first placement as in release 1.0, with every flip-flop of release
+1.1, and hold 1,066 to 1,072 flip-flops each. A scan input's hold is timed
+from a minimum input delay of 0 at the clock's mean arrival, while a
+chain's first flip-flop can be clocked about 30 ps later, so each scan
+input passes a BUFx2_ASAP7_75t_R after its port buffer.
 
 14 Targets
 ==========

@@ -1060,3 +1060,74 @@ it showed, that no sign-off run made every VC need a loan, is closed by
 the pair turns of the ``lockstep`` run (section 8.2), in which each of the
 32 VCs got 189 loans. The planted fault no_request_vc17 stands for that
 survivor, and the run fails on it (section 8.3).
+
+9 Release 2.0
+=============
+
+Release 2.0 runs the bench of release 1.1, unchanged, on its copy of the
+sources, which adds one patch to ECO 1's: host_valid and in_credit are also
+held low by rst_core_n itself outside test mode (RXB Receive Buffer
+Specification, section 11.5).
+
+9.1 Reset Gate Bench
+--------------------
+
+The locked bench starts the RTL from zeros, where the synchronized reset
+already holds both outputs low, so no run of it fails without the gate. In
+the whole sign-off run S22 on release 2.0's RTL, the mutant that holds the
+gate open (mutant 8, test_mode stuck at 1 in rst_core_n | test_mode)
+survived. ``rxb2/rxb_reset_gate_tb.sv`` is release 2.0's own bench for it,
+an extra bench of the sign-off configuration. It runs the power-on sequence
+and then twice drops rst_core_n a quarter period after a clk_core edge, and
+reads the outputs a tenth of a period later, before the next edge:
+
+- during the initial return, with every in_credit bit high, in_credit must
+  be 0;
+- with a single-flit packet on VC 0 held at the host port (host_ready low),
+  host_valid must be 0.
+
+It passes on release 2.0's RTL, and on ECO 1's RTL, which lacks the gate,
+both steps fail (``make rxb2-reset-gate-case``):
+
+::
+
+    BENCH FAIL phase credits: in_credit ffffffff with rst_core_n low, before the next edge
+    BENCH FAIL phase host: host_valid 1 with rst_core_n low, before the next edge
+
+9.2 Sign-off Function Checks
+----------------------------
+
+The table below gives release 2.0's function checks, from the whole
+sign-off run S22 on run 22 (without the extra bench) and from ``make
+rxb2-function`` (``signoff run signoff/rxb2.toml --only
+lock,design,bench,coverage,mutants``) with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Check
+     - S22
+     - make rxb2-function
+   * - bench
+     - 15 of 15 items, throughput 1,000 and 1,000, lock-step 1,000 and
+       1,000, latency 8
+     - The same
+   * - coverage
+     - 99.88% of lines, 99.65% of branches
+     - The same
+   * - mutants
+     - 27 of 30 (90%), 16 of 20 in control logic (80%)
+     - 28 of 30 (93.3%), 16 of 20 (80%)
+   * - gatesim
+     - 22 of 22 items, every run on the synthesized and the routed netlist
+       from three random starts and from all ones
+     - Not run
+
+The six survivors of ``make rxb2-function`` (20, 23, 90, 91, 99 and 103)
+are those of release 1.1 (section 8.4) under the numbers of release 2.0's
+draw: the read select of a counter stuck at 1 in the register file's read
+mux, and the allocator's free counts and free bitmap in reset, for the
+reasons of section 7. An extra bench counts at a release neither for
+coverage nor for mutants, so a release run judges 27 of 30 against the
+bar of 26.
