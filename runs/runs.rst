@@ -16,8 +16,9 @@ specification's uncertainty. Before the clock tree, clocks are ideal. A dash
 means the stage did not give the figure. Cells and area are standard cells
 only, without fill, taps or macros. runs/signoff.csv is written by the
 sign-off command's ``--record`` option, and holds the figures of the last
-recorded whole run of each configuration: rxb (release 1.0) and rxb_eco1
-(ECO 1, release 1.1).
+recorded whole run of each configuration: rxb (release 1.0), rxb_eco1
+(ECO 1, release 1.1) and rxb2 (release 2.0). Runs 20 to 22 are release
+2.0's layouts, with the flow's timing after extraction.
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +371,75 @@ recorded whole run of each configuration: rxb (release 1.0) and rxb_eco1
      - 8,423
      - \-
      - `08 Final layout <08_final_layout.rst>`_
+   * - 20
+     - 9ba4d18 + working changes
+     - Release 2.0's first layout in the 35,927 um2 outline, release 1.0's grid: placed, clock tree, routed, GDS
+     - +19.0
+     - 0
+     - +9.9
+     - 1
+     - 0 router
+     - 49,990
+     - 8,660
+     - 59.7%
+     - `10 Release 2.0 <10_release2.rst>`_
+   * - S20
+     - 9ba4d18 + working changes
+     - Whole sign-off run of release 2.0 on run 20: SIGNOFF FAIL, ir (VSS 4.18% at link macro 1) and record (no row yet)
+     - +29.2
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - 43,340 logic
+     - 8,660
+     - \-
+     - `10 Release 2.0 <10_release2.rst>`_
+   * - 21
+     - fea6a23
+     - Four M7 strap pairs over the link macros: routed, GDS
+     - +28.9
+     - 0
+     - +5.2
+     - \-
+     - 0 router
+     - 49,945
+     - 8,657
+     - 59.7%
+     - `10 Release 2.0 <10_release2.rst>`_
+   * - S21
+     - fea6a23
+     - Whole sign-off run on run 21 with --record: SIGNOFF PASS, 29 checks; hold +2.8 ps at FF on the scan_in[6] port path
+     - +34.8
+     - 0
+     - +2.8
+     - \-
+     - 0
+     - 43,340 logic
+     - 8,657
+     - \-
+     - `10 Release 2.0 <10_release2.rst>`_
+   * - 22
+     - 1c4d005
+     - A held delay buffer after each scan input's port buffer: routed, GDS
+     - +21.0
+     - 0
+     - +8.6
+     - 4
+     - 0 router
+     - 50,117
+     - 8,657
+     - 59.7%
+     - `10 Release 2.0 <10_release2.rst>`_
+   * - S22
+     - 1c4d005 + views
+     - Whole sign-off run on run 22 with --record: SIGNOFF PASS, 29 checks; its record is release 2.0's
+     - +30.0
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - 43,340 logic
+     - 8,657
+     - \-
+     - `10 Release 2.0 <10_release2.rst>`_
