@@ -115,6 +115,31 @@ router's checker none, and LVS passes. The project's own checks on run 22
 the routed netlist is proved equal to the patched RTL (``make
 rxb2-equiv-final``, EQUIVALENT).
 
+The placement-stage figures of the three runs are given below. The grid's
+straps and the chain heads' buffers come in after global placement, so the
+placement itself is the same in all three.
+
+=====================================  ===============  ===============  ===============
+Figure at placement                    Run 20           Run 21           Run 22
+=====================================  ===============  ===============  ===============
+Setup at SS, ideal clocks (ps)         +36.9            +36.9            +36.9
+Global route overflow                  5 tracks         5 tracks         5 tracks
+Cells and macros over the core         57.3%            57.3%            57.3%
+Cells over the band's row area         56%              56%              56%
+Drop estimate, placed, VDD / VSS       3.83% / 3.83%    2.12% / 1.53%    2.12% / 1.53%
+Drop estimate after the tree           3.83% / 3.83%    2.12% / 1.53%    2.12% / 2.09%
+=====================================  ===============  ===============  ===============
+
+The release run R4 (``signoff run signoff/rxb2.toml --release``) on commit
+50739da, which holds run 22's flow, views and S22's record, gave SIGNOFF
+PASS with 30 checks, the record check within its bounds for all 21
+figures, and tag v2.0 marks that commit:
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rxb2: 30 passed; not applicable: frozen, antenna, levels, faults
+
 5 Comparison
 ============
 

@@ -443,3 +443,15 @@ recorded whole run of each configuration: rxb (release 1.0), rxb_eco1
      - 8,657
      - \-
      - `10 Release 2.0 <10_release2.rst>`_
+   * - R4
+     - 50739da
+     - signoff run --release of release 2.0 on run 22: SIGNOFF PASS, 30 checks, record 21 of 21
+     - +30.0
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - 43,340 logic
+     - 8,657
+     - \-
+     - `10 Release 2.0 <10_release2.rst>`_

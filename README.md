@@ -31,7 +31,7 @@ Each release is one routed layout with its own sign-off configuration.
 |---|---|---|---|---|
 | 1.0 | 83327e9, tag `v1.0` | `signoff/rxb.toml` | run 11 | SIGNOFF PASS, release run R2; whole run S8 with `--record` |
 | 1.1 | 1bc08e0, tag `v1.1` | `signoff/rxb_eco1.toml` | run E1, ECO 1 on run 11 | SIGNOFF PASS, release run R3; whole run S7 with `--record` |
-| 2.0 | \- (not yet tagged) | `signoff/rxb2.toml` | run 22 | SIGNOFF PASS, 29 checks, whole run S22 with `--record` (commit 1c4d005 plus the views); the release run `--release` not yet made |
+| 2.0 | 50739da, tag `v2.0` | `signoff/rxb2.toml` | run 22 | SIGNOFF PASS, release run R4 on 50739da (30 checks, record 21 of 21); whole run S22 with `--record` |
 
 **All three releases are signed off.** Release 2.0 holds release 1.1's
 function, RTL and bench, with one RTL patch that holds host_valid and
@@ -124,7 +124,7 @@ Open, and listed in the documents named:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: release 1.0's bench, mutants, flow through placement, equivalence, early sign-off run and floorplan checks; ECO 1's bench; and release 2.0's bench, coverage, mutants, flow through placement, equivalence of the placed netlist, early sign-off run and floorplan check (25 minutes from an empty build on a clean clone of commit b1a11e4, beside a whole sign-off run) |
+| `make ci` | The test command: release 1.0's bench, mutants, flow through placement, equivalence, early sign-off run and floorplan checks; ECO 1's bench; and release 2.0's bench, coverage, mutants, flow through placement, equivalence of the placed netlist, early sign-off run and floorplan check (24 minutes from an empty build and an empty HOME on a clean clone of commit 50739da, beside the release run R4) |
 | `make` | Release 2.0 through placement and the floorplan check |
 | `make rxb2-gds` | Release 2.0's clock tree, routing and GDS |
 | `make rxb2-TARGET` | Any target below on release 2.0, in `build/rxb2` |
