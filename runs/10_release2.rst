@@ -96,6 +96,11 @@ port buffer, and holds both through repair. A first try that did not hold
 them lost the delay buffer to setup repair, which also made the port buffer
 a BUFx2, and read -2.1 ps at route. Held, the scan_in[6] path reads +18.1
 ps at FF in the flow. Placement is that of runs 20 and 21 up to stitching.
+Its global route read +9.3 ps setup and +7.2 ps hold with the flow's
+estimates, and used 22.5% of M4's and 23.1% of M6's resources over the die,
+the most of any layer, with no congested gcell edge in the final report
+(the first routes had overflowed on 5,330 edges before the router's own
+repair). Detailed routing ended with no violation.
 
 The whole sign-off run S22 with ``--record`` on run 22 (commit 1c4d005 with
 its views) gave SIGNOFF PASS, 29 checks passed, with frozen, antenna,
@@ -139,6 +144,15 @@ figures, and tag v2.0 marks that commit:
 
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS rxb2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Run R5 was ``make signoff`` from a clean checkout of tag v2.0, with an
+empty build folder and an empty HOME. It rebuilt run 22 to the same DEF and
+views (the GDS differs only in its time stamps), gave SIGNOFF PASS with 30
+checks and the record within its bounds, passed every project check and bad
+case, and proved the routed netlist EQUIVALENT, in 44 minutes. Of its 98
+figures, only the simulator's run time and the mutant score differ from
+S22's: the mutants check there counts the reset-gate bench that was added
+after S22 (test plan, section 9), 28 of 30 against 27.
 
 5 Comparison
 ============

@@ -455,3 +455,15 @@ recorded whole run of each configuration: rxb (release 1.0), rxb_eco1
      - 8,657
      - \-
      - `10 Release 2.0 <10_release2.rst>`_
+   * - R5
+     - 50739da (tag v2.0)
+     - make signoff from a clean checkout, empty build folder and HOME: run 22 rebuilt to the same DEF, SIGNOFF PASS, 30 checks, record 21 of 21, every project check and bad case, EQUIVALENT; 44 minutes
+     - +30.0
+     - 0
+     - +8.1
+     - 4
+     - 0
+     - 43,340 logic
+     - 8,657
+     - \-
+     - `10 Release 2.0 <10_release2.rst>`_

@@ -33,7 +33,13 @@ Each release is one routed layout with its own sign-off configuration.
 | 1.1 | 1bc08e0, tag `v1.1` | `signoff/rxb_eco1.toml` | run E1, ECO 1 on run 11 | SIGNOFF PASS, release run R3; whole run S7 with `--record` |
 | 2.0 | 50739da, tag `v2.0` | `signoff/rxb2.toml` | run 22 | SIGNOFF PASS, release run R4 on 50739da (30 checks, record 21 of 21); whole run S22 with `--record` |
 
-**All three releases are signed off.** Release 2.0 holds release 1.1's
+**All three releases are signed off.** `make signoff` from a clean
+checkout of tag `v2.0` with an empty build folder and an empty HOME (run R5)
+rebuilt run 22 to the same DEF, gave SIGNOFF PASS with 30 checks and the
+record within its bounds, passed every project check and bad case and
+proved the routed netlist EQUIVALENT, in 44 minutes; its figures equal
+S22's but for the simulator's run time and the mutant score, which counts
+the reset-gate bench added after S22. Release 2.0 holds release 1.1's
 function, RTL and bench, with one RTL patch that holds host_valid and
 in_credit low by rst_core_n itself (RXB Receive Buffer Specification,
 section 11.5), in a die of 231.012 x 155.520 um (35,927.0 um2) against
@@ -117,8 +123,8 @@ Open, and listed in the documents named:
 - The GDS, netlists and SPEF of the hand-off are built by `make
   rxb2-handoff` and not committed; the committed views are the abstract,
   the timing models, the constraints, the pin table and the layer report.
-- `make signoff` has not yet been run for release 2.0 from a clean checkout
-  with an empty build folder.
+- `make signoff-1.0` and `make signoff-1.1` were not run again in the
+  work on release 2.0 (see the releases above).
 
 ## Building
 
