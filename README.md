@@ -123,6 +123,11 @@ Open, and listed in the documents named:
 - The GDS, netlists and SPEF of the hand-off are built by `make
   rxb2-handoff` and not committed; the committed views are the abstract,
   the timing models, the constraints, the pin table and the layer report.
+- The AXI4-Lite ready and valid outputs are gated by the synchronized cfg
+  reset only, as host_valid and in_credit were before release 2.0's patch.
+  At power-on, until clk_cfg runs with rst_cfg_n low, they can show their
+  registers' start state. No test fails on it, and they are not gated by
+  rst_cfg_n itself.
 - `make signoff-1.0` and `make signoff-1.1` were not run again in the
   work on release 2.0 (see the releases above).
 
