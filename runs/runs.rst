@@ -467,3 +467,39 @@ recorded whole run of each configuration: rxb (release 1.0), rxb_eco1
      - 8,657
      - \-
      - `10 Release 2.0 <10_release2.rst>`_
+   * - 21a
+     - fea6a23 + working changes
+     - First try of the link-macro straps: eight pairs drawn where four were asked for, M7 share 31.1% over the 30% limit; not kept
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `10 Release 2.0 <10_release2.rst>`_
+   * - 22a
+     - 1c4d005 before holding the buffers
+     - First try of the scan-input delay buffers: repair removed them and made the port buffer a BUFx2, hold -2.1 ps at FF on scan_in[6] after routing; not kept
+     - +24.3
+     - 0
+     - -1.3
+     - \-
+     - \-
+     - 50,128
+     - \-
+     - \-
+     - `10 Release 2.0 <10_release2.rst>`_
+   * - F1
+     - 0940dab
+     - signoff run --only lock,design,bench,coverage,mutants with the reset-gate bench (make rxb2-function): 5 passed, mutants 28 of 30 and 16 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `10 Release 2.0 <10_release2.rst>`_

@@ -81,7 +81,10 @@ in `runs/runs.rst`; release 2.0's record is `runs/10_release2.rst`.
 Power on the workload is 132.2 mW at TT in S22 (132.3 mW in S7), of which
 106.5 mW is the SRAMs' given figures, so it is an estimate. The SRAM timing
 views are typical only, and paths through them are estimates too. Coverage
-is 99.88% of lines and 99.65% of branches, and mutants 28 of 30 (93.3%) and 16 of 20 in control logic with release 2.0's reset-gate bench (`make rxb2-function`), 27 of 30 with the locked bench alone (S22). The
+is 99.88% of lines and 99.65% of branches (S22), and mutants 28 of 30
+(93.3%) and 16 of 20 in control logic with release 2.0's reset-gate bench
+(run F1, `make rxb2-function` at commit 0940dab, and R5), 27 of 30 with the
+locked bench alone (S22). The
 routed netlist of run 22 is proved equal to the patched RTL (`make
 rxb2-equiv-final`, and the equiv and rtl checks of S22). The worst setup
 path at SS runs from the host_ready port to the FLITS_OUT counter (+30.0
