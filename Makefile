@@ -23,14 +23,17 @@ SIGNOFF     ?= signoff
 
 RTL_FILES   ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 SYNTH_RTL   ?= $(RTL_FILES)
-SDC_FUNC    := constraints/rxb_func.sdc
-SDC_FILES   := $(wildcard constraints/*.sdc)
+# A release with constraints of its own names their folder
+CONSTRAINTS ?= constraints
+SDC_FUNC    := $(CONSTRAINTS)/rxb_func.sdc
+SDC_FILES   := $(wildcard $(CONSTRAINTS)/*.sdc)
 
-# A release in its own outline adds its settings and pin table to these
+# A release in its own outline adds its settings files, later ones overriding
+# earlier ones, and its pin table to these
 FLOW_SETTINGS ?=
 PIN_TABLE     ?= flow/pins.tbl
 FEEDS_FILE    ?= signoff/rxb.feeds.toml
-FLOORPLAN_SETTINGS = --settings flow/settings.tcl $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS)) --pins $(PIN_TABLE)
+FLOORPLAN_SETTINGS = --settings flow/settings.tcl $(foreach file,$(FLOW_SETTINGS),--settings $(file)) --pins $(PIN_TABLE)
 
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
@@ -45,8 +48,8 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(
 .PHONY: all stack synth floorplan scan grid place stitch cts route gds signoff-1.0 check-floorplan check-floorplan-case \
         early equiv feeds picture clean FORCE
 
-# Release 2.0, the current one, through placement
-all: rxb2-place rxb2-check-floorplan
+# Release 3.0, the current one, through placement
+all: rxb3-place rxb3-check-floorplan
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -101,7 +104,7 @@ $(SYNTH_DIR)/rxb.v: $(HASH_DIR)/synth.sha256
 define layout
 	@mkdir -p $(FLOW_DIR)
 	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(2) RXB_OUT=$(FLOW_DIR)/$(3) \
-	    RXB_SETTINGS=$(FLOW_SETTINGS) RXB_PINS=$(PIN_TABLE) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(3).log 2>&1 || { tail -n 40 $(FLOW_DIR)/$(3).log; exit 1; }
+	    RXB_SETTINGS="$(FLOW_SETTINGS)" RXB_PINS=$(PIN_TABLE) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(3).log 2>&1 || { tail -n 40 $(FLOW_DIR)/$(3).log; exit 1; }
 endef
 
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -157,7 +160,8 @@ $(FLOW_DIR)/final.gds: $(HASH_DIR)/gds.sha256
 
 # Release 1.0 to GDS, its whole sign-off and the project's own checks with
 # their bad cases; the target fails if any part fails, after all have run.
-# make signoff-1.1 signs off ECO 1 on this layout, make signoff release 2.0.
+# make signoff-1.1 signs off ECO 1 on this layout, make signoff-2.0 release 2.0
+# and make signoff release 3.0.
 signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 	status=0; \
 	$(SIGNOFF) run signoff/rxb.toml -j 8 || status=1; \
@@ -231,7 +235,7 @@ $(EQ_DIR)/report.json: $(HASH_DIR)/$(EQ_NAME).sha256
 
 feeds: $(FLOW_DIR)/grid.odb flow/feeds.tcl
 	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(FLOW_DIR)/grid.odb RXB_OUT=$(FLOW_DIR)/feeds \
-	    RXB_SETTINGS=$(FLOW_SETTINGS) RXB_FEEDS=$(FEEDS_FILE) $(PNR) flow/feeds.tcl > $(FLOW_DIR)/feeds.log 2>&1 \
+	    RXB_SETTINGS="$(FLOW_SETTINGS)" RXB_FEEDS=$(FEEDS_FILE) $(PNR) flow/feeds.tcl > $(FLOW_DIR)/feeds.log 2>&1 \
 	    || { tail -n 40 $(FLOW_DIR)/feeds.log; exit 1; }
 	@grep "^feeds:" $(FLOW_DIR)/feeds.log
 
@@ -249,7 +253,7 @@ ir-estimate: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/cts.odb flow/ir.tcl $(FEEDS_FILE
 	status=0; \
 	for stage in placed cts; do \
 	    RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(FLOW_DIR)/$$stage.odb \
-	        RXB_OUT=$(FLOW_DIR)/ir/$$stage RXB_SETTINGS=$(FLOW_SETTINGS) RXB_FEEDS=$(FEEDS_FILE) \
+	        RXB_OUT=$(FLOW_DIR)/ir/$$stage RXB_SETTINGS="$(FLOW_SETTINGS)" RXB_FEEDS=$(FEEDS_FILE) \
 	        $(PNR) flow/ir.tcl > $(FLOW_DIR)/ir/$$stage.log 2>&1 || status=1; \
 	    grep -h "^ir:" $(FLOW_DIR)/ir/$$stage.log | sed "s/^/$$stage /"; \
 	done; \
@@ -258,7 +262,7 @@ ir-estimate: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/cts.odb flow/ir.tcl $(FEEDS_FILE
 ir-estimate-case: $(FLOW_DIR)/placed.odb flow/ir.tcl
 	@mkdir -p $(FLOW_DIR)/ir
 	RXB_STACK=$(abspath $(STACK_DIR)) RXB_SDC=$(SDC_FUNC) RXB_IN=$(FLOW_DIR)/placed.odb \
-	    RXB_OUT=$(FLOW_DIR)/ir/sparse RXB_SETTINGS=$(FLOW_SETTINGS) RXB_FEEDS=tests/cases/feeds_sparse.toml \
+	    RXB_OUT=$(FLOW_DIR)/ir/sparse RXB_SETTINGS="$(FLOW_SETTINGS)" RXB_FEEDS=tests/cases/feeds_sparse.toml \
 	    $(PNR) flow/ir.tcl > $(FLOW_DIR)/ir/sparse.log 2>&1; \
 	    test $$? -ne 0 || { echo "$@: the estimate passed with one feed point a rail"; exit 1; }
 	$(call must_fail,$(FLOW_DIR)/ir/sparse.log,"ir: FAIL VDD" "ir: FAIL VSS")
@@ -299,3 +303,4 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_bench.mk
 include mk/rxb2.mk
+include mk/rxb3.mk

@@ -7,9 +7,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# A release in its own outline overrides some settings
-if {[info exists env(RXB_SETTINGS)] && $env(RXB_SETTINGS) ne ""} {
-    source $env(RXB_SETTINGS)
+# A release in its own outline overrides some settings, a later file an
+# earlier one
+if {[info exists env(RXB_SETTINGS)]} {
+    foreach settings_file $env(RXB_SETTINGS) {
+        source $settings_file
+    }
 }
 
 set platform     $env(FLOW_HOME)/platforms/asap7

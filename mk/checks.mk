@@ -138,7 +138,7 @@ define clock_runs
 	for mode in $(CLOCK_MODES); do \
 	    for corner in $(CLOCK_CORNERS); do \
 	        CLOCK_DEF=$(1) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
-	            CLOCK_REPORT=$(3)/$$mode.$$corner.rpt RXB_STACK=$(abspath $(STACK_DIR)) \
+	            CLOCK_REPORT=$(3)/$$mode.$$corner.rpt CLOCK_SDC_DIR=$(CONSTRAINTS) RXB_STACK=$(abspath $(STACK_DIR)) \
 	            $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
 	            > $(3)/$$mode.$$corner.log 2>&1 & \
 	    done; \

@@ -52,7 +52,7 @@ bench-cases:
 
 ci-flow: place check-floorplan check-floorplan-case equiv early
 
-ci: function ci-flow eco-bench rxb2-ci
-	@echo "ci: release 1.0's function, flow through placement, equivalence, early sign-off and floorplan checks," \
-	    "ECO 1's bench, and release 2.0's bench, coverage, mutants, flow through placement, equivalence," \
-	    "early sign-off and floorplan check passed"
+ci: rxb3-ci bench eco-bench rxb2-bench
+	@echo "ci: release 3.0's bench, coverage, mutants, flow through placement, equivalence, early sign-off," \
+	    "floorplan and footprint checks and its gate bench's failing case, and the benches of releases" \
+	    "1.0, 1.1 and 2.0 passed"

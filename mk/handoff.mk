@@ -71,7 +71,7 @@ $(HANDOFF_DIR)/rxb.lef: $(HANDOFF_WORK)/rxb.lef $(HANDOFF_FROM)/final.def script
 # ------------------------------------------------------------------------------
 
 $(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc/rxb_func.sdc &: $(SDC_FILES) scripts/handoff_sdc.py
-	$(PYTHON) scripts/handoff_sdc.py --constraints constraints --views $(HANDOFF_DIR) --model $(HANDOFF_WORK)/sdc
+	$(PYTHON) scripts/handoff_sdc.py --constraints $(CONSTRAINTS) --views $(HANDOFF_DIR) --model $(HANDOFF_WORK)/sdc
 
 # Each view is read back on the routed block, where a query that finds
 # nothing stops the run

@@ -85,12 +85,12 @@ rxb2-reset-gate-case: eco-src
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-1.1 rxb2-function rxb2-bench rxb2-ci
+.PHONY: signoff-2.0 signoff-1.1 rxb2-function rxb2-bench rxb2-ci
 
 # Release 2.0 to GDS and its views, the whole sign-off, then the project's
 # own checks with their bad cases and the routed netlist's equivalence; the
 # target fails if any part fails, after all have run
-signoff: rxb2-src stack
+signoff-2.0: rxb2-src stack
 	$(RXB2_MAKE) gds handoff
 	status=0; \
 	$(SIGNOFF) run $(RXB2_CONFIG) -j 8 || status=1; \

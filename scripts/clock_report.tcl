@@ -15,7 +15,8 @@ set mode_clocks      {func {clk_core clk_cfg} shift {scan_clk}}
 # ------------------------------------------------------------------------------
 
 # make gives the layout, its parasitics (none for placement estimates), the
-# corner, the mode, the report file and the stack's folder.
+# corner, the mode, the report file, the stack's folder and the folder of the
+# release's constraints (constraints by default).
 proc stop {text} {
     puts "FAIL  clock_report: $text"
     exit 2
@@ -39,7 +40,8 @@ if {$corner ni {SS TT FF}} {
 if {![dict exists $mode_clocks $mode]} {
     stop "mode $mode is not func or shift"
 }
-set sdc_file constraints/rxb_$mode.sdc
+set sdc_dir [expr {[info exists env(CLOCK_SDC_DIR)] && $env(CLOCK_SDC_DIR) ne "" ? $env(CLOCK_SDC_DIR) : "constraints"}]
+set sdc_file $sdc_dir/rxb_$mode.sdc
 foreach file [list $def_file $sdc_file $stack/asap7_tech_m7.lef $stack/setRC_m7.tcl] {
     if {![file isfile $file]} {
         stop "missing file $file"

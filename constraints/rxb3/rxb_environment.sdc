@@ -1,0 +1,1 @@
+../rxb_environment.sdc

@@ -1,0 +1,105 @@
+# ==============================================================================
+# rxb_func.sdc : functional mode constraints of release 3.0, at 1.2 GHz
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core -period 833 [get_ports clk_core]
+
+# clk_cfg is made on the output of the divider's clock gate, not on the
+# divider register, and is high in the first half of every other clk_core cycle.
+set cfg_gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *cfg_gate*]
+set cfg_root [get_pins -of_objects $cfg_gate -filter "direction == output"]
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5} $cfg_root
+
+# clk_cfg forwarded to the AXI4-Lite master
+create_generated_clock -name cfg_clk -source $cfg_root -divide_by 1 [get_ports cfg_clk]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode: the clock mux passes clk_core and the scan muxes pass data
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The scan clock is held low in functional mode, which also cuts it at a clock
+# mux that synthesis builds without a plain select
+set_case_analysis 0 [get_ports scan_clk]
+
+source [file join [file dirname [info script]] rxb_environment.sdc]
+
+# ------------------------------------------------------------------------------
+# West edge: router
+# ------------------------------------------------------------------------------
+
+set core [at_mean_arrival clk_core]
+set west_in [get_ports -filter "direction == input" in_*]
+set west_out [get_ports -filter "direction == output" in_*]
+set_input_delay {*}$core -max 400 $west_in
+set_input_delay {*}$core -min 0 $west_in
+set_output_delay {*}$core -max 400 $west_out
+set_output_delay {*}$core -min 0 $west_out
+
+# ------------------------------------------------------------------------------
+# East edge: host stream
+# ------------------------------------------------------------------------------
+
+set east_in [get_ports -filter "direction == input" host_*]
+set east_out [get_ports -filter "direction == output" host_*]
+set_input_delay {*}$core -max 450 $east_in
+set_input_delay {*}$core -min 0 $east_in
+set_output_delay {*}$core -max 450 $east_out
+set_output_delay {*}$core -min 0 $east_out
+
+# ------------------------------------------------------------------------------
+# North edge: back-off levels
+# ------------------------------------------------------------------------------
+
+set north_out [get_ports backoff_level*]
+set_output_delay {*}$core -max 550 $north_out
+set_output_delay {*}$core -min 0 $north_out
+
+# ------------------------------------------------------------------------------
+# South edge: AXI4-Lite on clk_cfg
+# ------------------------------------------------------------------------------
+
+set cfg [at_mean_arrival clk_cfg]
+set axi_in [get_ports -filter "direction == input" axi_*]
+set axi_out [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$cfg -max 1000 $axi_in
+set_input_delay {*}$cfg -min 0 $axi_in
+set_output_delay {*}$cfg -max 1000 $axi_out
+set_output_delay {*}$cfg -min 0 $axi_out
+
+# ------------------------------------------------------------------------------
+# South edge: scan ports, idle in this mode
+# ------------------------------------------------------------------------------
+
+set scan_in_ports [get_ports {scan_en scan_in*}]
+set scan_out_ports [get_ports scan_out*]
+set_input_delay {*}$core -max 500 $scan_in_ports
+set_input_delay {*}$core -min 0 $scan_in_ports
+set_output_delay {*}$core -max 500 $scan_out_ports
+set_output_delay {*}$core -min 0 $scan_out_ports
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# rst_core_n and rst_cfg_n are asynchronous and enter two-stage synchronizers.
+# Each is bounded to one period of the clock that it resets, to the first
+# stage and to the outputs that it holds low itself (host_valid and in_credit
+# by rst_core_n, the AXI4-Lite ready and valid outputs by rst_cfg_n), and
+# neither has a hold requirement.
+set core_reset [get_ports rst_core_n]
+set cfg_reset [get_ports rst_cfg_n]
+set_input_delay {*}$core 0 $core_reset
+set_input_delay {*}$cfg 0 $cfg_reset
+set_max_delay -ignore_clock_latency 833 -from $core_reset
+set_max_delay -ignore_clock_latency 1666 -from $cfg_reset
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
