@@ -230,6 +230,11 @@ flow's extracted timing of run 22 reads +18.1 ps on scan_in[6] in func.
 - The strict-turn case over 32 VCs still takes 3,191 of 3,200 flits. The
   bench is locked, and release 2.0's function is release 1.1's, so the row
   ``strict_turns`` of ``signoff/pending`` stands for release 2.0 as well.
-- The RTL patch's reset gate has no test that fails without it on RTL: the
-  bench starts the RTL from zeros, and only gate-level runs from random
-  states can show its effect. A mutant that removes it was not drawn.
+- The locked bench starts the RTL from zeros and has no test that fails
+  without the RTL patch's reset gate, and S22's draw left the mutant that
+  holds the gate open a survivor. The reset-gate bench of commit 0940dab,
+  run as an extra bench after S22, fails on ECO 1's RTL without the gate
+  (``make rxb2-reset-gate-case``) and catches that mutant, which the function
+  run F1 and run R5 show (28 of 30 mutants). An earlier text of this list
+  said that no test failed without the gate and that no such mutant was
+  drawn; both were written after that bench and were wrong.
