@@ -29,6 +29,21 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# Port buffers whose wire must cross the pool row
+foreach {pattern cell} $strong_ports {
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                replace_cell $inst $cell
+            }
+        }
+    }
+}
+
 # Timing repair remaps the logic behind a port together with its buffer, which
 # -keep_port_buffers does not stop, so the buffers are held as they are.
 foreach bterm [$block getBTerms] {

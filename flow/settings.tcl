@@ -73,6 +73,7 @@ set feed_pitch       40.0
 set place_density    0.62
 set place_seed       1
 set port_buffer      BUFx4_ASAP7_75t_R
+set strong_ports     {}
 set scan_chains      10
 set scan_chain_limit 1500
 set sync_first_stage *sync*stage1*

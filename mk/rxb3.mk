@@ -65,16 +65,17 @@ rxb3-equiv-final: rxb3-src stack
 # Baseline: release 2.0's sources at 1.2 GHz, through placement
 # ------------------------------------------------------------------------------
 
-# The placed run that decided the RTL work: release 2.0's sources with release
-# 3.0's constraints and settings, in a folder of its own
+# The placed run that decided the RTL work: release 2.0's sources, floorplan
+# and settings with release 3.0's constraints, in a folder of its own
 RXB3_BASE_DIR := $(RXB3_DIR)/baseline
 
 .PHONY: rxb3-baseline
 
 rxb3-baseline: rxb2-src stack
-	$(MAKE) --no-print-directory $(RXB3_SETTINGS) \
+	$(MAKE) --no-print-directory $(RXB3_SETTINGS) FLOW_SETTINGS=flow/rxb2.tcl \
 	    FLOW_DIR=$(RXB3_BASE_DIR) SYNTH_DIR=$(RXB3_BASE_DIR)/synth HASH_DIR=$(RXB3_BASE_DIR)/hashes \
 	    SYNTH_RTL="$(RXB2_RTL)" place
+	$(PYTHON) scripts/endpoint_summary.py $(RXB3_BASE_DIR)/placed.ends.rpt
 
 # ------------------------------------------------------------------------------
 # Footprint: release 2.0's outline and pins

@@ -310,6 +310,25 @@ def check_macros(design, sizes, settings, core):
     return boxes
 
 
+def report_band(design, sizes, classes, settings, boxes, core):
+    """Share of the logic band's rows that cells and taps fill, outside the macros' halos"""
+    halo = float(settings["macro_halo"])
+    pool_bottom = min(box[1] for name, box in boxes if design["components"][name]["master"] == settings["pool_master"])
+    free = (core[2] - core[0]) * (pool_bottom - halo - core[1])
+    for name, box in boxes:
+        if design["components"][name]["master"] == settings["link_master"]:
+            free -= (box[2] - box[0] + 2 * halo) * (box[3] - box[1] + 2 * halo)
+    area = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        if master in (settings["pool_master"], settings["link_master"]) or master.startswith(("FILLER", "DECAP")):
+            continue
+        if master in sizes and component["status"] != "UNPLACED" and component["y"] < pool_bottom:
+            area += sizes[master][0] * sizes[master][1]
+    print(f"info  band: cells and taps fill {100 * area / free:.1f}% of the logic band's rows outside the macros' "
+          f"halos ({area:.0f} of {free:.0f} um2)")
+
+
 def check_keepouts(design, sizes, settings, boxes):
     halo = float(settings["macro_halo"])
     pool_bottom = min(box[1] for name, box in boxes
@@ -614,6 +633,7 @@ def main():
     boxes = check_macros(design, sizes, settings, core)
     if boxes:
         check_keepouts(design, sizes, settings, boxes)
+        report_band(design, sizes, classes, settings, boxes, core)
     check_pins(design, layers, groups, core, boxes, settings)
     check_layers(design, layers, settings)
     if boxes:
