@@ -17,11 +17,10 @@ set activity   0.1
 # The SRAMs draw the figures of the specification; the cells draw what their
 # Liberty gives at the clock's period with one toggle in ten cycles.
 set_power_activity -global -activity $activity
-set macro_mw [dict create fakeram_256x128 8.0 fakeregfile_128x64 4.0]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[dict exists $macro_mw $master]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}]
+    if {[dict exists $macro_power_mw $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power_mw $master] * 1e-3}]
     }
 }
 

@@ -66,6 +66,9 @@ set link_m7_pairs    0
 # Feed points of the top level on every M7 strap
 set feed_pitch       40.0
 
+# SRAM power of the specification, for the drop estimate
+set macro_power_mw   {fakeram_256x128 8.0 fakeregfile_128x64 4.0}
+
 # ------------------------------------------------------------------------------
 # Placement and scan chains
 # ------------------------------------------------------------------------------
