@@ -74,7 +74,9 @@ foreach pattern {*u_clock_mux* *u_cfg_gate* *u_sync*} {
     }
 }
 
-read_sdc -read_dir /opt/signoff $sdc
+# A release's constraints folder may hold a link to the shared environment,
+# which gatesyn follows out of a folder only where -read_dir names it.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 
 # ------------------------------------------------------------------------------
 # Synthesis
