@@ -131,3 +131,24 @@ rxb3-function: rxb3-src stack
 
 rxb3-ci: rxb3-function rxb3-footprint-case rxb3-axi-reset-gate-case
 	$(RXB3_MAKE) place check-floorplan check-floorplan-case equiv early
+
+# ------------------------------------------------------------------------------
+# The AXI4-Lite gate's bench on the sources without release 3.0's patch
+# ------------------------------------------------------------------------------
+
+# Release 2.0's copy lacks the gate, so every phase of the bench must fail there
+AG_CASE_DIR := $(RXB3_DIR)/axi_gate_case
+
+.PHONY: rxb3-axi-reset-gate-case
+
+rxb3-axi-reset-gate-case: rxb2-src
+	rm -rf $(AG_CASE_DIR) && mkdir -p $(AG_CASE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
+	    --top-module rxb_axi_reset_gate_tb -Mdir $(AG_CASE_DIR)/obj rxb3/rxb_axi_reset_gate_tb.sv $(RXB2_RTL) \
+	    tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v $(RG_CELLS) > $(AG_CASE_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(AG_CASE_DIR)/build.log; exit 2; }
+	$(AG_CASE_DIR)/obj/Vrxb_axi_reset_gate_tb +test=axi_reset_gate +period_ns=0.833 > $(AG_CASE_DIR)/run.log 2>&1; \
+	    ! grep -q "^BENCH PASS" $(AG_CASE_DIR)/run.log || { echo "$@: the bench passed without the gate"; exit 1; }
+	$(call must_fail,$(AG_CASE_DIR)/run.log,"BENCH FAIL phase idle: axi_arready 1" \
+	    "BENCH FAIL phase write: axi_awready 1" "BENCH FAIL phase write: axi_wready 1" \
+	    "BENCH FAIL phase response: axi_bvalid 1" "BENCH FAIL phase read: axi_rvalid 1")

@@ -95,11 +95,13 @@ set_output_delay {*}$core -min 0 $scan_out_ports
 # Each is bounded to one period of the clock that it resets, to the first
 # stage and to the outputs that it holds low itself (host_valid and in_credit
 # by rst_core_n, the AXI4-Lite ready and valid outputs by rst_cfg_n), and
-# neither has a hold requirement.
+# neither has a hold requirement. The bound ignores clock latency, so the
+# input delay names the clock alone: from the mean arrival it would count
+# the tree's latency at the start and not at the end.
 set core_reset [get_ports rst_core_n]
 set cfg_reset [get_ports rst_cfg_n]
-set_input_delay {*}$core 0 $core_reset
-set_input_delay {*}$cfg 0 $cfg_reset
+set_input_delay -clock clk_core 0 $core_reset
+set_input_delay -clock clk_cfg 0 $cfg_reset
 set_max_delay -ignore_clock_latency 833 -from $core_reset
 set_max_delay -ignore_clock_latency 1666 -from $cfg_reset
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
