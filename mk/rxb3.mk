@@ -9,8 +9,8 @@ RXB3_RTL       = $(patsubst rtl/%,$(RXB3_SRC)/rtl/%,$(RTL_FILES))
 RXB3_CONFIG   := signoff/rxb3.toml
 
 # The README's picture names the run and commit of the routed layout
-RXB3_LAYOUT_RUN    ?= 0
-RXB3_LAYOUT_COMMIT ?= none
+RXB3_LAYOUT_RUN    ?= 33
+RXB3_LAYOUT_COMMIT ?= b3763dc
 
 .PHONY: rxb3-src
 
