@@ -565,3 +565,93 @@ plan wrong in the cases below. Each is recorded where named.
      - 277 um, the high half of bank 3
    * - Chains of about 1,070 flip-flops
      - Nine of 1,072 and one of 1,066
+
+6 Release 3.0, 1.2 GHz Speed Grade
+==================================
+
+Release 3.0 clocks release 2.0's function at 1.2 GHz in release 2.0's
+outline (RXB Receive Buffer Specification, section 16). Its plan was
+reviewed against the requirements, with the port and reset budgets, the
+clk_cfg paths, the loops, the latency, the egress FIFO depth, the added
+flip-flops and area, the band, the static drop, the clock and the scan
+recomputed, and the three findings below were fixed in it. The table below
+gives each finding with the run or check that covers it. Runs 30 to 33 and
+the whole sign-off run S33 are recorded in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The endpoints at risk were counted with one cut of 167 ps, but paths
+       within clk_cfg and every AXI4-Lite port path lose 334 ps. The read
+       from axi_araddr to the read data register, +282.8 ps at 1.0 GHz,
+       would be about -51 ps at 600 MHz, and the plan named no change for
+       it.
+     - Medium
+     - Cuts of 167 ps and 334 ps. The read path restructured to fit 636 ps,
+       or one more clk_cfg cycle for the read data with the interface
+       specification updated and the locked bench unchanged.
+     - Run 30 reports clk_cfg apart (+136.2 ps at placement). The read
+       takes one more clk_cfg cycle (interface, section 9.1), and the
+       locked bench passes unchanged in S33. The clk_cfg paths hold +107.9
+       ps at sign-off in S33.
+   * - S2
+     - About 300 added flip-flops were counted, but a 264-bit stage after
+       the bank mux and one more egress FIFO entry make about 530, and the
+       band would reach 66 to 68%. The drop estimate scaled with the clock
+       only.
+     - Low
+     - Stage, FIFO entry, area, band and drop recounted
+     - The stage was not built (next table), and 224 flip-flops were added
+       elsewhere. Band 60.8% placed and 68.7% routed in run 33. Drop
+       estimate 2.55% (VDD) on the first placement (run 31) and on run 33,
+       and 2.26% (VSS) at sign-off in S33.
+   * - S3
+     - The reset-gate budgets left out the 30 ps uncertainty: 353 ps to
+       host_valid and 403 ps to in_credit, and 636 ps for the new gate on
+       the AXI4-Lite outputs.
+     - Low
+     - Figures corrected
+     - Sign-off timing of the reset bounds in S33: rst_core_n to host_valid
+       +109.8 ps. The first layout (run 32) found the bound failing by
+       -93.6 ps for a cause the review did not name (next table).
+
+The review also found sound the internal port shares, clk_cfg at 1,666
+ps, the egress FIFO depth, the latency limit, the chain lengths, the skew
+and insertion, the grid and its track shares, the dequeue loop and the
+draft limits. The runs showed the plan wrong in the cases below. Each is
+recorded where named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Plan
+     - Run
+   * - A register after the bank mux, latency 9 with one more egress FIFO
+       entry
+     - The locked bench's credit model takes a flit on the host stream in
+       cycle A as read in A-4, so every credit pulse came a cycle early and
+       every run failed. The latency stays at 8, and the egress closes
+       with host_ready at the last select (specification, section 16.2;
+       test plan, section 10.2).
+   * - About 5,000 clk_core endpoints failing at 833 ps
+     - 535 failing and 4,113 within 50 ps at placement in run 30; the plan
+       counted a routed layout at 1.0 GHz.
+   * - Reset bounds of 353, 403 and 636 ps from the port
+     - With the input delay counted from the clock's mean arrival, the
+       bound, which ignores clock latency, took the tree's 277 ps at the
+       start of the path: -93.6 ps in run 32. The reset inputs' delay now
+       names the clock alone (specification, section 16.1).
+   * - Release 2.0's bench at 833 ps
+     - At a time precision of 1 ps the bench's clock ran at 0.834 ns, and
+       two runs failed on release 2.0's RTL. Release 3.0 runs the bench at
+       1 fs (test plan, section 10.1).
+   * - Chains of about 1,120 to 1,190 flip-flops
+     - 1,092 to 1,094, without the stage's flip-flops

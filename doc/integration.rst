@@ -710,3 +710,91 @@ drop of its own must share it.
      - 3% (21 mV)
      - 1.20% (8.4 mV)
      - S22, on run 22
+
+13 Release 3.0
+==============
+
+Release 3.0 is a drop-in replacement for release 2.0 at 1.2 GHz (run 33).
+The outline, pin table, pin positions, layers, supply straps and feed
+points are release 2.0's (section 12), and ``make rxb3-footprint`` holds the
+abstract's outline and every pin's name, layer and position to release
+2.0's committed abstract. Its views are in ``views/rxb3/``, with the files
+of section 12, and ``make rxb3-handoff`` builds them with the GDS, netlists
+and SPEF. The changes that a top level sees are listed below.
+
+- clk_core runs at 833 ps and clk_cfg, divided inside the block, at 1,666
+  ps. The top level changes only the clock that it drives into clk_core.
+- The port budgets stand in picoseconds: 400 ps west, 450 ps east, 550 ps
+  north and 1.0 ns on the AXI4-Lite port, counted from the mean clock
+  arrival at the block's registers as in section 4. The neighbours must
+  therefore meet them at the faster clock with the same absolute delay.
+- rst_core_n is bounded to 833 ps and rst_cfg_n to 1,666 ps, each from the
+  port. The timing models carry arcs from rst_cfg_n to the five AXI4-Lite
+  ready and valid outputs, as from rst_core_n to host_valid and in_credit,
+  and a top level times those as data paths.
+- The AXI4-Lite read data comes one clk_cfg cycle later, and counters are
+  sampled one clk_cfg edge later (RXB Receive Buffer Interface, section
+  9.1). A master that waits for axi_rvalid, as AXI4-Lite requires, needs no
+  change.
+
+The clock figures of run 33 are given below, from the project's clock
+report with the constraints' derates on the extracted parasitics (``make
+rxb3-checks``). Skew is within 80 ps at every corner in both modes, and
+62.7 ps for scan_clk in shift at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, run 33
+     - SS
+     - TT
+     - FF
+   * - Mean clk_core register arrival
+     - 256.5 ps
+     - 198.5 ps
+     - 168.2 ps
+   * - Latest clk_core arrival (insertion)
+     - 287.6 ps
+     - 223.3 ps
+     - 191.3 ps
+   * - clk_core skew
+     - 60.3 ps
+     - 46.6 ps
+     - 42.8 ps
+   * - Mean clk_cfg register arrival
+     - 263.7 ps
+     - 197.2 ps
+     - 161.0 ps
+   * - cfg_clk port arrival
+     - 205.6 ps
+     - 146.9 ps
+     - 114.1 ps
+   * - Master tree delay
+     - 58.1 ps
+     - 50.3 ps
+     - 46.9 ps
+
+The static drop of release 3.0 at release 2.0's feed points, with the SRAM
+figures scaled to 9.6 and 4.8 mW, is given below from the whole sign-off run
+S33 on run 33. The block holds the whole 3% limit, as in section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 28 22
+
+   * - Rail
+     - Drop
+     - Limit
+     - Left of the limit
+     - Run
+   * - VSS
+     - 2.26% (15.8 mV)
+     - 3% (21 mV)
+     - 0.74% (5.2 mV)
+     - S33, on run 33
+   * - VDD
+     - 2.15% (15.1 mV)
+     - 3% (21 mV)
+     - 0.85% (5.9 mV)
+     - S33, on run 33

@@ -533,3 +533,55 @@ address or resource in one cycle.
        too.
    * - A cfg reset during a transfer
      - Section 7.2. A pending response is lost and the master resets too.
+
+9 Release 3.0
+=============
+
+Release 3.0 runs clk_core at 833 ps (1.2 GHz) and clk_cfg at 1,666 ps. The
+ports, pins, budgets in picoseconds, drivers and loads of sections 1 to 8
+stand, and so does every behaviour at the ports, with the changes below. The
+single-flit latency stays at 8 cycles.
+
+9.1 AXI4-Lite Read
+------------------
+
+The read data takes one more clk_cfg cycle. The table below gives a read
+whose handshake completes at clk_cfg edge E.
+
+================= ===========================================================
+Edge              Ports
+================= ===========================================================
+edge E            Handshake. axi_arready falls after it and stays low until
+                  the R handshake.
+edge E+1          axi_rvalid rises with axi_rdata and axi_rresp. The master
+                  first samples it high at edge E+2.
+R handshake       axi_rvalid falls after the first edge with axi_rready
+                  high, and axi_arready rises after that edge.
+================= ===========================================================
+
+A configuration register, ID or CONFIG returns its value just before edge
+E, and a write accepted at edge E is not seen, as in section 8. A counter
+or CLASS_STATUS returns its value just before edge E+1, two clk_core cycles
+later than in release 2.0. With axi_rready held high, reads follow one per
+three clk_cfg cycles, against two. Writes are unchanged. The write's address
+is taken when axi_awready rises, so axi_awaddr must stay as it is while
+axi_awvalid is high, as AXI4-Lite requires.
+
+9.2 Cfg Reset
+-------------
+
+axi_awready, axi_wready, axi_bvalid, axi_arready and axi_rvalid are also
+held low by rst_cfg_n itself outside test mode, as in_credit and host_valid
+are by rst_core_n since release 2.0 (section 7.1). All five are low from
+the fall of rst_cfg_n, after its delay to the ports, rather than after edge
+A+1 of section 7.2, and no handshake completes between the fall and edge
+A+1. This holds at power-on too, whatever state the registers behind them
+start in. In test mode the gate is open.
+
+9.3 Reset Inputs
+----------------
+
+rst_core_n reaches the synchronizer and host_valid and in_credit within one
+clk_core period, and rst_cfg_n reaches its synchronizer and the AXI4-Lite
+ready and valid outputs within one clk_cfg period (RXB Receive Buffer
+Specification, section 16.1).

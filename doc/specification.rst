@@ -2002,3 +2002,176 @@ every corner. The floorplan check holds the placed design to the
 utilization, keep-outs, pin sides, macro orientation, chains and routing
 layers given here. Sign-off covers timing, electrical rules, layout, IR drop
 and equivalence.
+
+16 Release 3.0: 1.2 GHz Speed Grade
+===================================
+
+Release 3.0 is release 2.0's function clocked at 1.2 GHz, in release 2.0's
+outline with its pin table and pin positions, so that the top level changes
+only its clock. Its sources are release 2.0's with one more patch,
+``rxb3/rtl.patch``, its constraints are in ``constraints/rxb3``, and its
+layout settings are release 2.0's followed by ``flow/rxb3.tcl``.
+
+16.1 Clocks and Budgets
+-----------------------
+
+The port budgets are the neighbours' clock-to-output, logic and wire, which
+do not shrink with this block's period, so they stay in picoseconds. The
+share left inside the block is the period less the outside budget and the
+30 ps setup uncertainty. The table below gives both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - clk_core
+     - 1,000 ps
+     - 833 ps (1.2 GHz)
+   * - clk_cfg, clk_core / 2
+     - 2,000 ps
+     - 1,666 ps
+   * - scan_clk
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup / hold
+     - 30 / 8 ps
+     - 30 / 8 ps
+   * - Inside the block, west (400 ps outside)
+     - 570 ps
+     - 403 ps
+   * - Inside the block, east (450 ps outside)
+     - 520 ps
+     - 353 ps
+   * - Inside the block, north (550 ps outside)
+     - 420 ps
+     - 253 ps
+   * - Inside the block, AXI4-Lite (1,000 ps outside, clk_cfg)
+     - 970 ps
+     - 636 ps
+   * - rst_core_n, bound
+     - 1,000 ps
+     - 833 ps
+   * - rst_cfg_n, bound
+     - 1,000 ps
+     - 1,666 ps
+
+Each reset input is bounded by a maximum delay of one period of the clock
+that it resets, which ignores clock latency, with no hold requirement. The
+bound covers the path to the synchronizer's first stage and the paths to
+the outputs that the input holds low itself, so rst_core_n has 353 ps to
+host_valid and 403 ps to in_credit, and rst_cfg_n 636 ps to the AXI4-Lite
+ready and valid outputs. Because the bound ignores latency, the reset's
+input delay names the clock alone. Counted from the clock's mean arrival
+at the registers, as the port budgets are, it would add the tree's
+latency at the start of the path (about 277 ps) and none at its end, and
+the gate's path would fail by that amount.
+
+The clock tree of release 2.0 stands, with skew of at most 80 ps in each
+domain and insertion of at most 350 ps (clk_core) and 420 ps (clk_cfg).
+
+16.2 Pipeline and Latency
+-------------------------
+
+The pipeline of section 4 is unchanged, and the single-flit latency stays
+at 8 cycles. A register after the bank mux, with one more egress FIFO
+entry, would have added a ninth cycle within the limit of 9, but the
+testbench's credit model takes a flit shown on the host stream in cycle A
+as read in cycle A-4 with its slot freed in A-2. With that register every
+credit pulse came one cycle before the model's, in every run, and a free
+delayed by one cycle to match broke the one-VC credit loop of section 5.2
+(789 flits in per 1,000 cycles in the workload run). The egress paths close
+without the register (section 16.3).
+
+16.3 Restructured Paths
+-----------------------
+
+The paths below are single-cycle by the interface or by a loop, so they are
+restructured rather than pipelined. Each change keeps the value of every
+register at every edge, or, where a register is added, every port value at
+every edge. The table gives the worst setup slack of each path's end
+registers at placement in run 30 (release 2.0's RTL at 833 ps) and run 33
+(release 3.0), at SS with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Path
+     - Release 3.0's structure
+     - Run 30
+     - Run 33
+   * - host_ready to the egress FIFO
+     - Every update that host_ready steers (output valid, pointers, count,
+       read credits, output data and tag) is formed from registers for both
+       of its values, and host_ready selects at each register's input. A
+       flit is written at the write pointer whenever it arrives, so the
+       buffer's write enables do not wait for host_ready.
+     - -39.8 ps
+     - +38.8 ps
+   * - host_ready to the FLITS_OUT and PACKETS_OUT counters
+     - Each counter's next value is chosen between the held and the
+       incremented value, both formed from the counter, by the event
+     - +17.2 ps
+     - +8.5 ps
+   * - Occupancy average
+     - One carry-save sum of three registered operands and a carry:
+       avg + (occ << (8 - s)) + ~(avg >> s) + (avg[s-1:0] == 0), modulo
+       2\ :sup:`18`, with the shift decoded one-hot into a register
+     - -48.6 ps
+     - +21.9 ps
+   * - Loan pick, u_credit.loans to u_credit.owed
+     - A registered flag per VC for "spare at least 22", computed a cycle
+       ahead, a prefix search for the round robin in place of the +1
+       carry chain, and the counts and the reserve chosen among
+       precomputed candidates
+     - -13.6 ps
+     - +18.4 ps
+   * - Link read data to the next read slot and the VOQ state
+     - The link read data enters last, through its own one-hot entry
+       select. The VOQ fill flags are registers of their own, so the
+       scheduler's search starts from flops.
+     - -39.9 ps
+     - +16.1 ps
+   * - Scheduler and allocator searches
+     - First-and-second and lowest-set searches by prefix trees of doubling
+       span
+     - -43.6 ps, -12.5 ps
+     - +10.6 ps, +14.1 ps
+
+The AXI4-Lite read, from axi_araddr through the decode and the read mux to
+the read data register, has 636 ps inside the block at 600 MHz, and the
+design review expected it about 50 ps short. It takes one more clk_cfg
+cycle instead (RXB Receive Buffer Interface, section 9.1). The address is
+registered at the AR handshake and the word is read from that register at
+the next clk_cfg edge. A read taken at the same edge as a write must return
+the old value, so the fields that the write replaces are kept for that
+read.
+
+16.4 Handshake Outputs in Release 3.0
+-------------------------------------
+
+In release 3.0, axi_awready, axi_wready, axi_bvalid, axi_arready and
+axi_rvalid are also held low by rst_cfg_n itself outside test mode, as
+host_valid and in_credit are by rst_core_n (section 11.5). All five fall
+within the port-to-port delay after rst_cfg_n falls, and at power-on they
+are low whatever state the registers behind them start in.
+
+16.5 Area, Band and Static Drop
+-------------------------------
+
+Synthesis of release 3.0 gives 48,428 cells and 10,938 registers, against
+43,449 and 10,714 for release 2.0. The 224 added registers are the queue
+manager's 128 fill flags, 8 entry selects and a copy of the stall flag, the
+register file's 46 read registers, the credit unit's 32 spare flags, the
+occupancy unit's 5 further shift flags and the scheduler's 4 choice flags.
+In run 33 the cells and taps fill 60.8% of the logic band's rows at
+placement and 68.7% after routing, against 62.9% for release 2.0 routed.
+
+The SRAMs draw 9.6 mW (256x128) and 4.8 mW (128x64) at 1.2 GHz. The
+placed drop estimate of run 33 reads 2.55% (VDD) and 1.84% (VSS), and
+after the tree 2.55% and 1.97%, against the limit of 3%. The back-off
+outputs cross the pool row from the band, about 88 um, and have 253 ps
+inside the block, so their port buffers are BUFx12f_ASAP7_75t_R.

@@ -17,8 +17,9 @@ means the stage did not give the figure. Cells and area are standard cells
 only, without fill, taps or macros. runs/signoff.csv is written by the
 sign-off command's ``--record`` option, and holds the figures of the last
 recorded whole run of each configuration: rxb (release 1.0), rxb_eco1
-(ECO 1, release 1.1) and rxb2 (release 2.0). Runs 20 to 22 are release
-2.0's layouts, with the flow's timing after extraction.
+(ECO 1, release 1.1), rxb2 (release 2.0) and rxb3 (release 3.0). Runs 20 to
+22 are release 2.0's layouts and runs 30 to 33 release 3.0's, with the
+flow's timing after extraction.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +504,63 @@ recorded whole run of each configuration: rxb (release 1.0), rxb_eco1
      - \-
      - \-
      - `10 Release 2.0 <10_release2.rst>`_
+   * - 30
+     - db352fa
+     - Baseline of release 3.0 (make rxb3-baseline): release 2.0's sources and settings at 833 ps, placed; 535 failing endpoints
+     - -48.6
+     - -6,714
+     - +30.3
+     - 14
+     - \-
+     - 48,642
+     - 7,916
+     - 57.5%
+     - `11 Release 3.0 <11_release3.rst>`_
+   * - 31
+     - db352fa
+     - Run 30 with release 3.0's settings (back-off port buffers BUFx12f), placed; 173 failing endpoints
+     - -17.4
+     - -632
+     - +30.0
+     - 7
+     - \-
+     - 48,786
+     - 7,927
+     - 57.5%
+     - `11 Release 3.0 <11_release3.rst>`_
+   * - 32
+     - ff27398 + uncommitted RTL patch
+     - First layout of release 3.0's RTL: placed +10.8 ps, routed with the reset bound at -93.6 ps and the average at -30.0 ps
+     - -93.6
+     - -1,975
+     - +2.9
+     - \-
+     - 0 router
+     - 53,872
+     - 9,307
+     - 61.6%
+     - `11 Release 3.0 <11_release3.rst>`_
+   * - 33
+     - b3763dc
+     - Release 3.0's layout: frozen RTL, reset inputs' delay by the clock alone, synthesis with the shared environment; routed, GDS
+     - +23.8
+     - 0
+     - +7.8
+     - 6
+     - 0 router
+     - 55,438
+     - 9,463
+     - 62.0%
+     - `11 Release 3.0 <11_release3.rst>`_
+   * - S33
+     - da53536
+     - Whole sign-off run on run 33 with --record: SIGNOFF PASS, 29 checks; its record is release 3.0's
+     - +25.4
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - 47,953 logic
+     - 9,463
+     - \-
+     - `11 Release 3.0 <11_release3.rst>`_

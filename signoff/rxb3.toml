@@ -136,6 +136,18 @@ files    = ["rxb3/rxb_axi_reset_gate_tb.sv"]
 plusargs = ["+test=axi_reset_gate"]
 
 # ------------------------------------------------------------------------------
+# The averages at every shift, and the counters far up
+# ------------------------------------------------------------------------------
+
+# The locked bench sets AVG_SHIFT to 0, 4, 6 and 12 only, and its counters
+# stay low. This bench takes every class through every shift, with the
+# averages held to the exact recursion, and counts five counters past 2^15.
+[[extra_bench]]
+top      = "rxb_average_tb"
+files    = ["rxb3/rxb_average_tb.sv"]
+plusargs = ["+test=average"]
+
+# ------------------------------------------------------------------------------
 # Views handed to integration, committed and rebuilt by make rxb3-handoff
 # ------------------------------------------------------------------------------
 
