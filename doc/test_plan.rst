@@ -1131,3 +1131,165 @@ mux, and the allocator's free counts and free bitmap in reset, for the
 reasons of section 7. An extra bench counts at a release neither for
 coverage nor for mutants, so a release run judges 27 of 30 against the
 bar of 26.
+
+10 Release 3.0
+==============
+
+Release 3.0 runs the bench of release 2.0, unchanged, with release 2.0's
+reset-gate bench, on its copy of the sources at 833 ps (RXB Receive Buffer
+Specification, section 16).
+
+10.1 Time Precision
+-------------------
+
+The bench makes its clock with a delay of half the period. At a time
+precision of 1 ps, 0.4165 ns rounds to 0.417 ns, so the clock ran at 0.834
+ns while the bench converts times to edge numbers with 0.833 ns. After a few
+hundred cycles the two disagree by an edge, and on release 2.0's RTL the
+runs backpressure (a counter read outside its window, 1393 against
+1388..1368) and resets (a read taken 10 edges after the cfg reset's release,
+against 6) failed. Release 3.0's design file therefore sets the bench's time
+precision to 1 fs, at which every run passes on release 2.0's RTL and on
+release 3.0's. The locked script ``tb/run_bench.sh`` builds at 1 ps, so
+its runs at 833 ps show those two failures on either RTL; release 3.0's
+bench runs are made by the sign-off command.
+
+10.2 What the Bench Fixes
+-------------------------
+
+The bench's credit model takes a flit shown on the host stream in cycle A
+as read in cycle A-4, with its slot freed in cycle A-2. A register after
+the bank mux, which the plan allowed within the latency limit of 9, moves
+every flit on the host stream one cycle later than its free, and every run
+failed with "in_credit[v] 1 in cycle N, the credit model gives 0". Release
+3.0 therefore keeps the latency of 8.
+
+10.3 AXI4-Lite Reset Gate Bench
+-------------------------------
+
+``rxb3/rxb_axi_reset_gate_tb.sv`` is an extra bench of the sign-off
+configuration for the gate of the AXI4-Lite ready and valid outputs. After
+the power-on sequence it brings the outputs high in four phases and in each
+drops rst_cfg_n three quarters of a clk_core period after a clk_cfg edge,
+then reads all five outputs a tenth of a period later, before the next
+clk_cfg edge:
+
+- idle, with axi_arready high;
+- a write offered, with axi_awready and axi_wready high;
+- a write response held with axi_bready low, with axi_bvalid high;
+- a read response held with axi_rready low, with axi_rvalid high (and the
+  read data checked against the ID register).
+
+Between phases it releases rst_cfg_n and waits for axi_arready. It passes
+on release 3.0's RTL, and on release 2.0's RTL, which lacks the gate, every
+phase fails (``make rxb3-axi-reset-gate-case``):
+
+::
+
+    BENCH FAIL phase idle: axi_arready 1 with rst_cfg_n low, before the next clk_cfg edge
+    BENCH FAIL phase write: axi_awready 1 with rst_cfg_n low, before the next clk_cfg edge
+    BENCH FAIL phase write: axi_wready 1 with rst_cfg_n low, before the next clk_cfg edge
+    BENCH FAIL phase response: axi_bvalid 1 with rst_cfg_n low, before the next clk_cfg edge
+    BENCH FAIL phase read: axi_rvalid 1 with rst_cfg_n low, before the next clk_cfg edge
+
+Its first form waited for the outputs with fork and disable fork, which the
+sign-off command's coverage build could not compile
+(``__Vfork_2__sync`` undeclared); it now polls at clk_cfg edges.
+
+10.4 Average and Counter Bench
+------------------------------
+
+The locked bench writes AVG_SHIFT only as 0, 4, 6 and 12, so the average's
+arms for the shifts 1, 2, 3, 5 and 7 are never taken, and its counters stay
+below a few thousand. In S33, three mutants of release 3.0's average (a bit
+of the shifted occupancy or of the shifted average stuck at 1 in one arm,
+and a carry-tree term stuck at 1) and one of the counters' increment (a
+carry stuck at 0 in one 4-bit block) survived. ``rxb3/rxb_average_tb.sv``
+is an extra bench for them. With host_ready low it fills each class to its
+own target (23 to 184 flits) at every shift from 0 to 9, reads CLASS_STATUS
+of all classes throughout the rise, the settled value and the decay, and
+holds occupancy, average and level to the exact recursion run from the
+earliest and the latest edge at which each read can be taken. It then sends
+wrong-class heads, 16-flit packets without a tail, orphan flits and flits
+without credit, predicts all nine counters from its own stimulus and checks
+them exactly, with FLITS_IN and FLITS_OUT at 54,024 and PACKETS_OUT,
+HEAD_ON_OPEN and CLASS_MISMATCH past 32,768. It takes about 3 s at 833 ps.
+
+Each survivor was planted in every instance of its expression in copies of
+the RTL, and the bench run on each (not kept in the project). The table
+gives what it caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 12 44
+
+   * - Planted fault
+     - Variants
+     - Caught
+     - Not caught
+   * - Shifted occupancy, bit 12 stuck at 1, per class and shift
+     - 36
+     - 36
+     - None
+   * - Shifted average, bit 12 stuck at 1, per class and shift
+     - 36
+     - 16
+     - Shifts 6 to 8: that bit is always 1 there. Shifts 4 and 5: need an
+       average of 256 or 512 flits, above the 212 that a class can hold.
+   * - Carry-tree term stuck at 1, per bit and span
+     - 59
+     - 49
+     - Bit 17 feeds only the unused top carry. Into bit 17 the carry is 1
+       in every reachable state.
+   * - Counter carry stuck at 0, per counter, block and bit
+     - 288
+     - 90
+     - Bit 3 of each block: its carry is not used. Blocks 4 and up: need
+       2\ :sup:`17` events or more. BANK_HOLDS never counts in a bench.
+
+
+10.5 Sign-off Function Checks
+-----------------------------
+
+The table below gives release 3.0's function checks, from the whole sign-off
+run S33 on run 33 (with the two reset-gate benches) and from ``make
+rxb3-function`` at commit 3119f55 (F2, with the average bench as well).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Check
+     - S33
+     - F2, make rxb3-function
+   * - bench
+     - 15 of 15 items, throughput 1,000 and 1,000, lock-step 1,000 and
+       1,000, latency 8
+     - The same
+   * - coverage
+     - 99.91% of lines, 99.51% of branches
+     - 100% of lines, 99.76% of branches with the extra benches; 99.9% and
+       99.5% by the locked bench alone
+   * - mutants
+     - 26 of 30 (86.7%), 17 of 20 in control logic (85%); 25 of 30 by the
+       locked bench alone
+     - 29 of 30 (96.7%), 17 of 20 (85%); 25 of 30 by the locked bench
+       alone
+   * - gatesim
+     - 22 of 22 items, every run on the synthesized and the routed netlist
+       from three random starts and from all ones
+     - Not run
+
+The survivor that the average bench leaves (mutant 0) kills the carry into
+bit 9 of the BANK_HOLDS counter. That counter never counts: a bank hold
+needs three banks full, 768 slots, and the block holds at most 764 flits
+(32 VCs of 23 credits and the reserve of 28). The control survivors are
+release 2.0's allocator bitmap in reset (91 and 92) and bit 3 of a VC's
+loan count stuck at 0 (102), which needs eight loans out on one VC.
+
+An extra bench counts at a release neither for coverage nor for mutants.
+The locked bench alone catches 25 of 30 against the bar of 26: besides
+mutant 0, it misses the three average mutants, since it never sets
+AVG_SHIFT to the shifts in which they sit, and release 2.0's reset-gate
+mutant (9), which only the reset-gate bench sees. The release bar is
+therefore not met by release 3.0 (README, open items).

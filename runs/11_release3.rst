@@ -249,4 +249,14 @@ Single-flit latency                8               8
 The shift setup slack fell with the reset bound in shift mode, 3,000 ps of
 input delay and one clk_core period, 3,833 ps, against 4,000.
 
-EQUIV_SECTION
+8 Equivalence
+=============
+
+S33's equiv check proves the routed netlist equal to the synthesized one,
+and its rtl check matches the routed netlist to the RTL. The project's own
+proof of the routed netlist against the patched RTL (``make
+rxb3-equiv-final``, the job of release 2.0) ended INCONCLUSIVE on run 33
+after its budget of 1,800 s: no relation between the registers was found.
+Release 2.0's job proves release 2.0 in 23 s. Naming both resets in the job
+(12 cycles) ended the same way. The cause is under study, and until it is
+found the project's proof of release 3.0 is open.
