@@ -103,7 +103,7 @@ rxb3-footprint-case:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff rxb3-function rxb3-bench rxb3-ci
+.PHONY: signoff rxb3-function rxb3-bench rxb3-ci rxb3-equiv-placed
 
 # Release 3.0 to GDS and its views, the whole sign-off, then the project's
 # own checks with their bad cases, the footprint, the gate benches' failing
@@ -129,8 +129,16 @@ rxb3-function: rxb3-src stack
 	$(SIGNOFF) run $(RXB3_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/rxb3-function
 
+# The project's proof of a netlist against the RTL does not decide release
+# 3.0 (README, open items), so CI proves the placed netlist equal to the
+# synthesized one by the sign-off command's own check.
+rxb3-equiv-placed: rxb3-src stack
+	$(RXB3_MAKE) place
+	$(SIGNOFF) run $(RXB3_CONFIG) --only equiv -D layout=placed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rxb3-equiv
+
 rxb3-ci: rxb3-function rxb3-footprint-case rxb3-axi-reset-gate-case
-	$(RXB3_MAKE) place check-floorplan check-floorplan-case equiv early
+	$(RXB3_MAKE) place check-floorplan check-floorplan-case early
+	$(MAKE) --no-print-directory rxb3-equiv-placed
 
 # ------------------------------------------------------------------------------
 # The AXI4-Lite gate's bench on the sources without release 3.0's patch
