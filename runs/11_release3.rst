@@ -260,3 +260,36 @@ after its budget of 1,800 s: no relation between the registers was found.
 Release 2.0's job proves release 2.0 in 23 s. Naming both resets in the job
 (12 cycles) ended the same way. The cause is under study, and until it is
 found the project's proof of release 3.0 is open.
+
+9 Release Run and Clean Runs
+============================
+
+The release run R6 (``signoff run signoff/rxb3.toml --release``) on commit
+846377f, which holds run 33's flow, views and S33's record, failed one
+check, the mutants bar, and passed the other 29 with the record within its
+bounds for all 21 figures. Tag v3.0 marks that commit.
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 2322 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL rxb3 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+At a release the extra benches do not count. The locked bench leaves five
+of the thirty survivors: three in the average's arms for shifts that it
+never sets (3, 21, 23), release 2.0's reset-gate mutant (9), and the carry
+into bit 9 of the BANK_HOLDS counter (0), which never counts. Release 3.0's
+extra benches catch all but the last (run F2, 29 of 30). The bench is
+locked, and neither the design nor the draw is changed to move a mutant, so
+the bar stays open (Test Plan, section 10.5).
+
+Run R8 was ``make signoff-2.0`` from a clean checkout of commit 3119f55,
+with an empty build folder and an empty HOME, after release 3.0's changes
+to the shared scripts. It rebuilt run 22 with release 2.0's views equal to
+the committed ones, gave SIGNOFF PASS with 30 checks and the record within
+its bounds, and passed every project check and bad case, the routed
+netlist's proof and the reset-gate case, exit 0 in 57 minutes.
+
+CLEAN_RUNS
+

@@ -564,3 +564,39 @@ flow's timing after extraction.
      - 9,463
      - \-
      - `11 Release 3.0 <11_release3.rst>`_
+   * - F2
+     - 3119f55
+     - signoff run --only lock,design,bench,coverage,mutants with the three extra benches (make rxb3-function): 5 passed, mutants 29 of 30 and 17 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `11 Release 3.0 <11_release3.rst>`_
+   * - R6
+     - 846377f
+     - signoff run --release of release 3.0 on run 33: SIGNOFF FAIL, 29 passed, failed mutants only (25 of 30 by the locked bench); record 21 of 21; tag v3.0
+     - +25.4
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - 47,953 logic
+     - 9,463
+     - \-
+     - `11 Release 3.0 <11_release3.rst>`_
+   * - R8
+     - 3119f55
+     - make signoff-2.0 from a clean checkout, empty build and HOME: SIGNOFF PASS, 30 checks, every project check, exit 0 in 57 minutes
+     - +30.0
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - 43,340 logic
+     - 8,657
+     - \-
+     - `11 Release 3.0 <11_release3.rst>`_

@@ -34,14 +34,21 @@ Each release is one routed layout with its own sign-off configuration.
 | 1.0 | 83327e9, tag `v1.0` | `signoff/rxb.toml` | run 11 | SIGNOFF PASS, release run R2; whole run S8 with `--record` |
 | 1.1 | 1bc08e0, tag `v1.1` | `signoff/rxb_eco1.toml` | run E1, ECO 1 on run 11 | SIGNOFF PASS, release run R3; whole run S7 with `--record` |
 | 2.0 | 50739da, tag `v2.0` | `signoff/rxb2.toml` | run 22 | SIGNOFF PASS, release run R4 on 50739da (30 checks, record 21 of 21); whole run S22 with `--record` |
-| 3.0 | da53536 (S33) | `signoff/rxb3.toml` | run 33 | SIGNOFF PASS in the whole run S33 with `--record` (29 checks); the release run follows this commit |
+| 3.0 | 846377f, tag `v3.0` | `signoff/rxb3.toml` | run 33 | **Not signed off at a release**: release run R6 on 846377f SIGNOFF FAIL, 29 checks passed and the mutants bar failed (25 of 30 by the locked bench, against 26), record 21 of 21; whole run S33 with `--record` SIGNOFF PASS (29 checks) |
 
 Releases 1.0 to 2.0 are signed off. Release 3.0 holds release 2.0's
 function with one more RTL patch (`rxb3/rtl.patch`), its own constraints
 (`constraints/rxb3/`) and settings (`flow/rxb3.tcl`) in release 2.0's
-outline, and passed its whole sign-off run S33 on run 33. `make signoff`
-signs off release 3.0; `make signoff-2.0`, `make signoff-1.1` and `make
-signoff-1.0` sign off the earlier releases.
+outline. It meets every target of the specification at 1.2 GHz and passed
+its whole sign-off run S33 on run 33, but its release run R6 failed the
+mutants bar, which at a release counts the locked bench alone: that bench
+never sets the averaging shifts in which three survivors of release 3.0's
+restructured average sit (open items). `make signoff` runs release 3.0's
+sign-off; `make signoff-2.0`, `make signoff-1.1` and `make signoff-1.0` sign
+off the earlier releases. `make signoff-2.0` from a clean checkout of
+3119f55, after release 3.0's changes to the shared scripts, rebuilt run 22
+with its committed views and gave SIGNOFF PASS with 30 checks and every
+project check (run R8, 57 minutes).
 
 ## Targets and results
 
@@ -110,9 +117,10 @@ Open, and listed in the documents named:
   new check goes in a bench of its own, so the bar is open for release
   3.0's release run (Test Plan, section 10.5).
 - The project's own proof of the routed netlist against the patched RTL
-  (`make rxb3-equiv-final`) ended INCONCLUSIVE on run 33, where release
-  2.0's proves in 23 s; S33's equiv and rtl checks pass
-  (`runs/11_release3.rst`, section 8).
+  (`make rxb3-equiv-final`) ended INCONCLUSIVE on run 33 after 1,800 s,
+  where release 2.0's proves in 23 s, so `make signoff` fails that step
+  for release 3.0. S33's and R6's equiv and rtl checks pass, with scan_en
+  and test_mode at 0 (`runs/11_release3.rst`, section 8).
 - Strict turns over all 32 VCs lose 9 input cycles of 3,200 (3,191 flits
   in), because 32 borrowing VCs empty the reserve of 28. The function and
   the bench are release 1.1's, so this stays a listed miss for releases 2.0
@@ -147,7 +155,7 @@ Open, and listed in the documents named:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: release 3.0's bench, coverage, mutants, flow through placement, equivalence of the placed netlist, early sign-off run, floorplan and footprint checks and its AXI4-Lite gate bench's failing case, and the benches of releases 1.0, 1.1 and 2.0 |
+| `make ci` | The test command: release 3.0's bench, coverage, mutants, flow through placement, the sign-off command's equivalence of the placed netlist to the synthesized one, early sign-off run, floorplan and footprint checks and its AXI4-Lite gate bench's failing case, and the benches of releases 1.0, 1.1 and 2.0 |
 | `make` | Release 3.0 through placement and the floorplan check |
 | `make rxb3-gds` | Release 3.0's clock tree, routing and GDS |
 | `make rxb3-TARGET` | Any target below on release 3.0, in `build/rxb3` |
@@ -167,7 +175,9 @@ Open, and listed in the documents named:
 
 CI leaves out the flows of releases 1.0, 1.1 and 2.0 (they are signed off
 by their own `make signoff-*` targets), release 3.0's routing and whole
-sign-off, and the equivalence of routed netlists.
+sign-off, the equivalence of routed netlists, and for release 3.0 the proof
+of a netlist against the RTL, which the project's job does not decide
+(open items); the whole runs' rtl check judges it.
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of one of its inputs changes.
