@@ -253,13 +253,32 @@ input delay and one clk_core period, 3,833 ps, against 4,000.
 =============
 
 S33's equiv check proves the routed netlist equal to the synthesized one,
-and its rtl check matches the routed netlist to the RTL. The project's own
-proof of the routed netlist against the patched RTL (``make
-rxb3-equiv-final``, the job of release 2.0) ended INCONCLUSIVE on run 33
-after its budget of 1,800 s: no relation between the registers was found.
-Release 2.0's job proves release 2.0 in 23 s. Naming both resets in the job
-(12 cycles) ended the same way. The cause is under study, and until it is
-found the project's proof of release 3.0 is open.
+and its rtl check matches the routed netlist to the RTL, both with scan_en
+and test_mode at 0. The project's own proof of the routed netlist against
+the patched RTL (``make rxb3-equiv-final``, the job of release 2.0) ended
+INCONCLUSIVE on run 33 after its budget of 1,800 s: no relation between the
+registers was found. Release 2.0's job proves release 2.0 in 23 s.
+
+The cause was found on copies of the inputs, without changing the job or
+the design. Release 3.0's read path keeps the read address in a register,
+so the enable of the read data register (``read_pending_q | rst_cfg``)
+comes from a flip-flop, and synthesis put six clock gates for
+``u_regs.rdata_q`` and ``u_regs.read_error_q`` (33 flip-flops) on clk_cfg,
+which is itself the output of the block's divider clock gate behind the
+test-mode clock mux. With a gate behind a gate on that clock, the checker's
+step that follows synthesis's hints refutes exactly those flip-flops' next
+states, and the general search that follows does not decide the design
+(release 2.0 without hints ends the same way after 9 minutes). The same RTL
+synthesized with those registers left ungated proves EQUIVALENT in 27 s
+with the unchanged job (on the synthesized netlist; not placed or routed).
+No job setting tried (reset named, test_mode held, free registers chosen
+after reset, clock gates as enables, paired registers) decided run 33.
+
+Leaving the 33 flip-flops ungated changes synthesis and so the layout, and
+it was found after run 33 was signed off. It is left for the next layout of
+release 3.0. Until then CI proves the placed netlist equal to the
+synthesized one by the sign-off command's equiv check, and ``make signoff``
+fails its eqcheck step for release 3.0.
 
 9 Release Run and Clean Runs
 ============================

@@ -600,3 +600,15 @@ flow's timing after extraction.
      - 8,657
      - \-
      - `11 Release 3.0 <11_release3.rst>`_
+   * - R9
+     - 3119f55
+     - make signoff-1.0 from a clean checkout after R8, in the same folder: SIGNOFF PASS, 30 checks, record 18 of 18, every project check and bad case, exit 0 in 49 minutes
+     - +43.4
+     - 0
+     - +4.7
+     - \-
+     - 0
+     - \-
+     - 8,423
+     - \-
+     - `11 Release 3.0 <11_release3.rst>`_

@@ -119,8 +119,12 @@ Open, and listed in the documents named:
 - The project's own proof of the routed netlist against the patched RTL
   (`make rxb3-equiv-final`) ended INCONCLUSIVE on run 33 after 1,800 s,
   where release 2.0's proves in 23 s, so `make signoff` fails that step
-  for release 3.0. S33's and R6's equiv and rtl checks pass, with scan_en
-  and test_mode at 0 (`runs/11_release3.rst`, section 8).
+  for release 3.0. Synthesis put six clock gates for the AXI4-Lite read
+  data registers behind the cfg clock gate, which the checker cannot
+  follow; left ungated they prove in 27 s on the synthesized netlist. That
+  changes the layout and is left for the next one. S33's and R6's equiv and
+  rtl checks pass, with scan_en and test_mode at 0 (`runs/11_release3.rst`,
+  section 8).
 - Strict turns over all 32 VCs lose 9 input cycles of 3,200 (3,191 flits
   in), because 32 borrowing VCs empty the reserve of 28. The function and
   the bench are release 1.1's, so this stays a listed miss for releases 2.0
