@@ -310,5 +310,25 @@ the committed ones, gave SIGNOFF PASS with 30 checks and the record within
 its bounds, and passed every project check and bad case, the routed
 netlist's proof and the reset-gate case, exit 0 in 57 minutes.
 
-CLEAN_RUNS
+Run R9 was ``make signoff-1.0`` in the same checkout after R8. It gave
+SIGNOFF PASS with 30 checks and the record within its bounds (18 of 18),
+and every project check and bad case passed, exit 0 in 49 minutes.
+
+Run R7 was ``make signoff`` from a clean checkout of tag v3.0 with an empty
+build folder and an empty HOME. Beside R9 the machine ran short of memory
+(1 GB left of 47), so R7 was stopped once, after its flow had rebuilt run
+33 (12 minutes), and started again in the same folder, where only its
+sign-off and checks ran again. It rebuilt run 33 to the same DEF and views
+and gave SIGNOFF PASS with 30 checks (without ``--release``, the extra
+benches count: mutants 29 of 30) and the record within its bounds (21 of
+21). Its figures equal S33's. Every project check and bad case passed, the
+floorplan check, the drop estimate and its bad case, the footprint check
+and its bad case, and the AXI4-Lite gate bench's failing case.
+The only step that did not pass is the project's proof of the routed
+netlist (section 8): it was stopped after about ten minutes of its 1,800 s,
+its outcome known, so make ended with exit 2 after 76 minutes in all.
+
+Run R10, ``make signoff-1.1`` in the same checkout after R9, was still
+running when this record was written; its sign-off run had passed every
+check that it had reached.
 

@@ -48,7 +48,12 @@ sign-off; `make signoff-2.0`, `make signoff-1.1` and `make signoff-1.0` sign
 off the earlier releases. `make signoff-2.0` from a clean checkout of
 3119f55, after release 3.0's changes to the shared scripts, rebuilt run 22
 with its committed views and gave SIGNOFF PASS with 30 checks and every
-project check (run R8, 57 minutes).
+project check (run R8, 57 minutes), and `make signoff-1.0` after it the
+same (run R9, 30 checks, 49 minutes). `make signoff` from a clean checkout
+of tag `v3.0` (run R7) rebuilt run 33 to the same DEF and views, gave
+SIGNOFF PASS with 30 checks and the record within its bounds, and passed
+every project check and bad case; it ended with exit 2 only for the
+project's inconclusive proof of the routed netlist (open items).
 
 ## Targets and results
 
