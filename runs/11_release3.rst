@@ -328,7 +328,16 @@ The only step that did not pass is the project's proof of the routed
 netlist (section 8): it was stopped after about ten minutes of its 1,800 s,
 its outcome known, so make ended with exit 2 after 76 minutes in all.
 
-Run R10, ``make signoff-1.1`` in the same checkout after R9, was still
-running when this record was written; its sign-off run had passed every
-check that it had reached.
+Run R10 was ``make signoff-1.1`` in the same checkout after R9. It rebuilt
+ECO 1's layout, and its whole sign-off run passed the 14 checks that it
+reached (lock, rebuilt, size, grid, structure, design, equiv, placement,
+crossings, electrical, parasitics, slack, corners, frozen, lvs) before the
+kernel killed it for memory beside R7 ("Out of memory: Killed process ...
+(python3) ... anon-rss:18410864kB"), so it gave no verdict, and make ended
+with exit 2 after 25 minutes. ECO 1's routed netlist was proved EQUIVALENT
+to its patched RTL, and ECO 1's own checks (views, SLVT 11.2%, layers,
+track shares, scan shift through all ten chains, the four-state power-on
+run, the clock report) passed. The sign-off run was not started again for
+lack of time, so release 1.1's whole sign-off under release 3.0's scripts
+is not shown.
 

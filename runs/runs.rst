@@ -624,3 +624,15 @@ flow's timing after extraction.
      - 9,463
      - \-
      - `11 Release 3.0 <11_release3.rst>`_
+   * - R10
+     - 3119f55
+     - make signoff-1.1 in the same checkout after R9: ECO 1 rebuilt, 14 sign-off checks passed, then the sign-off run was killed for memory beside R7 (no verdict); ECO 1's proof EQUIVALENT and own checks passed; exit 2 in 25 minutes
+     - +43.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `11 Release 3.0 <11_release3.rst>`_

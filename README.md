@@ -53,7 +53,10 @@ same (run R9, 30 checks, 49 minutes). `make signoff` from a clean checkout
 of tag `v3.0` (run R7) rebuilt run 33 to the same DEF and views, gave
 SIGNOFF PASS with 30 checks and the record within its bounds, and passed
 every project check and bad case; it ended with exit 2 only for the
-project's inconclusive proof of the routed netlist (open items).
+project's inconclusive proof of the routed netlist (open items). `make
+signoff-1.1` after R9 (run R10) rebuilt ECO 1 and proved it EQUIVALENT, but
+its sign-off run was killed for memory beside R7 after 14 checks had
+passed, and was not run again (open items).
 
 ## Targets and results
 
@@ -156,6 +159,9 @@ Open, and listed in the documents named:
   rst_cfg_n, and relate the AXI4-Lite ports to clk_core, the only clock
   input, so a top level must time them as two-cycle paths (RXB Receive
   Buffer Integration Notes, sections 9, 12 and 13).
+- Release 1.1's whole sign-off was not shown again under release 3.0's
+  scripts: run R10's sign-off run was killed for memory before its verdict
+  (`runs/11_release3.rst`, section 9). Releases 1.0 and 2.0 were (R9, R8).
 - The GDS, netlists and SPEF of the hand-off are built by `make
   rxb3-handoff` and not committed; the committed views are the abstract,
   the timing models, the constraints, the pin table and the layer report.
