@@ -627,7 +627,7 @@ flow's timing after extraction.
    * - R10
      - 3119f55
      - make signoff-1.1 in the same checkout after R9: ECO 1 rebuilt, 14 sign-off checks passed, then the sign-off run was killed for memory beside R7 (no verdict); ECO 1's proof EQUIVALENT and own checks passed; exit 2 in 25 minutes
-     - +43.3
+     - \-
      - 0
      - \-
      - \-
