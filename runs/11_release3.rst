@@ -278,7 +278,7 @@ Leaving the 33 flip-flops ungated changes synthesis and so the layout, and
 it was found after run 33 was signed off. It is left for the next layout of
 release 3.0. Until then CI proves the placed netlist equal to the
 synthesized one by the sign-off command's equiv check, and ``make signoff``
-fails its eqcheck step for release 3.0.
+fails its equivalence step for release 3.0.
 
 9 Release Run and Clean Runs
 ============================

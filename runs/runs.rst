@@ -614,7 +614,7 @@ flow's timing after extraction.
      - `11 Release 3.0 <11_release3.rst>`_
    * - R7
      - 846377f (v3.0)
-     - make signoff from a clean checkout, empty build and HOME (stopped once for memory, restarted in place): run 33 rebuilt to the same DEF, SIGNOFF PASS, 30 checks, record 21 of 21, every project check and bad case; the eqcheck step stopped (section 8), exit 2 in 76 minutes
+     - make signoff from a clean checkout, empty build and HOME (stopped once for memory, restarted in place): run 33 rebuilt to the same DEF, SIGNOFF PASS, 30 checks, record 21 of 21, every project check and bad case; the equivalence step stopped (section 8), exit 2 in 76 minutes
      - +25.4
      - 0
      - +8.4
