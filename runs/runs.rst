@@ -528,6 +528,18 @@ flow's timing after extraction.
      - 7,927
      - 57.5%
      - `11 Release 3.0 <11_release3.rst>`_
+   * - T1-T4
+     - db352fa + uncommitted RTL parts
+     - Placement trials of the four RTL parts at four threads, each with release 2.0's RTL elsewhere (egress -5.0, AXI4-Lite and counters +4.5, occupancy and credit +6.9, queue manager -9.1 ps); the bank-mux stage built and dropped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `11 Release 3.0 <11_release3.rst>`_
    * - 32
      - ff27398 + uncommitted RTL patch
      - First layout of release 3.0's RTL: placed +10.8 ps, routed with the reset bound at -93.6 ps and the average at -30.0 ps

@@ -123,7 +123,8 @@ Open, and listed in the documents named:
   BANK_HOLDS counter's increment, which never counts. Release 3.0's extra
   benches catch all but the last (29 of 30). The bench is locked and a
   new check goes in a bench of its own, so the bar is open for release
-  3.0's release run (Test Plan, section 10.5).
+  3.0's release run (Test Plan, section 10.5; `signoff/pending`, row
+  `release_mutants`).
 - The project's own proof of the routed netlist against the patched RTL
   (`make rxb3-equiv-final`) ended INCONCLUSIVE on run 33 after 1,800 s,
   where release 2.0's proves in 23 s, so `make signoff` fails that step
@@ -132,7 +133,7 @@ Open, and listed in the documents named:
   follow; left ungated they prove in 27 s on the synthesized netlist. That
   changes the layout and is left for the next one. S33's and R6's equiv and
   rtl checks pass, with scan_en and test_mode at 0 (`runs/11_release3.rst`,
-  section 8).
+  section 8; `signoff/pending`, row `rxb3_equiv`).
 - Strict turns over all 32 VCs lose 9 input cycles of 3,200 (3,191 flits
   in), because 32 borrowing VCs empty the reserve of 28. The function and
   the bench are release 1.1's, so this stays a listed miss for releases 2.0
