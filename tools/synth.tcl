@@ -59,8 +59,17 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 # An ECO's copy of the RTL names the registers that must stay ungated, so that
 # the ECO can hang them on existing clock leaves.
+set ungated {}
 if {[info exists env(RXB_UNGATED)] && $env(RXB_UNGATED) ne ""} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R -except $env(RXB_UNGATED)
+    lappend ungated {*}$env(RXB_UNGATED)
+}
+
+# Release 3.x: eqcheck cannot pair registers behind a gate behind the cfg clock gate.
+if {[info exists env(RXB_RELEASE)] && [string match 3.* $env(RXB_RELEASE)]} {
+    lappend ungated u_regs.rdata_q* u_regs.read_error_q
+}
+if {[llength $ungated]} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -except [join $ungated " "]
 }
 
 read_slang -top rxb {*}$rtl_files
