@@ -27,6 +27,8 @@ SYNTH_RTL   ?= $(RTL_FILES)
 CONSTRAINTS ?= constraints
 SDC_FUNC    := $(CONSTRAINTS)/rxb_func.sdc
 SDC_FILES   := $(wildcard $(CONSTRAINTS)/*.sdc)
+# Synthesis keys release-specific rules on the release's number
+SYNTH_RELEASE ?=
 
 # A release in its own outline adds its settings files, later ones overriding
 # earlier ones, and its pin table to these
@@ -68,10 +70,12 @@ INPUTS_final     := flow/route.tcl flow/report.tcl $(FLOW_COMMON) $(STACK_RULES)
 INPUTS_gds       := flow/gds.py $(STACK_FILES) $(KIT_GDS) $(FLOW_DIR)/final.def
 INPUTS_equiv     := $(EQUIV_JOB) $(SYNTH_RTL) $(FLOW_DIR)/placed.v $(SYNTH_DIR)/rxb.v
 INPUTS_equiv_final := $(EQUIV_JOB) $(SYNTH_RTL) $(FLOW_DIR)/final.v $(SYNTH_DIR)/rxb.v
+INPUTS_equiv_synth := $(EQUIV_JOB) $(SYNTH_RTL) $(SYNTH_DIR)/rxb.v
 
 $(HASH_DIR)/%.sha256: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "$(TOOL_VERSIONS)"; $(if $(filter synth,$*),$(if $(SYNTH_RELEASE),echo "release $(SYNTH_RELEASE)";)) \
+	    sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # ------------------------------------------------------------------------------
@@ -92,7 +96,7 @@ synth: $(SYNTH_DIR)/rxb.v
 $(SYNTH_DIR)/rxb.v: $(HASH_DIR)/synth.sha256
 	@test -n "$(strip $(SYNTH_RTL))" || { echo "synth: no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
-	RXB_STACK=$(abspath $(STACK_DIR)) $(SYNTH) $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_RTL) \
+	RXB_STACK=$(abspath $(STACK_DIR)) RXB_RELEASE=$(SYNTH_RELEASE) $(SYNTH) $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_RTL) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
@@ -202,10 +206,12 @@ early: $(FLOW_DIR)/checks.rpt
 # The checker refuses paths through links and inputs in its working folder, so
 # it runs in the real folder with its inputs one level down. Scan outputs are
 # taken off both sides, and the libraries are unpacked.
-# EQUIV_STAGE is placed in CI, final for a routed layout.
+# EQUIV_STAGE is placed in CI, final for a routed layout and synth for the
+# synthesized netlist.
 EQUIV_STAGE ?= placed
 EQ_NAME  = $(if $(filter placed,$(EQUIV_STAGE)),equiv,equiv_$(EQUIV_STAGE))
 EQ_DIR   = $(FLOW_DIR)/$(EQ_NAME)
+EQ_NET   = $(if $(filter synth,$(EQUIV_STAGE)),$(SYNTH_DIR)/rxb.v,$(FLOW_DIR)/$(EQUIV_STAGE).v)
 EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
                $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
            $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
@@ -224,7 +230,7 @@ $(EQ_DIR)/report.json: $(HASH_DIR)/$(EQ_NAME).sha256
 	$(PYTHON) -c 'import re, sys; head, body = open(sys.argv[1]).read().split(");", 1); \
 	    body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out;", r"wire \1scan_out;", body, count=1); \
 	    open(sys.argv[2], "w").write(re.sub(r",\s*scan_out\b", "", head) + ");" + body)' \
-	    $(FLOW_DIR)/$(EQUIV_STAGE).v $(EQ_DIR)/in/net.v
+	    $(EQ_NET) $(EQ_DIR)/in/net.v
 	cd $$(realpath $(EQ_DIR)) && $(EQUIV) --config $(abspath $(EQUIV_JOB)) > run.log 2>&1 \
 	    || { tail -n 5 run.log; rm -f report.json; exit 1; }
 	@tail -n 1 $(EQ_DIR)/run.log

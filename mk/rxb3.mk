@@ -36,7 +36,7 @@ $(RXB3_SRC)/sources.sha256: $(HASH_DIR)/rxb3_src.sha256
 
 # make rxb3-TARGET runs TARGET of the Makefile on release 3.0: rxb3-synth,
 # rxb3-place, rxb3-route, rxb3-gds, rxb3-equiv, rxb3-early and so on.
-RXB3_SETTINGS = CONSTRAINTS=constraints/rxb3 FLOW_SETTINGS="flow/rxb2.tcl flow/rxb3.tcl" \
+RXB3_SETTINGS = SYNTH_RELEASE=3.1 CONSTRAINTS=constraints/rxb3 FLOW_SETTINGS="flow/rxb2.tcl flow/rxb3.tcl" \
     PIN_TABLE=flow/pins_rxb2.tbl FEEDS_FILE=signoff/rxb2.feeds.toml
 RXB3_MAKE = $(MAKE) --no-print-directory $(RXB3_SETTINGS) \
     FLOW_DIR=$(RXB3_DIR)/flow SYNTH_DIR=$(RXB3_DIR)/flow/synth HASH_DIR=$(RXB3_DIR)/flow/hashes \
@@ -55,8 +55,11 @@ RXB3_TARGETS := synth floorplan scan grid place stitch cts route gds check-floor
 $(addprefix rxb3-,$(RXB3_TARGETS)): rxb3-src stack
 	$(RXB3_MAKE) $(patsubst rxb3-%,%,$@)
 
-# The routed netlist against the patched RTL
-.PHONY: rxb3-equiv-final
+# The synthesized and the routed netlist against the patched RTL
+.PHONY: rxb3-equiv-synth rxb3-equiv-final
+
+rxb3-equiv-synth: rxb3-src stack
+	$(RXB3_MAKE) EQUIV_STAGE=synth equiv
 
 rxb3-equiv-final: rxb3-src stack
 	$(RXB3_MAKE) EQUIV_STAGE=final equiv
@@ -72,7 +75,7 @@ RXB3_BASE_DIR := $(RXB3_DIR)/baseline
 .PHONY: rxb3-baseline
 
 rxb3-baseline: rxb2-src stack
-	$(MAKE) --no-print-directory $(RXB3_SETTINGS) FLOW_SETTINGS=flow/rxb2.tcl \
+	$(MAKE) --no-print-directory $(RXB3_SETTINGS) SYNTH_RELEASE=2.0 FLOW_SETTINGS=flow/rxb2.tcl \
 	    FLOW_DIR=$(RXB3_BASE_DIR) SYNTH_DIR=$(RXB3_BASE_DIR)/synth HASH_DIR=$(RXB3_BASE_DIR)/hashes \
 	    SYNTH_RTL="$(RXB2_RTL)" place
 	$(PYTHON) scripts/endpoint_summary.py $(RXB3_BASE_DIR)/placed.ends.rpt
