@@ -1256,6 +1256,14 @@ and counters are read across by the cfg logic directly, both timed as
 synchronous paths. Setup is signed off at SS (0.63 V, 100 C) with 5% OCV
 and 30 ps uncertainty, and hold at SS and FF with 8 ps uncertainty.
 
+No clock gate that synthesis infers may stand behind the divider's clock
+gate, since the equivalence checker cannot relate a register behind two
+gates in series to the RTL. From release 3.1, synthesis leaves the
+registers that would get such a gate with a load enable instead. In
+release 3.x these are ``u_regs.rdata_q`` and ``u_regs.read_error_q`` (33
+flip-flops), which the checker named as the only unmatched registers of
+run 33 (section 17).
+
 11 Resets
 =========
 
@@ -2175,3 +2183,46 @@ placed drop estimate of run 33 reads 2.55% (VDD) and 1.84% (VSS), and
 after the tree 2.55% and 1.97%, against the limit of 3%. The back-off
 outputs cross the pool row from the band, about 88 um, and have 253 ps
 inside the block, so their port buffers are BUFx12f_ASAP7_75t_R.
+
+17 Release 3.1: Release 3.0 at a Release
+========================================
+
+Release 3.1 is release 3.0's function, RTL, clocks, constraints, outline
+and pins, laid out again, and it supersedes release 3.0. Every port, pin,
+budget and behaviour of section 16 stands. Two things change outside the
+RTL: synthesis leaves the AXI4-Lite read data registers without a clock
+gate, and the main testbench gains one run.
+
+17.1 Synthesis
+--------------
+
+Synthesis of release 3.0 put six clock gates for ``u_regs.rdata_q`` and
+``u_regs.read_error_q`` (33 flip-flops) on clk_cfg, behind the divider's
+clock gate (section 10). The equivalence checker refuted the next states of
+exactly these flip-flops when it followed synthesis's gating, and then
+ended inconclusive on run 33's routed netlist. Release 3.1 synthesizes them
+with a load enable. No inferred clock gate then stands behind the divider's
+gate, and the synthesized, placed and routed netlists of run 34 each prove
+equal to the RTL. The 33 flip-flops are clocked in every clk_cfg cycle,
+which costs well under 0.1 mW.
+
+The table below compares synthesis of both releases.
+
+========================  ============  ============
+Figure                    Release 3.0   Release 3.1
+========================  ============  ============
+Run                       33            34
+Cells                     48,428        47,497
+Registers                 10,938        10,938
+Area, synthesis (um2)     18,804.6      18,743.9
+========================  ============  ============
+
+17.2 Testbench
+--------------
+
+At a release only the main testbench counts for mutants. Release 3.0's
+main testbench never sets AVG_SHIFT to 1, 2, 3, 5 or 7 and cannot see the
+gate that holds host_valid and in_credit low by rst_core_n itself. Release
+3.1 adds a twelfth run to it, as one more patch after ECO 1's bench patch
+that only adds lines (RXB Test Plan, section 11). The earlier eleven runs
+and their checks are unchanged.

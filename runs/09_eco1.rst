@@ -197,7 +197,7 @@ port to u_queue_mgr.ring_q[12][36] (R1 +0.0047 ns, S7 +0.0045 ns), with the
 clock uncertainty of 8 ps and a library hold time of 5.4 and 5.3 ps.
 
 The release run R3 (``signoff run signoff/rxb_eco1.toml --release``, commit
-1bc08e0, tag ``v1.1``) then gave SIGNOFF PASS under the release bars with
+1bc08e0) then gave SIGNOFF PASS under the release bars with
 31 checks passed, antenna, levels and faults not applicable. Its rebuilt
 check held release 1.0's abstract and release 1.1's committed Liberty views
 to those built from run E1 (4 of 4), and its record check found all 20

@@ -137,15 +137,15 @@ Drop estimate after the tree           3.83% / 3.83%    2.12% / 1.53%    2.12% /
 
 The release run R4 (``signoff run signoff/rxb2.toml --release``) on commit
 50739da, which holds run 22's flow, views and S22's record, gave SIGNOFF
-PASS with 30 checks, the record check within its bounds for all 21
-figures, and tag v2.0 marks that commit:
+PASS with 30 checks and the record check within its bounds for all 21
+figures:
 
 ::
 
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS rxb2: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Run R5 was ``make signoff`` from a clean checkout of tag v2.0, with an
+Run R5 was ``make signoff`` from a clean checkout of commit 50739da, with an
 empty build folder and an empty HOME. It rebuilt run 22 to the same DEF and
 views (the GDS differs only in its time stamps), gave SIGNOFF PASS with 30
 checks and the record within its bounds, passed every project check and bad

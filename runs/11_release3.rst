@@ -3,9 +3,9 @@
    11_release3.rst : release 3.0 at 1.2 GHz, runs 30 to 33
    ===========================================================================
 
-#####################################################
+######################################################
 Runs 30 to 33, S33: Release 3.0, a 1.2 GHz Speed Grade
-#####################################################
+######################################################
 
 Release 3.0 clocks release 2.0's function at 833 ps (clk_core) and 1,666 ps
 (clk_cfg) in release 2.0's outline and pins. The clocks, budgets and RTL
@@ -286,7 +286,7 @@ fails its equivalence step for release 3.0.
 The release run R6 (``signoff run signoff/rxb3.toml --release``) on commit
 846377f, which holds run 33's flow, views and S33's record, failed one
 check, the mutants bar, and passed the other 29 with the record within its
-bounds for all 21 figures. Tag v3.0 marks that commit.
+bounds for all 21 figures.
 
 ::
 
@@ -314,7 +314,7 @@ Run R9 was ``make signoff-1.0`` in the same checkout after R8. It gave
 SIGNOFF PASS with 30 checks and the record within its bounds (18 of 18),
 and every project check and bad case passed, exit 0 in 49 minutes.
 
-Run R7 was ``make signoff`` from a clean checkout of tag v3.0 with an empty
+Run R7 was ``make signoff`` from a clean checkout of commit 846377f with an empty
 build folder and an empty HOME. Beside R9 the machine ran short of memory
 (1 GB left of 47), so R7 was stopped once, after its flow had rebuilt run
 33 (12 minutes), and started again in the same folder, where only its

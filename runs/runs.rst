@@ -457,7 +457,7 @@ flow's timing after extraction.
      - \-
      - `10 Release 2.0 <10_release2.rst>`_
    * - R5
-     - 50739da (tag v2.0)
+     - 50739da
      - make signoff from a clean checkout, empty build folder and HOME: run 22 rebuilt to the same DEF, SIGNOFF PASS, 30 checks, record 21 of 21, every project check and bad case, EQUIVALENT; 44 minutes
      - +30.0
      - 0
@@ -590,7 +590,7 @@ flow's timing after extraction.
      - `11 Release 3.0 <11_release3.rst>`_
    * - R6
      - 846377f
-     - signoff run --release of release 3.0 on run 33: SIGNOFF FAIL, 29 passed, failed mutants only (25 of 30 by the locked bench); record 21 of 21; tag v3.0
+     - signoff run --release of release 3.0 on run 33: SIGNOFF FAIL, 29 passed, failed mutants only (25 of 30 by the locked bench); record 21 of 21
      - +25.4
      - 0
      - +8.4
@@ -625,7 +625,7 @@ flow's timing after extraction.
      - \-
      - `11 Release 3.0 <11_release3.rst>`_
    * - R7
-     - 846377f (v3.0)
+     - 846377f
      - make signoff from a clean checkout, empty build and HOME (stopped once for memory, restarted in place): run 33 rebuilt to the same DEF, SIGNOFF PASS, 30 checks, record 21 of 21, every project check and bad case; the equivalence step stopped (section 8), exit 2 in 76 minutes
      - +25.4
      - 0
