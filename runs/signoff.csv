@@ -39,20 +39,20 @@ rxb3,bench_lockstep_in_flits_per_kcycle,1000
 rxb3,bench_lockstep_out_flits_per_kcycle,1000
 rxb3,bench_out_flits_per_kcycle,1000
 rxb3,bench_single_flit_latency_cycles,8
-rxb3,cell_area_um2,9462.86
+rxb3,cell_area_um2,9422.69
 rxb3,core_area_um2,14750.8
 rxb3,die_area_um2,35927
 rxb3,die_aspect,1.48542
-rxb3,excepted_endpoints,112
+rxb3,excepted_endpoints,92
 rxb3,exceptions,12
-rxb3,hold_slack_ns,0.008373
+rxb3,hold_slack_ns,0.007762
 rxb3,max_delays_ns,10.998
 rxb3,period_ns,0.833
-rxb3,power_mw,158.663
-rxb3,setup_slack_ns,0.025356
-rxb3,synth_cells,48418
-rxb3,timed_endpoints,50396
-rxb3,wire_length_um,542132
+rxb3,power_mw,158.381
+rxb3,setup_slack_ns,0.029416
+rxb3,synth_cells,47487
+rxb3,timed_endpoints,50362
+rxb3,wire_length_um,543329
 rxb_eco1,bench_in_flits_per_kcycle,1000
 rxb_eco1,bench_lockstep_in_flits_per_kcycle,1000
 rxb_eco1,bench_lockstep_out_flits_per_kcycle,1000
