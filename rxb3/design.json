@@ -69,7 +69,8 @@
       "+test=power_on",
       "+test=registers",
       "+test=lockstep",
-      "+test=loans"
+      "+test=loans",
+      "+test=shifts_and_reset_edges"
     ]
   },
   "spec": "doc/specification.rst",
