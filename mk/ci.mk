@@ -53,6 +53,6 @@ bench-cases:
 ci-flow: place check-floorplan check-floorplan-case equiv early
 
 ci: rxb3-ci bench eco-bench rxb2-bench
-	@echo "ci: release 3.0's bench, coverage, mutants, flow through placement, equivalence to synthesis, early sign-off," \
-	    "floorplan and footprint checks and its gate bench's failing case, and the benches of releases" \
+	@echo "ci: release 3.1's bench, coverage, mutants, flow through placement, equivalence of the placed netlist to the RTL, early sign-off," \
+	    "floorplan and footprint checks, the failing cases of its gate bench and twelfth run, and the benches of releases" \
 	    "1.0, 1.1 and 2.0 passed"

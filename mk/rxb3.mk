@@ -1,5 +1,5 @@
 # ==============================================================================
-# rxb3.mk : release 3.0, release 2.0's function at 1.2 GHz in its outline
+# rxb3.mk : releases 3.0 and 3.1, release 2.0's function at 1.2 GHz
 # ==============================================================================
 
 RXB3_DIR      := $(BUILD)/rxb3
@@ -108,17 +108,18 @@ rxb3-footprint-case:
 
 .PHONY: signoff rxb3-function rxb3-bench rxb3-ci rxb3-equiv-placed
 
-# Release 3.0 to GDS and its views, the whole sign-off, then the project's
-# own checks with their bad cases, the footprint, the gate benches' failing
-# cases and the routed netlist's equivalence; the target fails if any part
-# fails, after all have run
+# Release 3.1 to GDS and its views, the whole sign-off, then the project's
+# own checks with their bad cases, the footprint, the failing cases of the
+# gate bench and the twelfth run, and the routed netlist's equivalence; the
+# target fails if any part fails, after all have run
 signoff: rxb3-src stack
 	$(RXB3_MAKE) gds handoff
 	status=0; \
 	$(SIGNOFF) run $(RXB3_CONFIG) -j 8 || status=1; \
 	$(RXB3_MAKE) -k checks checks-cases check-floorplan ir-estimate ir-estimate-case || status=1; \
 	$(RXB3_MAKE) EQUIV_STAGE=final equiv || status=1; \
-	$(MAKE) --no-print-directory -k rxb3-footprint rxb3-footprint-case rxb3-axi-reset-gate-case || status=1; \
+	$(MAKE) --no-print-directory -k rxb3-footprint rxb3-footprint-case rxb3-axi-reset-gate-case \
+	    rxb3-bench-case || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -136,7 +137,7 @@ rxb3-function: rxb3-src stack
 rxb3-equiv-placed: rxb3-src stack
 	$(RXB3_MAKE) place equiv
 
-rxb3-ci: rxb3-function rxb3-footprint-case rxb3-axi-reset-gate-case
+rxb3-ci: rxb3-function rxb3-footprint-case rxb3-axi-reset-gate-case rxb3-bench-case
 	$(RXB3_MAKE) place check-floorplan check-floorplan-case early
 	$(MAKE) --no-print-directory rxb3-equiv-placed
 
@@ -160,3 +161,30 @@ rxb3-axi-reset-gate-case: rxb2-src
 	$(call must_fail,$(AG_CASE_DIR)/run.log,"BENCH FAIL phase idle: axi_arready 1" \
 	    "BENCH FAIL phase write: axi_awready 1" "BENCH FAIL phase write: axi_wready 1" \
 	    "BENCH FAIL phase response: axi_bvalid 1" "BENCH FAIL phase read: axi_rvalid 1")
+
+# ------------------------------------------------------------------------------
+# The main bench's twelfth run on release 2.0's sources
+# ------------------------------------------------------------------------------
+
+# Release 2.0 lacks the AXI4-Lite gate, so the run's cfg reset phase must fail
+BC_CASE_DIR := $(RXB3_DIR)/bench_case
+BC_BENCH     = $(addprefix $(BC_CASE_DIR)/,model/rxb_model.sv tb/rxb_tb_pkg.sv tb/rxb_tb_router.sv \
+                   tb/rxb_tb_host.sv tb/rxb_tb_axi.sv tb/rxb_tb.sv)
+
+.PHONY: rxb3-bench-case
+
+rxb3-bench-case: rxb2-src
+	rm -rf $(BC_CASE_DIR) && mkdir -p $(BC_CASE_DIR)
+	cp -r $(RXB2_SRC)/model $(RXB2_SRC)/tb $(BC_CASE_DIR)/
+	patch -p1 -s -d $(BC_CASE_DIR) < rxb3/bench.patch
+	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -j 8 --top-module rxb_tb \
+	    -Mdir $(BC_CASE_DIR)/obj -I$(BC_CASE_DIR)/model -I$(BC_CASE_DIR)/tb $(RXB2_RTL) \
+	    tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v $(RG_CELLS) $(BC_BENCH) > $(BC_CASE_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(BC_CASE_DIR)/build.log; exit 2; }
+	$(BC_CASE_DIR)/obj/Vrxb_tb +test=shifts_and_reset_edges +period_ns=0.833 > $(BC_CASE_DIR)/run.log 2>&1; \
+	    ! grep -q "^BENCH PASS" $(BC_CASE_DIR)/run.log || { echo "$@: the run passed without the gate"; exit 1; }
+	$(call must_fail,$(BC_CASE_DIR)/run.log,"write request: axi_awready 1 with rst_cfg_n low" \
+	    "write request: axi_wready 1 with rst_cfg_n low" \
+	    "write request: axi_arready 1 with rst_cfg_n low" \
+	    "write response: axi_bvalid 1 with rst_cfg_n low" \
+	    "read data: axi_rvalid 1 with rst_cfg_n low")
