@@ -714,7 +714,10 @@ drop of its own must share it.
 13 Release 3.0
 ==============
 
-Release 3.0 is a drop-in replacement for release 2.0 at 1.2 GHz (run 33).
+Release 3.0 is a drop-in replacement for release 2.0 at 1.2 GHz (run 33),
+in outline, pins and views, with one change at the ports: the AXI4-Lite
+read data comes one clk_cfg cycle later (RXB Receive Buffer Interface,
+section 9.1). Release 3.1 (section 14) supersedes it.
 The outline, pin table, pin positions, layers, supply straps and feed
 points are release 2.0's (section 12), and ``make rxb3-footprint`` holds the
 abstract's outline and every pin's name, layer and position to release
@@ -798,3 +801,78 @@ S33 on run 33. The block holds the whole 3% limit, as in section 6.
      - 3% (21 mV)
      - 0.85% (5.9 mV)
      - S33, on run 33
+
+14 Release 3.1
+==============
+
+Release 3.1 supersedes release 3.0 with the same function, RTL, clocks,
+constraints, outline and pins, laid out again as run 34. A top level built
+for release 3.0 takes it with no change: ``make rxb3-footprint`` holds its
+abstract's outline and every pin's name, layer and position to release
+2.0's committed abstract, and its views replace release 3.0's in
+``views/rxb3/``. The AXI4-Lite read data comes one clk_cfg cycle later than
+in release 2.0, as in release 3.0 (RXB Receive Buffer Interface, section
+9.1). Release 3.0's views stay in the repository's history at its commit
+846377f.
+
+The clock figures of run 34 are given below, from the project's clock
+report with the constraints' derates on the extracted parasitics (``make
+rxb3-checks``). Skew is within 80 ps at every corner in both modes, and
+68.4 ps for scan_clk in shift at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, run 34
+     - SS
+     - TT
+     - FF
+   * - Mean clk_core register arrival
+     - 258.4 ps
+     - 202.0 ps
+     - 172.5 ps
+   * - Latest clk_core arrival (insertion)
+     - 294.8 ps
+     - 229.8 ps
+     - 197.9 ps
+   * - clk_core skew
+     - 68.6 ps
+     - 53.4 ps
+     - 47.9 ps
+   * - Mean clk_cfg register arrival
+     - 256.2 ps
+     - 191.1 ps
+     - 155.7 ps
+   * - cfg_clk port arrival
+     - 205.1 ps
+     - 146.5 ps
+     - 113.7 ps
+   * - Master tree delay
+     - 51.1 ps
+     - 44.6 ps
+     - 42.0 ps
+
+The static drop of release 3.1 at release 2.0's feed points, with the SRAM
+figures scaled to 9.6 and 4.8 mW, is given below from the whole sign-off
+run S34 on run 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 28 22
+
+   * - Rail
+     - Drop
+     - Limit
+     - Left of the limit
+     - Run
+   * - VSS
+     - 2.27% (15.9 mV)
+     - 3% (21 mV)
+     - 0.73% (5.1 mV)
+     - S34, on run 34
+   * - VDD
+     - 2.16% (15.1 mV)
+     - 3% (21 mV)
+     - 0.84% (5.9 mV)
+     - S34, on run 34

@@ -1293,3 +1293,162 @@ mutant 0, it misses the three average mutants, since it never sets
 AVG_SHIFT to the shifts in which they sit, and release 2.0's reset-gate
 mutant (9), which only the reset-gate bench sees. The release bar is
 therefore not met by release 3.0 (README, open items).
+
+11 Release 3.1
+==============
+
+Release 3.1 runs release 3.0's bench with one more run, its twelfth, added
+by ``rxb3/bench.patch`` after ECO 1's bench patch. The patch only adds
+lines: a section of tasks and one entry of the run list. The eleven earlier
+runs, the model and release 3.0's three extra benches are unchanged.
+
+11.1 Twelfth Run
+----------------
+
+``test=shifts_and_reset_edges`` has three parts, listed below. It takes
+24,684 clk_core cycles, 0.7 s, and the twelve runs take 4.3 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - What it does and checks
+   * - Core reset edge
+     - With every VC sending, rst_core_n falls 0.35 of a period after a
+       clk_core edge in a cycle where host_valid is 1 and an in_credit bit
+       pulses. Both must read 0 a tenth of a period later, before the next
+       edge. After the release a flit without credit sampled in cycle B+1
+       must be counted once in ERR_NO_CREDIT, and a flit waiting for credit
+       must go in the cycle after the first pulse.
+   * - Cfg reset edges
+     - In traffic, rst_cfg_n falls 0.3 of a period after a clk_core edge
+       three times: with a write offered (axi_awready, axi_wready and
+       axi_arready high), with a write response held (axi_bvalid) and with
+       read data held (axi_rvalid). All five outputs must read 0 a tenth of
+       a period later. After each release, the first read must be taken at
+       edge B+2 or the first write at B+3, and must return or set the
+       expected value.
+   * - Average at each shift
+     - AVG_SHIFT 0, 1 to 8 and 11, which acts as 8. Each setting starts
+       from an exact zero average (AVG_SHIFT 0 with the block empty), then
+       sends two waves of packets, each class's sixteen packets into
+       sixteen buckets with host_ready high, the second with its tails
+       held back so that the packets join together. The bench rebuilds
+       each class's occupancy at every edge from the ports (a join two
+       edges after its tail is sampled, a read four edges before its flit
+       shows on the host stream), runs the specification's recursion
+       (``rxb_model::average_step``) on it, and holds every CLASS_STATUS
+       read (occupancy, average, level and hold, 2,564 reads) and
+       backoff_level at every edge (81,888 checks) to that recursion
+       exactly. Occupancy reaches 112 to 128 flits a class.
+
+The rebuild is exact only while every join finds its VOQ empty and
+host_ready stays high, which the waves keep to. In a copy of the bench that
+read the block's own registers (not kept), the rebuilt occupancy and
+average matched at every edge over 18 traffic seeds. The run passes in the
+four-state simulator too, and on the synthesized and routed netlists of run
+34 from all ones and three random starts (the sign-off command's gatesim
+check runs it there).
+
+11.2 What the Run Catches
+-------------------------
+
+Release 3.0's five survivors of the thirty, drawn again on release 3.1's
+sources by the mutants check with the main bench alone (F3), were each
+repeated with the twelfth run: the check's mutated build with the patched
+bench, run by the command of the mutant's ``.cmd`` file with the twelfth
+run's plusarg. The table gives the first failing line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Mutant
+     - Change
+     - First failing line of the twelfth run
+   * - 3
+     - Bit 12 of the shifted occupancy stuck at 1, in one shift's arm
+     - ``AVG_SHIFT 7: backoff_level of class 1 is 11 after edge 18130,
+       expected 0 for average 0 + 0/256``
+   * - 9
+     - test_mode stuck at 1 in ``rst_core_n | test_mode``, the gate of
+       host_valid and in_credit
+     - ``core reset: host_valid 1 with rst_core_n low, before the next
+       clk_core edge``
+   * - 21
+     - Bit 12 of the inverted shifted average stuck at 1, in one shift's
+       arm
+     - ``AVG_SHIFT 0: class 3 status 202c001c after edge 3921, expected
+       occupancy 28, average 28 + 0/256, level 2, hold 0``
+   * - 23
+     - A carry-tree term of the average's sum stuck at 1
+     - ``AVG_SHIFT 1: backoff_level of class 3 is 01 after edge 5837,
+       expected 0 for average 7 + 253/256``
+   * - 0
+     - The carry into bit 9 of the BANK_HOLDS counter stuck at 0
+     - Not caught, see below
+
+On release 2.0's sources, which lack the AXI4-Lite gate, the run's cfg
+reset part fails (``make rxb3-bench-case``, which must see each line):
+
+::
+
+    ERROR: cycle 1822: cfg reset, write request: axi_awready 1 with rst_cfg_n low
+    ERROR: cycle 1822: cfg reset, write request: axi_wready 1 with rst_cfg_n low
+    ERROR: cycle 1822: cfg reset, write request: axi_arready 1 with rst_cfg_n low
+    ERROR: cycle 1950: cfg reset, write response: axi_bvalid 1 with rst_cfg_n low
+    ERROR: cycle 1950: cfg reset, write response: axi_arready 1 with rst_cfg_n low
+    ERROR: cycle 2094: cfg reset, read data: axi_rvalid 1 with rst_cfg_n low
+    BENCH FAIL
+
+Its core reset part passes there, since release 2.0 has the core gate, and
+its average part fails too, because release 2.0 returns CLASS_STATUS two
+clk_core cycles earlier (RXB Receive Buffer Interface, section 9.1).
+
+11.3 Sign-off Function Checks
+-----------------------------
+
+The table below gives the mutants by the main bench alone before and after
+the twelfth run, each from the mutants check on release 3.1's sources with
+release 3.0's extra benches left out of a copy of the configuration (F3 at
+commit 0467af8, F4 at commit ababe07), and by the release run R11
+(``signoff run signoff/rxb3.toml --release`` at commit 1aa9358), where only
+the main bench counts. The command takes ``--release`` and ``--only``
+only apart ("a release runs every check: drop --only"), so the release
+figure comes from the whole release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
+     - F3, eleven runs
+     - F4, twelve runs
+     - R11, release run
+   * - Mutants, all modules (26 of 30)
+     - 25 of 30 (83.3%)
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - Mutants, control logic (14 of 20)
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - Coverage, lines and branches
+     - 99.9% and 99.5%
+     - 100% and 99.8%
+     - 100% and 99.8%
+
+The survivor that remains of the thirty (mutant 0) kills the carry into bit
+9 of the BANK_HOLDS counter. That counter cannot count in any bench: a bank
+hold needs three banks full, 768 slots, and the block holds at most 764
+flits (32 VCs of 23 credits and the reserve of 28). The control survivors
+are release 2.0's allocator bitmap in reset (91 and 92) and bit 3 of a VC's
+loan count stuck at 0 (102), which needs eight loans out on one VC.
+
+The twelfth run's averages reach 128 flits at shift 0 and at most 127 at
+the other shifts (52 to 59 at shifts 8 and 11), so a fault that shows only
+in the average's higher bits, or only for an average above 128 flits, is
+not seen by it. This is a weakness of the run; the
+average bench of section 10.4 reaches 184 flits, but it is an extra bench
+and does not count at a release.
