@@ -17,9 +17,10 @@ means the stage did not give the figure. Cells and area are standard cells
 only, without fill, taps or macros. runs/signoff.csv is written by the
 sign-off command's ``--record`` option, and holds the figures of the last
 recorded whole run of each configuration: rxb (release 1.0), rxb_eco1
-(ECO 1, release 1.1), rxb2 (release 2.0) and rxb3 (release 3.0). Runs 20 to
-22 are release 2.0's layouts and runs 30 to 33 release 3.0's, with the
-flow's timing after extraction.
+(ECO 1, release 1.1), rxb2 (release 2.0) and rxb3 (release 3.1, before it
+release 3.0). Runs 20 to 22 are release 2.0's layouts, runs 30 to 33
+release 3.0's and run 34 release 3.1's, with the flow's timing after
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -648,3 +649,87 @@ flow's timing after extraction.
      - \-
      - \-
      - `11 Release 3.0 <11_release3.rst>`_
+   * - 34
+     - f9aaf22
+     - Release 3.1's layout: release 3.0's sources and settings, the AXI4-Lite read data registers without a synthesis clock gate; routed, GDS
+     - +22.9
+     - 0
+     - +8.4
+     - 8
+     - 0 router
+     - 54,988
+     - 9,423
+     - 61.9%
+     - `12 Release 3.1 <12_release31.rst>`_
+   * - S34
+     - bcc7f5d
+     - Whole sign-off run on run 34 with --record: SIGNOFF PASS, 29 checks; its record is release 3.1's
+     - +29.4
+     - 0
+     - +7.8
+     - \-
+     - 0
+     - 47,231 logic
+     - 9,423
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_
+   * - F3
+     - 0467af8
+     - signoff run --only lock,design,bench,mutants with the main bench alone (extra benches left out of an uncommitted copy of the configuration): mutants 25 of 30 and 17 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_
+   * - F4
+     - ababe07
+     - The same as F3 with the main bench's twelfth run: mutants 29 of 30 and 17 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_
+   * - R11
+     - 1aa9358
+     - signoff run --release of release 3.1 on run 34: SIGNOFF PASS, 30 checks, mutants 29 of 30 and 17 of 20 by the main bench, record 21 of 21
+     - +29.4
+     - 0
+     - +7.8
+     - \-
+     - 0
+     - 47,231 logic
+     - 9,423
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_
+   * - R12
+     - 1aa9358
+     - make signoff from a clean checkout, empty build and HOME: run 34 rebuilt to the same DEF, SIGNOFF PASS, 30 checks, record 21 of 21, every project check and bad case, EQUIVALENT; exit 0 in 36 minutes
+     - +29.4
+     - 0
+     - +7.8
+     - \-
+     - 0
+     - 47,231 logic
+     - 9,423
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_
+   * - R13
+     - 0467af8
+     - make signoff-1.1 from a clean checkout, empty build and HOME: ECO 1 rebuilt, SIGNOFF PASS, 31 checks, record 20 of 20, EQUIVALENT, every project check; exit 0 in 25 minutes
+     - +43.3
+     - 0
+     - +4.5
+     - \-
+     - 0
+     - \-
+     - 8,761
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_
