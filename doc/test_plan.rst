@@ -1452,3 +1452,12 @@ in the average's higher bits, or only for an average above 128 flits, is
 not seen by it. This is a weakness of the run; the
 average bench of section 10.4 reaches 184 flits, but it is an extra bench
 and does not count at a release.
+
+With every register started at random (Verilator's ``+verilator+rand+reset+1``),
+the allocator's assertion ``freed_slot_was_used`` (``rxb_alloc.sv``, line
+379) fails at time 0 in every run, before the reset has acted. It is held
+off by the synchronized reset, which itself starts at a random value until
+rst_core_n has passed the synchronizer. This was seen in a probe run of
+``test=latency`` from three seeds. The sign-off command starts the RTL from
+zeros and the netlists, which carry no assertion, from random states, so no
+check sees it. The RTL is frozen, so it stays a listed weakness.

@@ -256,3 +256,7 @@ it is not counted.
   runs were not repeated.
 - The twelfth run's weaknesses are listed in the RXB Test Plan, section
   11.3.
+- The allocator's assertion ``freed_slot_was_used`` fails at time 0 when
+  the RTL starts from random register values, before the reset acts (RXB
+  Test Plan, section 11.3). The RTL is frozen, and no sign-off check starts
+  the RTL that way.

@@ -142,6 +142,10 @@ Open, and listed in the documents named:
   BANK_HOLDS counter, cannot be caught: a bank hold needs 768 slots full,
   and the block holds at most 764 flits. The twelfth run's averages reach
   at most 128 flits (RXB Test Plan, section 11.3).
+- The allocator's assertion `freed_slot_was_used` fails at time 0 when the
+  RTL starts from random register values, before the reset has passed the
+  synchronizer. No sign-off check starts the RTL that way, and the RTL is
+  frozen (RXB Test Plan, section 11.3).
 - Strict turns over all 32 VCs lose 9 input cycles of 3,200 (3,191 flits
   in), because 32 borrowing VCs empty the reserve of 28. The function and
   the bench are release 1.1's, so this stays a listed miss for releases
