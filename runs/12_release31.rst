@@ -243,17 +243,24 @@ reads. A run of the same target on commit 87e9498 in an earlier session
 ended with exit 0 as well, but its logs were lost with that machine, and
 it is not counted.
 
+Runs R14 and R15 were ``make signoff-2.0`` and then ``make signoff-1.0``
+in one clean checkout of commit 667e3ba, with an empty build folder and an
+empty HOME, after the synthesis script's release 3.x rule and the release
+number in the synthesis stage's hash (commits 37f1326 and f9aaf22).
+``make rxb2-synth`` and ``make synth`` at commit 87e9498 and at this
+release's commits had given netlists equal byte for byte. R14 gave SIGNOFF
+PASS with 30 checks and the record within its bounds (21 of 21), setup
++30.0 ps and hold +8.1 ps as in S22, proved release 2.0's routed netlist
+EQUIVALENT and passed every project check and bad case, exit 0 in 27
+minutes. R15 gave SIGNOFF PASS with 30 checks and the record within its
+bounds (18 of 18), setup +43.4 ps and hold +4.7 ps, and passed every
+project check and bad case, exit 0 in 23 minutes.
+
 7 Not Run or Not Met
 ====================
 
 - Hold at FF is +7.8 ps against release 3.0's +8.4 ps (section 4). No ECO
   stage was run for it.
-- ``make signoff-2.0`` and ``make signoff-1.0`` were not run again after
-  the synthesis script's release 3.x rule and the release number in the
-  synthesis stage's hash (commits 37f1326 and f9aaf22). ``make rxb2-synth``
-  and ``make synth`` at commit 87e9498 and at commit 1aa9358 gave netlists
-  equal byte for byte for both releases, but their layouts and sign-off
-  runs were not repeated.
 - The twelfth run's weaknesses are listed in the RXB Test Plan, section
   11.3.
 - The allocator's assertion ``freed_slot_was_used`` fails at time 0 when

@@ -733,3 +733,27 @@ extraction.
      - 8,761
      - \-
      - `12 Release 3.1 <12_release31.rst>`_
+   * - R14
+     - 667e3ba
+     - make signoff-2.0 from a clean checkout, empty build and HOME: SIGNOFF PASS, 30 checks, record 21 of 21, every project check and bad case, EQUIVALENT; exit 0 in 27 minutes
+     - +30.0
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - 43,340 logic
+     - 8,657
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_
+   * - R15
+     - 667e3ba
+     - make signoff-1.0 after R14 in the same checkout: SIGNOFF PASS, 30 checks, record 18 of 18, every project check and bad case; exit 0 in 23 minutes
+     - +43.4
+     - 0
+     - +4.7
+     - \-
+     - 0
+     - \-
+     - 8,423
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_

@@ -67,10 +67,10 @@ empty build folder and an empty HOME, rebuilt ECO 1 and gave SIGNOFF PASS
 with 31 checks and the record within its bounds (20 of 20), proved ECO 1's
 routed netlist EQUIVALENT and passed every project check, exit 0 in 25
 minutes, which release 3.0's run R10 had left without a verdict. `make
-signoff-2.0` and `make signoff-1.0` were last shown from a clean checkout
-of 3119f55 (runs R8 and R9). Release 3.1 changes no file that they read
-but the synthesis script, whose new rule applies to release 3.x alone, and
-their synthesized netlists are the same byte for byte.
+signoff-2.0` and then `make signoff-1.0` from a clean checkout of 667e3ba
+(runs R14 and R15), after release 3.1's change to the synthesis script,
+gave SIGNOFF PASS with 30 checks each and the record within its bounds,
+and passed every project check and bad case, exit 0 in 27 and 23 minutes.
 
 ## Targets and results
 
@@ -173,10 +173,6 @@ Open, and listed in the documents named:
   rst_cfg_n, and relate the AXI4-Lite ports to clk_core, the only clock
   input, so a top level must time them as two-cycle paths (RXB Receive
   Buffer Integration Notes, sections 9, 12 and 13).
-- `make signoff-2.0` and `make signoff-1.0` were not run again after
-  release 3.1's change to the synthesis stage. Their synthesized netlists
-  are equal byte for byte before and after it (`runs/12_release31.rst`,
-  section 7).
 - The GDS, netlists and SPEF of the hand-off are built by `make
   rxb3-handoff` and not committed; the committed views are the abstract,
   the timing models, the constraints, the pin table and the layer report.
