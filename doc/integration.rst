@@ -278,7 +278,9 @@ side. The rules are listed below.
    * - AXI4-Lite master
      - rst_cfg_n, cfg_clk
      - Runs on cfg_clk and resets with rst_cfg_n, so that it does not wait
-       for a response that the reset dropped.
+       for a response that the reset dropped. It drives axi_awvalid,
+       axi_wvalid and axi_arvalid low from the fall of rst_cfg_n, as AXI
+       requires during reset.
    * - Injection unit
      - None
      - backoff_level is 0 during a core reset and needs no handshake.

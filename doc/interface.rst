@@ -256,8 +256,8 @@ Specification, section 8. The only exception to these rules is a core reset
 (section 7.1).
 
 host_last, host_class and host_bucket are 0 after a core reset. host_data
-is not reset, so it is unknown after power-on until the first flit, and it
-carries meaning only while host_valid is high.
+is not reset, so it is unknown after power-on until the first flit. Like
+host_data, they carry meaning only while host_valid is high.
 
 For a single-flit packet with in_valid high in cycle 0 on an idle block
 (every VOQ empty, every credit returned), host_valid is high in cycle 8,
@@ -374,7 +374,11 @@ ERR_HEAD_ON_OPEN,
 ERR_OVERLONG,
 ERR_CLASS_MISMATCH
 BANK_HOLDS               Each cycle in which a ready read is held
-FLITS_OUT, PACKETS_OUT   The cycle of the host transfer
+FLITS_OUT, PACKETS_OUT   The cycle of the host transfer. From release 2.0
+                         also a cycle between the fall of rst_core_n and
+                         edge A+1 (section 7.1) in which the egress FIFO
+                         gives up a flit on host_ready, though host_valid
+                         is low and the host takes nothing
 Occupancy, a join        The cycle in which the packet joins its VOQ
 Occupancy, a read        The cycle in which the read is issued
 ======================== =====================================================
@@ -448,8 +452,10 @@ edge B+3          Handshake of a write presented in cycle B+1
 
 Traffic on the west, east and north edges continues, and the loans of
 release 1.1 are not affected. The AXI4-Lite master must reset with
-rst_cfg_n. When both resets are asserted together,
-rst_cfg_n must be released at least 8 clk_core cycles after rst_core_n.
+rst_cfg_n, and must drive axi_awvalid, axi_wvalid and axi_arvalid low from
+the fall of rst_cfg_n, as AXI requires during reset. When both resets are
+asserted together, rst_cfg_n must be released at least 8 clk_core cycles
+after rst_core_n.
 
 8 Requests That Meet
 ====================
@@ -576,7 +582,9 @@ are by rst_core_n since release 2.0 (section 7.1). All five are low from
 the fall of rst_cfg_n, after its delay to the ports, rather than after edge
 A+1 of section 7.2, and no handshake completes between the fall and edge
 A+1. This holds at power-on too, whatever state the registers behind them
-start in. In test mode the gate is open.
+start in. In test mode the gate is open. The rows on a handshake at edge
+A+1 in section 7.2 and in the RXB Receive Buffer Specification, section
+11.2, describe release 2.0.
 
 9.3 Reset Inputs
 ----------------

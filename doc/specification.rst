@@ -1155,8 +1155,13 @@ different VOQs run at full rate. The rules are as follows.
   its quantum added in the same decision, and the pick is then made as
   above.
 * A class's deficit is cleared whenever none of its VOQs holds a flit.
-* Within a class, the next candidate bucket after the one last picked in
-  that class wins.
+* Within a class, the pick takes the first non-empty bucket after the
+  pointer (the bucket last picked), both as they stood at the edge that
+  began the previous cycle (Q, section 4.2), or the next non-empty bucket
+  after that one when the previous cycle's read came from it.
+* A core reset sets the class pointer to class 3 and each bucket pointer to
+  bucket BUCKETS - 1, so the first picks go to the lowest-numbered eligible
+  class and bucket.
 
 Because the candidates come from the counts at the previous edge, a bucket
 whose VOQ was filled by a join in the cycle before a pick can be passed over
@@ -1425,7 +1430,8 @@ section 11.4. At power-on the synchronizer and the registers behind both
 outputs start in any state, and without this gate either output could be
 high in the first edges of the reset. A flit that the egress FIFO gives up
 between the fall of rst_core_n and edge A+1 is lost, as the core reset
-empties the FIFO anyway, and a credit due in those cycles is not given, as
+empties the FIFO anyway. FLITS_OUT and PACKETS_OUT still count it, until
+they clear at edge A+2, and a credit due in those cycles is not given, as
 the router resets with rst_core_n. In test mode the gate is open, so the
 scan shift paths are unchanged.
 
