@@ -21,8 +21,8 @@ VIEW_HEADER = """\
 # rxb_{mode}.sdc : {mode} mode constraints of rxb for integration
 # ==============================================================================
 #
-# Written by scripts/handoff_sdc.py (make handoff) from constraints/rxb_{mode}.sdc
-# and constraints/{environment}. Rebuild it rather than edit it.
+# Written by scripts/handoff_sdc.py (make handoff) from {constraints}/rxb_{mode}.sdc
+# and {constraints}/{environment}. Rebuild it rather than edit it.
 #
 # The block's clocks, mode, port budgets, drivers, loads and exceptions stand
 # as they were signed off. Two parts of the flow's constraints are left out.
@@ -39,7 +39,7 @@ VIEW_HEADER = """\
 {settings}
 """
 
-MODEL_NOTE = "# Copy of constraints/{name} without set_driving_cell, for the timing models (scripts/handoff_sdc.py)\n"
+MODEL_NOTE = "# Copy of {constraints}/{name} without set_driving_cell, for the timing models (scripts/handoff_sdc.py)\n"
 
 
 class InputError(Exception):
@@ -109,7 +109,8 @@ def write_view(constraints, mode, folder):
         raise InputError(f"rxb_{mode}.sdc: no {', '.join(missing)} found, so the view's rules no longer "
                          f"fit the constraints")
     listed = "\n".join("#   " + line.rstrip() for paragraph in settings for line in code_lines(paragraph))
-    header = VIEW_HEADER.format(mode=mode, environment=ENVIRONMENT, settings=listed)
+    header = VIEW_HEADER.format(mode=mode, constraints=os.path.normpath(constraints), environment=ENVIRONMENT,
+                               settings=listed)
     path = os.path.join(folder, f"rxb_{mode}.sdc")
     with open(path, "w") as view:
         view.write(header + "\n" + "\n\n".join(body) + "\n")
@@ -124,7 +125,7 @@ def write_model(constraints, folder):
         text, found = DRIVER.subn("", text)
         removed += found
         with open(os.path.join(folder, name), "w") as copy:
-            copy.write(MODEL_NOTE.format(name=name) + text)
+            copy.write(MODEL_NOTE.format(constraints=os.path.normpath(constraints), name=name) + text)
     if removed == 0:
         raise InputError("no set_driving_cell found in the func mode's constraints")
     print(f"handoff_sdc: {folder}/rxb_func.sdc, {removed} set_driving_cell lines left out")

@@ -2,8 +2,8 @@
 # rxb_shift.sdc : shift mode constraints of rxb for integration
 # ==============================================================================
 #
-# Written by scripts/handoff_sdc.py (make handoff) from constraints/rxb_shift.sdc
-# and constraints/rxb_environment.sdc. Rebuild it rather than edit it.
+# Written by scripts/handoff_sdc.py (make handoff) from constraints/rxb3/rxb_shift.sdc
+# and constraints/rxb3/rxb_environment.sdc. Rebuild it rather than edit it.
 #
 # The block's clocks, mode, port budgets, drivers, loads and exceptions stand
 # as they were signed off. Two parts of the flow's constraints are left out.
