@@ -256,6 +256,25 @@ minutes. R15 gave SIGNOFF PASS with 30 checks and the record within its
 bounds (18 of 18), setup +43.4 ps and hold +4.7 ps, and passed every
 project check and bad case, exit 0 in 23 minutes.
 
+Commit 8b913dd corrected lines 5 and 6 of release 3.1's two hand-off
+constraint views, which named release 1.0's constraints instead of
+``constraints/rxb3/`` (the views' content, the constraints and the layout
+are unchanged; the Liberty models rebuilt from the corrected copies are
+equal byte for byte). Commit 58f6308 before it changed only the interface,
+the specification and the integration notes. The release run R16
+(``signoff run signoff/rxb3.toml --release``) on commit 8b913dd gave
+SIGNOFF PASS with 30 checks, the rebuilt check equal for all eight views,
+the record within its bounds (21 of 21) and mutants 29 of 30 and 17 of 20
+by the main bench, with setup +29.4 ps and hold +7.8 ps, in 41 minutes:
+
+::
+
+    PASS  rebuilt      8 of 8 items passed, 4 s
+    PASS  mutants      2 of 2 items passed, 1286 s
+    PASS  sdc          21 of 21 items passed, 2375 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rxb3: 30 passed; not applicable: frozen, antenna, levels, faults
+
 7 Not Run or Not Met
 ====================
 

@@ -757,3 +757,15 @@ extraction.
      - 8,423
      - \-
      - `12 Release 3.1 <12_release31.rst>`_
+   * - R16
+     - 8b913dd
+     - signoff run --release of release 3.1 on run 34 after the hand-off constraint views' header fix: SIGNOFF PASS, 30 checks, rebuilt 8 of 8, mutants 29 of 30 and 17 of 20 by the main bench, record 21 of 21; 41 minutes
+     - +29.4
+     - 0
+     - +7.8
+     - \-
+     - 0
+     - 47,231 logic
+     - 9,423
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_

@@ -40,7 +40,7 @@ is named by its commit. The repository carries no tags.
 | 1.1 | 1bc08e0 | `signoff/rxb_eco1.toml` | run E1, ECO 1 on run 11 | SIGNOFF PASS, release run R3; whole run S7 with `--record` |
 | 2.0 | 50739da | `signoff/rxb2.toml` | run 22 | SIGNOFF PASS, release run R4 on 50739da (30 checks, record 21 of 21); whole run S22 with `--record` |
 | 3.0 | 846377f | `signoff/rxb3.toml` | run 33 | Superseded by release 3.1. Not signed off at a release: release run R6 SIGNOFF FAIL on the mutants bar (25 of 30 by the main bench, against 26), and the project's proof of the routed netlist INCONCLUSIVE (R7); whole run S33 with `--record` SIGNOFF PASS (29 checks) |
-| 3.1 | 1aa9358 | `signoff/rxb3.toml` | run 34 | SIGNOFF PASS, release run R11 on 1aa9358 (30 checks, record 21 of 21, mutants 29 of 30 and 17 of 20 by the main bench); whole run S34 with `--record` SIGNOFF PASS (29 checks) |
+| 3.1 | 8b913dd | `signoff/rxb3.toml` | run 34 | SIGNOFF PASS, release run R16 on 8b913dd (30 checks, rebuilt 8 of 8, record 21 of 21, mutants 29 of 30 and 17 of 20 by the main bench), and before the fix of its constraint views' header release run R11 on 1aa9358 with the same figures; whole run S34 with `--record` SIGNOFF PASS (29 checks) |
 
 Releases 1.0 to 2.0 and 3.1 are signed off. Release 3.1 holds release
 3.0's sources (release 2.0's with `rxb3/rtl.patch`), constraints
@@ -52,11 +52,13 @@ netlist proves EQUIVALENT to the RTL (RXB Receive Buffer Specification,
 section 17.1), and the main bench gains a twelfth run (`rxb3/bench.patch`,
 RXB Test Plan, section 11), by which it catches 29 of 30 mutants alone.
 Release 3.0 stays rebuildable from its own commit 846377f, with its views
-and picture there.
+and picture there. Release 3.1's commit 8b913dd differs from 1aa9358 only
+in documents, in the folder that the header of its two hand-off constraint
+views names (`constraints/rxb3/`) and in the script that writes that header.
 
 `make signoff` runs release 3.1's sign-off; `make signoff-2.0`, `make
 signoff-1.1` and `make signoff-1.0` sign off the earlier releases. `make
-signoff` from a clean checkout of the release commit 1aa9358 (run R12),
+signoff` from a clean checkout of 1aa9358 (run R12),
 with an empty build folder and an empty HOME, rebuilt run 34 to the same DEF and views, gave
 SIGNOFF PASS with 30 checks and the record within its bounds (21 of 21),
 passed every project check and bad case, the floorplan, drop and footprint
@@ -122,15 +124,15 @@ ps), and the worst hold path at FF is a scan link in the queue manager
 ## What is closed and what is open
 
 Closed in release 3.1: release 3.0's layout rebuilt as run 34 at SIGNOFF
-PASS in its whole run S34 and its release run R11, with the footprint check
-against release 2.0's abstract, every project check and bad case on run 34,
-and the hand-off views in `views/rxb3/`; the mutants bar by the main bench
-alone (29 of 30, 17 of 20), with the twelfth run and its failing case on
-release 2.0's sources (`make rxb3-bench-case`); and the project's proof of
-the synthesized, placed and routed netlists against the RTL (EQUIVALENT),
-which CI runs again on the placed netlist. The pending rows of release
-3.0's two misses are gone. The figures above come from S34 at commit
-bcc7f5d and R11 at commit 1aa9358.
+PASS in its whole run S34 and its release runs R11 and R16, with the
+footprint check against release 2.0's abstract, every project check and bad
+case on run 34, and the hand-off views in `views/rxb3/`; the mutants bar by
+the main bench alone (29 of 30, 17 of 20), with the twelfth run and its
+failing case on release 2.0's sources (`make rxb3-bench-case`); and the
+project's proof of the synthesized, placed and routed netlists against the
+RTL (EQUIVALENT), which CI runs again on the placed netlist. The pending
+rows of release 3.0's two misses are gone. The figures above come from S34
+at commit bcc7f5d, R11 at commit 1aa9358 and R16 at commit 8b913dd.
 
 Open, and listed in the documents named:
 
