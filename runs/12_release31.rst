@@ -275,6 +275,32 @@ by the main bench, with setup +29.4 ps and hold +7.8 ps, in 41 minutes:
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS rxb3: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Run R17 was ``make signoff`` from a clean checkout of commit de53c9f
+(8b913dd and the record of R16), with an empty build folder and an empty
+HOME. It rebuilt run 34 to the same DEF and views (the two constraint views
+with the corrected header), gave SIGNOFF PASS with 30 checks and the record
+within its bounds (21 of 21), passed every project check and bad case, the
+footprint check and the failing cases of the AXI4-Lite gate bench and the
+twelfth run, and proved the routed netlist EQUIVALENT, exit 0 in 64
+minutes:
+
+::
+
+    SIGNOFF PASS rxb3: 30 passed; not applicable: frozen, antenna, levels, faults
+    check-handoff-sdc-case: the check fails on its bad input as it must
+    rxb3-footprint-case: the check fails on its bad input as it must
+    rxb3-bench-case: the check fails on its bad input as it must
+    real    63m38.118s
+
+The script's change also reaches the other releases' hand-off: ``make
+rxb2-views``, ``make views`` (release 1.0) and ``make eco-views`` (release
+1.1) in the working checkout wrote their committed views again equal byte
+for byte, release 2.0's constraint views with their header line unchanged
+(``constraints/``).
+
+CI (``.ci/run``) on a clean checkout of de53c9f, with an empty build folder
+and an empty HOME, passed in 25 minutes.
+
 7 Not Run or Not Met
 ====================
 

@@ -769,3 +769,15 @@ extraction.
      - 9,423
      - \-
      - `12 Release 3.1 <12_release31.rst>`_
+   * - R17
+     - de53c9f
+     - make signoff from a clean checkout, empty build and HOME: run 34 rebuilt to the same DEF and views, SIGNOFF PASS, 30 checks, record 21 of 21, every project check and bad case, EQUIVALENT; exit 0 in 64 minutes
+     - +29.4
+     - 0
+     - +7.8
+     - \-
+     - 0
+     - 47,231 logic
+     - 9,423
+     - \-
+     - `12 Release 3.1 <12_release31.rst>`_

@@ -58,12 +58,13 @@ views names (`constraints/rxb3/`) and in the script that writes that header.
 
 `make signoff` runs release 3.1's sign-off; `make signoff-2.0`, `make
 signoff-1.1` and `make signoff-1.0` sign off the earlier releases. `make
-signoff` from a clean checkout of 1aa9358 (run R12),
-with an empty build folder and an empty HOME, rebuilt run 34 to the same DEF and views, gave
-SIGNOFF PASS with 30 checks and the record within its bounds (21 of 21),
-passed every project check and bad case, the floorplan, drop and footprint
-checks, the failing cases of the AXI4-Lite gate bench and the twelfth run,
-and proved the routed netlist EQUIVALENT, exit 0 in 36 minutes.
+signoff` from a clean checkout of de53c9f (run R17, release 3.1's commit
+with R16's record), with an empty build folder and an empty HOME, rebuilt
+run 34 to the same DEF and views, gave SIGNOFF PASS with 30 checks and the
+record within its bounds (21 of 21), passed every project check and bad
+case, the floorplan, drop and footprint checks, the failing cases of the
+AXI4-Lite gate bench and the twelfth run, and proved the routed netlist
+EQUIVALENT, exit 0 in 64 minutes (R12 on 1aa9358 did the same in 36).
 `make signoff-1.1` from a clean checkout of 0467af8 (run R13), with an
 empty build folder and an empty HOME, rebuilt ECO 1 and gave SIGNOFF PASS
 with 31 checks and the record within its bounds (20 of 20), proved ECO 1's
